@@ -1,0 +1,388 @@
+=====================
+Nushagak-SLD interface
+=====================
+
+This document gives what is seen at the block's ports and registers. The
+function behind it is in the specification (Nushagak-SLD streak and line
+detector).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - west
+     - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 130 MHz; 25 MHz in scan shift
+   * - west
+     - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - west
+     - ``pix_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - Beat valid
+   * - west
+     - ``pix_line_start``
+     - in
+     - 1
+     - ``clk_core``
+     - High with the first beat of a line
+   * - west
+     - ``pix_data``
+     - in
+     - 16
+     - ``clk_core``
+     - [7:0] even column, [15:8] odd column
+   * - east
+     - ``det_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - ``pix_valid`` delayed by 23 cycles
+   * - east
+     - ``det_line_start``
+     - out
+     - 1
+     - ``clk_core``
+     - ``pix_line_start`` delayed by 23 cycles
+   * - east
+     - ``det_pixel``
+     - out
+     - 16
+     - ``clk_core``
+     - ``pix_data`` delayed by 23 cycles
+   * - east
+     - ``det_hit``
+     - out
+     - 2
+     - ``clk_core``
+     - Hit flag, bit 0 even column, bit 1 odd column
+   * - east
+     - ``det_drift``
+     - out
+     - 6
+     - ``clk_core``
+     - Lane of the best score, [2:0] even column, [5:3] odd column
+   * - east
+     - ``det_score``
+     - out
+     - 24
+     - ``clk_core``
+     - Best score bits [15:4], [11:0] even column, [23:12] odd column
+   * - north
+     - ``clk_ring``
+     - in
+     - 1
+     -
+     - Ring clock, 25 MHz, asynchronous to ``clk_core``
+   * - north
+     - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - north
+     - ``ring_in``
+     - in
+     - 1
+     - ``clk_ring``
+     - Serial data into bit 143 of the ring register
+   * - north
+     - ``ring_shift``
+     - in
+     - 1
+     - ``clk_ring``
+     - Shift the ring register
+   * - north
+     - ``ring_capture``
+     - in
+     - 1
+     - ``clk_ring``
+     - Load the status word into the ring register
+   * - north
+     - ``ring_update``
+     - in
+     - 1
+     - ``clk_ring``
+     - Copy the ring register into the shadow register and start an update
+   * - north
+     - ``ring_out``
+     - out
+     - 1
+     - ``clk_ring``
+     - Bit 0 of the ring register
+   * - south
+     - ``scan_mode``
+     - in
+     - 1
+     - static
+     - High through scan test
+   * - south
+     - ``scan_en``
+     - in
+     - 1
+     - ``clk_core``
+     - Scan shift enable
+   * - south
+     - ``scan_in``
+     - in
+     - 8
+     - ``clk_core``
+     - Scan chain inputs
+   * - south
+     - ``scan_out``
+     - out
+     - 8
+     - ``clk_core``
+     - Scan chain outputs, tied low in the RTL and connected by scan
+       insertion
+
+All ``clk_core`` inputs are sampled at the rising edge and all outputs
+change after it. There is no backpressure. ``scan_mode`` and ``scan_en``
+must be low in functional operation.
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget outside the block
+   * - ``pix_*``
+     - functional
+     - input delay 3.1 ns after ``clk_core``
+   * - ``det_*``
+     - functional
+     - output delay 3.8 ns before ``clk_core``, 30 fF load
+   * - ``ring_*``
+     - both
+     - 18 ns each way against ``clk_ring``, 20 fF on ``ring_out``
+   * - ``scan_*``
+     - scan shift
+     - 16 ns each way against ``clk_core`` at 40 ns
+
+Latency and throughput
+----------------------
+
+A beat sampled at a rising edge of ``clk_core`` appears on ``det_*`` after
+the 23rd rising edge that follows it, so a receiver samples it exactly 23
+cycles after the block did, on both kits. The block takes a well-formed line
+every 544 cycles indefinitely.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - First edge that takes a transfer
+     - Outputs during reset
+   * - ``rst_core_n``
+     - 8 ``clk_ring`` periods (320 ns)
+     - third ``clk_core`` rising edge with ``rst_core_n`` high
+     - every ``det_*`` output 0
+   * - ``rst_ring_n``
+     - 8 ``clk_ring`` periods (320 ns)
+     - third ``clk_ring`` rising edge with ``rst_ring_n`` high
+     - ``ring_out`` 0
+
+While ``rst_core_n`` is low, ``pix_*`` are ignored. While ``rst_ring_n`` is
+low, ``ring_shift``, ``ring_capture`` and ``ring_update`` are ignored.
+
+Configuration register
+======================
+
+The ring register is 144 bits. Software shifts a configuration word in with
+bit 0 first out and bit 143 last in, then pulses ``ring_update``. Fields that
+a build with fewer than 8 lanes lacks are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset default
+     - Description
+   * - 2:0
+     - ``k_exp``
+     - 4
+     - Background time constant, as a shift
+   * - 5:3
+     - ``k_noise``
+     - 5
+     - Noise time constant, as a shift
+   * - 8:6
+     - ``k_lane``
+     - 4
+     - Lane time constant, as a shift; 5 to 7 act as 4
+   * - 14:9
+     - reserved
+     - 0
+     - Ignored
+   * - 15
+     - ``clear_status``
+     - 0
+     - Clears the error bits and the line and hit counts when the update is
+       applied; not stored
+   * - 23:16
+     - ``alpha``
+     - 96
+     - CFAR threshold factor in units of 1/32 (3.0)
+   * - 39:24
+     - ``score_floor``
+     - 768
+     - Lowest score that can hit (3.0 in units of 1/256)
+   * - 55:40
+     - ``noise_floor``
+     - 64
+     - Lowest noise used for normalization (0.25 grey levels, units of 1/256)
+   * - 71:56
+     - ``noise_init``
+     - 1024
+     - Noise written by a priming line before its update (4.0 grey levels)
+   * - 79:72
+     - ``lane_enable``
+     - all ones
+     - One bit per lane
+   * - 80+8l+7:80+8l
+     - ``slope`` of lane l
+     - see below
+     - Signed, 1/64 column per line, clamped to -64..64
+
+The default slope of lane l is ``(128 l) / (LANES - 1) - 64`` with the
+division truncated, which spreads the lanes from -1 to +1 column per line.
+At 8 lanes the defaults are -64, -46, -28, -10, 9, 27, 45 and 64.
+
+Status word
+===========
+
+``ring_capture`` loads the status word into the ring register. Bits 143:48
+load as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - ``busy``
+     - An update is in progress; ``ring_update`` is ignored
+   * - 1
+     - ``core_active``
+     - The core is out of reset, as seen through a synchronizer
+   * - 2
+     - ``primed``
+     - The integrator and noise memories are primed
+   * - 3
+     - ``early_line``
+     - Sticky: a line started early
+   * - 4
+     - ``short_line``
+     - Sticky: a line ended short
+   * - 5
+     - ``gap``
+     - Sticky: a line had a cycle without a beat
+   * - 6
+     - ``long_line``
+     - Sticky: a line had more than 512 beats
+   * - 7
+     - ``outside_beat``
+     - Sticky: a beat came outside a line
+   * - 15:8
+     - ``applied_count``
+     - Updates applied since the core reset, modulo 256
+   * - 31:16
+     - ``line_count``
+     - In-phase line starts, modulo 65536
+   * - 47:32
+     - ``hit_count``
+     - Hit columns reported on ``det_hit``, modulo 65536
+
+Bits 2 to 47 come from the core through the status copy, which is at most 12
+``clk_ring`` periods old. Bits 0 and 1 are live.
+
+Meeting cases
+=============
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - SRAM read and write of one word in one cycle
+     - The read returns the data being written. A well-formed stream never
+       does this.
+   * - Update request against a line start
+     - The copy waits until P is 0 and no beat has been sampled for 24
+       cycles. A beat sampled at the copying edge uses the new
+       configuration. No line is processed with two configurations.
+   * - Update request while a line is in the pipeline
+     - The copy waits for the line to leave; in a stream 544 cycles apart it
+       comes in the last 8 cycles before the next line.
+   * - Update request with no traffic
+     - Copied within a few cycles of the synchronized request.
+   * - ``ring_update`` while busy
+     - Ignored. The shadow register and the request are unchanged; the busy
+       bit shows why.
+   * - ``ring_capture`` and ``ring_shift`` on one edge
+     - The capture wins and no shift happens.
+   * - ``ring_update`` with ``ring_shift`` or ``ring_capture``
+     - The shadow register takes the ring register as it was before the
+       edge; the shift or capture happens as well.
+   * - ``ring_capture`` while a new status copy arrives
+     - The capture loads the copy as it stood before the edge.
+   * - ``clear_status`` with an event at the copying edge
+     - The clear is applied first, so an event sampled at the copying edge
+       is recorded.
+   * - Ring reset during an update
+     - The update is applied whole or not at all. The applied-update count,
+       read after the reset, tells which.
+   * - Core reset during an update
+     - The active configuration returns to the defaults. An update whose
+       request is still raised when the core leaves reset is applied then.
+       Software rewrites the configuration after a core reset, which it sees
+       from ``core_active`` or an applied count of 0.
+   * - Core reset during a status round
+     - The ring's status copy keeps its last value and ``core_active`` reads
+       0 until the core is out of reset and a new round has completed.
+   * - Both resets together
+     - Each domain behaves as for its own reset. The shadow register keeps
+       its contents.
+   * - Early line
+     - Counted and forwarded; writes nothing and reports no hit. The line
+       before it is counted short.
+   * - Extra beats after beat 511
+     - Forwarded and counted as a long line; they neither advance the beat
+       count nor write any SRAM. A line start that follows is in phase.
+   * - Gap inside a line
+     - Later beats of the line keep their place and update their words, but
+       report no hit.
+   * - Line that stops short
+     - P returns to 0 32 cycles after the last beat; the beats taken stand.
+   * - Beat outside a line
+     - Forwarded and counted; nothing else.
+   * - Fault after a line has partly left
+     - Hits already reported stand; the first suppressed beat is the first
+       one sampled after the cycle in which the fault was sampled.

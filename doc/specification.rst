@@ -1,0 +1,539 @@
+=====================================
+Nushagak-SLD streak and line detector
+=====================================
+
+Nushagak-SLD finds streaks and oblique lines in the output of one tap of a
+line-scan camera. A line brings 1,024 columns as 512 beats of two 8-bit
+pixels. For every column the block keeps a background estimate along the
+machine direction, a noise estimate and a set of drift-lane accumulators, one
+for each slope between -1 and +1 column per line. A cell-averaging CFAR test
+across columns then marks the columns whose normalized lane score stands out
+from its neighbours, and the block reports, for each column, a hit flag, the
+lane of the best score and a 12-bit score. The pixels are forwarded beside
+the results, exactly 23 ``clk_core`` cycles after they arrived.
+
+One RTL source builds on IHP SG13G2, where the block is laid out to GDS, and
+on sky130, where it is synthesized only as a reference. SRAMs, clock gates
+and synchronizers are reached through wrappers, and only the SRAM and clock
+gate wrappers differ between the kits.
+
+The ports, registers and the meeting cases are tabulated in the interface
+specification (Nushagak-SLD interface, all sections). The floorplan is
+derived in the floorplan description (Nushagak-SLD floorplan).
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 8 (allowed 4 to 8)
+     - Number of drift lanes, each with its own SRAM. The SRAM count is
+       7 + ``LANES``.
+   * - L
+     - 23
+     - Latency in ``clk_core`` cycles from the west port to the east port,
+       the same on both kits.
+
+Clocks and resets
+=================
+
+``clk_core`` runs at 130 MHz (7.692 ns) and clocks the whole data path. In
+scan shift it runs at 25 MHz. ``clk_ring`` runs at 25 MHz (40 ns) and clocks
+the configuration ring only. The two clocks are asynchronous.
+
+``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, so the logic leaves reset at the second rising edge of its clock
+after the port rises. The first edge at which the block acts on its inputs
+is therefore the third rising edge with the reset port high. A beat or a
+ring command sampled at that edge is taken.
+
+Each reset must be held low for at least 8 ``clk_ring`` periods (320 ns),
+which covers both synchronizers and every request and acknowledge of the
+crossings in both domains. The resets may be asserted in any order and
+released in any order, alone or together.
+
+Core reset
+----------
+
+A core reset alone returns every ``clk_core`` register to its reset value:
+the beat count, the priming state, the lane phases, the status, the active
+configuration (to the defaults in the interface specification) and the
+pipeline, so that every ``det_*`` output is 0 during the reset and stays 0
+until the first beat taken after it reaches the east port. The SRAMs keep
+their contents but are not read again before they are primed. The ring
+domain is not affected. An update that is pending in the ring at a core
+reset stays pending and is applied after the reset, once the conditions of
+`Configuration update`_ hold.
+
+Ring reset
+----------
+
+A ring reset alone returns the ring shift register, the ring's side of both
+handshakes and the ring's status copy to 0. ``ring_out`` is 0 during the
+reset. The shadow register has no reset and keeps its contents, and the
+active configuration in the core is not changed. An update that is pending
+at a ring reset is either applied whole or not applied at all, never in part.
+Software tells which by the applied-update count of the status word, read
+after the reset.
+
+Data path
+=========
+
+Beats and lines
+---------------
+
+A beat is a cycle with ``pix_valid`` high. ``pix_data[7:0]`` is the even
+column 2p and ``pix_data[15:8]`` the odd column 2p+1 of beat p.
+
+The block keeps a beat count P, from 0 to 511, which is the index of the
+next beat of the current line. Every SRAM is read at word P at the edge that
+samples the beat, so a beat's reads do not wait for its own data. P changes
+only as follows.
+
+* A beat with ``pix_line_start`` high restarts the line: it is beat 0, and P
+  becomes 1.
+* Any other beat while P is above 0 is beat P, and P advances by one; after
+  beat 511 it returns to 0.
+* When 32 consecutive cycles pass without a beat while P is above 0, P
+  returns to 0 after the 32nd of those cycles.
+
+A beat with ``pix_line_start`` low while P is 0 belongs to no line. It
+neither advances P nor writes an SRAM.
+
+A line is *in phase* when its ``pix_line_start`` beat finds P at 0, and
+*early* otherwise. An in-phase line is *well formed* when its 512 beats
+arrive on 512 consecutive cycles. The camera sends well-formed lines at
+least 544 cycles apart, which is the throughput the block sustains with no
+backpressure.
+
+Only the beats of in-phase lines are *active*. An active beat updates the
+SRAM words that it reaches and produces scores. Every other beat is
+forwarded and takes part in nothing else.
+
+Malformed streams
+-----------------
+
+Each case below sets its own sticky bit in the status word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Seen when
+     - Effect
+   * - early line
+     - a ``pix_line_start`` beat finds P above 0
+     - The line restarts at beat 0 as stated above, but none of its beats is
+       active: it writes no SRAM and reports no hit. The interrupted line is
+       also short.
+   * - short line
+     - P returns to 0 by the 32-cycle timeout, or an early line starts
+     - The beats already taken stand. Nothing else happens.
+   * - gap
+     - a cycle without a beat while P is above 0
+     - The line is no longer well formed, and its later beats report no hit.
+       They stay active and still update the words that they reach.
+   * - long line
+     - a beat with ``pix_line_start`` low and P at 0, on the cycle after the
+       512th beat of a line or after another such beat
+     - The beat belongs to no line (see above). The line before it stands.
+   * - beat outside a line
+     - any other beat with ``pix_line_start`` low and P at 0
+     - The beat belongs to no line.
+
+Hits are suppressed from the fault onwards. The first beat whose hits are
+suppressed is the first beat sampled after the cycle in which the fault is
+sampled; for an early line it is the line's first beat. Earlier beats of the
+same line have usually left the block already, so their hits stand. A
+downstream consumer that rejects whole lines must do so from the status bits
+or from its own count of beats.
+
+Because a word is written only by an active beat that reaches it, every
+word's sums stay consistent with the lines that actually wrote it.
+
+Slots
+-----
+
+The pipeline advances on every cycle, with or without a beat, so the latency
+never depends on traffic. Each cycle's contents at a stage is a *slot*. A
+slot that does not carry an active beat has every score forced to 0. Window
+sums and neighbour comparisons below are taken over slots, so in a
+well-formed line they are taken over columns, and in a malformed one their
+results are still defined exactly.
+
+For a slot s, the slot s+k is the one sampled k cycles later and s-k the one
+sampled k cycles earlier. Column 2s stands for the even column of slot s and
+2s+1 for its odd column, so column c+j of a slot is found by counting
+columns through the slots that follow it.
+
+Priming and warm-up
+-------------------
+
+The SRAMs have no reset. After a core reset the integrator and noise state
+is *unprimed*. While it is unprimed, every in-phase line is a priming line:
+its beats take the read data of every SRAM as the priming values below, in
+place of what was read, and go through the ordinary arithmetic, whose
+results are written. The state becomes primed at the end of the first
+priming line that is well formed. A priming line that is not well formed
+leaves the state unprimed, and the next in-phase line primes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read value
+     - Priming value
+   * - background B
+     - 256 x
+   * - boxcar sum S
+     - 8 x
+   * - history, all eight lines
+     - x
+   * - noise N
+     - ``noise_init``
+   * - lane accumulator A
+     - 0
+
+With these values the residual of a priming beat is 0, so a priming line
+writes B = 256 x, S = 8 x, the history as x and A = 0, and the noise becomes
+``noise_init + ((0 - noise_init) >>> k_noise)``.
+
+Each lane is primed in the same way on its own. A lane is unprimed after a
+core reset and whenever the configuration disables it. While a lane is
+enabled and unprimed, each in-phase line reads its accumulator as 0. The
+lane becomes primed at the end of the first well-formed line that it takes
+part in while enabled.
+
+Hits are suppressed during warm-up: for the priming line and the 8 in-phase
+lines that start after the integrator is primed, and for each lane on its
+own priming line and the 8 in-phase lines that start after it is primed. A
+lane in warm-up, or disabled, takes no part in the drift maximum.
+
+Arithmetic
+----------
+
+All operations are on integers. ``>>>`` is an arithmetic shift right, which
+rounds towards minus infinity. x is a pixel, 0 to 255. Each formula is
+applied to both columns of a beat separately.
+
+Residual and background. B is the background in units of 1/256 grey level
+(16 bits, unsigned), S the boxcar sum of the last 8 pixels of the column
+(11 bits, unsigned), and x8 the pixel of the column 8 writing lines ago.
+
+.. code-block:: none
+
+   r   = 256 x - B                               17-bit signed
+   r3  = r >>> 5                                 12-bit signed, -2048 to 2040
+   ra  = |r|                                     16-bit unsigned
+   S'  = (S + x - x8) mod 2048                   11-bit unsigned
+   B'  = B + ((32 S' - B) >>> k_exp)             16-bit unsigned
+
+The residual is taken against the stored background, so a line is seen at
+the column where it is, with its full height. The boxcar drives only the
+background.
+
+Noise and reciprocal. N is the mean absolute residual in units of 1/256 grey
+level (16 bits, unsigned). The reciprocal uses N as read, from the previous
+line.
+
+.. code-block:: none
+
+   N'  = N + ((ra - N) >>> k_noise)
+   Ne  = max(N, noise_floor, 1)
+   e   = position of the leading one of Ne, 0 to 15
+   m   = Ne >> (e - 7)        when e >= 7
+         Ne << (7 - e)        when e < 7          8 bits, 128 to 255
+   q   = floor(32767 / m)                         8 bits, 128 to 255
+
+Lanes. Lane l keeps A, its accumulator, in units of 1/8 grey level (16 bits,
+signed). For a beat of a line with shift d (below), the lane reads the
+previous line's accumulator at column c - d, where a column beyond either
+tap edge (below 0 or above 1023) reads as 0, and writes A' at column c.
+``k_lane`` values above 4 act as 4.
+
+.. code-block:: none
+
+   Ap  = A(c - d)
+   A'  = sat16(Ap - (Ap >>> k_lane) + r3)         saturates to -32768..32767
+   a   = min(|A'|, 32767)                         15 bits
+   z   = min(65535, (a q) << (5 - e))   when e <= 5
+         min(65535, (a q) >> (e - 5))   when e > 5
+
+z is the lane's normalized score, about 256 times the ratio of the lane's
+accumulated residual to the column's noise. It is unsigned, so a dark streak
+scores like a bright one.
+
+Lane phase. Each lane holds a 6-bit phase f and has a signed slope s from the
+configuration, in units of 1/64 column per line, clamped to -64..64. At each
+in-phase line start (including priming lines):
+
+.. code-block:: none
+
+   t   = f + s
+   d   = floor(t / 64)                            -1, 0 or +1
+   f'  = t mod 64
+
+d is the whole-column shift that the lane applies for the whole line. The
+phase uses the slope of the configuration in effect for the line. Phases
+advance for every lane, enabled or not, and are reset to 0 by a core reset.
+
+With two columns a word, an odd shift straddles two words. For d = +1 the
+lane takes the high half of the previous beat's word and the low half of
+its own; for d = -1, the high half of its own word and the low half of the
+next word, which is the word read on the cycle after the beat (the beat
+count is then one higher, whether or not a beat arrives).
+
+CFAR test. For lane l, column c of slot s:
+
+.. code-block:: none
+
+   left   = sum of z(c - j), j = 3 .. 18          guard cells c-1, c-2
+   right  = sum of z(c + j), j = 3 .. 18          guard cells c+1, c+2
+   ref    = 2 right      when beat index p < 9           (left side beyond column 0)
+            2 left       when beat index p > 502         (right side beyond column 1023)
+            left + right otherwise                        21 bits
+   thr    = (alpha ref) >> 10
+   hit    = active and z > thr and z >= score_floor
+   cand   = z when hit and the lane is enabled and out of warm-up, else 0
+
+The sums count columns through neighbouring slots, and p is the beat index of
+slot s. With 16 reference cells on each side, ``alpha`` is the threshold
+factor in units of 1/32 of the mean reference cell.
+
+Drift and column maxima. For each column:
+
+.. code-block:: none
+
+   M      = max over lanes of cand
+   D      = the lowest lane index whose cand equals M (0 when M = 0)
+   peak   = M > 0 and M >= M(c - 1) and M > M(c + 1)
+
+M(c - 1) and M(c + 1) are the neighbours through the slots, so the even
+column of slot s is compared with the odd column of slot s-1, and the odd
+column with the even column of slot s+1. A plateau reports its last column.
+
+Outputs. For the two columns of a slot, at L = 23 cycles after its beat was
+sampled:
+
+.. code-block:: none
+
+   det_hit[i]            = peak, unless suppressed
+   det_score[12i+11:12i] = M[15:4]
+   det_drift[3i+2:3i]    = D
+   det_valid, det_line_start, det_pixel = pix_valid, pix_line_start, pix_data
+
+i is 0 for the even column and 1 for the odd one. det_score and det_drift are
+defined on every cycle, with or without a hit. A hit is suppressed when the
+slot's beat is not active, when the integrator is in warm-up, and from a
+fault of its line onwards.
+
+Pipeline
+--------
+
+A beat sampled at the edge E1 leaves the output register at E23, so the
+receiver samples it 23 edges after E1. Each stage holds one slot. The table
+gives what each stage's registers hold; it is the contract between the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers hold
+   * - 1
+     - input register: pixels, valid, line start; the read address P issued
+       to every SRAM at E1
+   * - 2
+     - SRAM read data in the wrapper, with no logic between the macro's
+       output and the register; the beat's tags (active, beat index, priming,
+       suppression) and each lane's shift for the line
+   * - 3
+     - r3, ra, S', Ne's leading-one position and mantissa; each lane's word
+       and the word of the previous beat
+   * - 4
+     - B', N', q and e; history write data; Ap and A' for each lane, the
+       next word for d = -1 being the one then in stage 2
+   * - 5
+     - SRAM writes of stage 4 results issued at E5; a for each lane
+   * - 6
+     - product a q
+   * - 7
+     - z, forced to 0 when the slot is not active
+   * - 8 to 16
+     - CFAR look-ahead: nine slots of z, so that the right reference cells of
+       the slot in stage 16 are present
+   * - 17
+     - left and right sums
+   * - 18
+     - threshold products
+   * - 19
+     - CFAR test and cand
+   * - 20, 21
+     - drift maximum over the lanes
+   * - 22
+     - M and D of the slot, waiting for the next slot's M
+   * - 23
+     - column maximum into the output register
+
+Reads lead writes by four cycles, so a word of line n-1 is always read
+before line n overwrites it, including the shifted reads at words 0 and 511.
+
+Memories
+========
+
+Every SRAM holds one line, two columns a word, at word p for beat p, and is
+reached through the wrapper ``sram_2p_512x32`` with one write port and one
+read port, both on ``clk_core``. The wrapper registers the read data, which
+is therefore valid after the second edge that follows the read address on
+both kits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - Word layout
+   * - background B
+     - 1
+     - [31:16] odd column, [15:0] even column
+   * - boxcar sum S
+     - 1
+     - [26:16] odd column, [10:0] even column, other bits 0
+   * - history
+     - 4
+     - [7:0] and [15:8] even and odd pixel of the newer line,
+       [23:16] and [31:24] of the older line
+   * - noise N
+     - 1
+     - [31:16] odd column, [15:0] even column
+   * - lane accumulator A
+     - ``LANES``
+     - [31:16] odd column, [15:0] even column, two's complement
+
+History memory k (0 to 3) holds, at a line, the two writing lines 2k+1 and
+2k+2 before it, newer first. Each active beat writes memory 0 with the new
+pixels as the newer line and its old newer line as the older one, and
+memory k with memory k-1's old older line as the newer line and its own old
+newer line as the older one. x8 is the older line of memory 3.
+
+On IHP the wrapper instantiates ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Port A
+writes and port B reads, the BIST inputs are held inactive, A_DLY and B_DLY
+are tied to 1 and the bit masks enable all bits. On sky130 it instantiates
+``sky130_sram_2kbyte_1rw1r_32x512_8`` with port 0 writing and port 1 reading.
+Its read data comes after the falling edge and is caught by the same
+register at the next rising edge.
+
+A well-formed stream never reads and writes one word in the same cycle.
+Where a malformed stream does, the wrapper returns the data being written as
+the read data, so no unknown value enters the pipeline. In scan test
+(``scan_mode`` high) the memory enables are held low.
+
+Configuration ring
+==================
+
+The configuration ring is a 144-bit shift register on ``clk_ring`` between
+``ring_in`` and ``ring_out``, one link of the chip's daisy chain. Its bit 0
+drives ``ring_out``. At each rising edge of ``clk_ring``, outside reset:
+
+* ``ring_capture`` high loads the status word into the ring register.
+* otherwise ``ring_shift`` high shifts the register towards bit 0, taking
+  ``ring_in`` into bit 143.
+* ``ring_update`` high, when the block is not busy, copies the ring register
+  as it was before the edge into the shadow register and starts an update.
+  When the block is busy the command is ignored.
+
+The commands may come together. An update copies the register as it stood
+before the edge, whatever the shift or capture on the same edge does.
+
+Configuration update
+--------------------
+
+An update raises a request that a two-stage synchronizer carries to
+``clk_core``. The block is busy from the update edge until the core's
+acknowledge has returned through a two-stage synchronizer and the request
+has been withdrawn, so the shadow register is stable for as long as the core
+may copy it.
+
+The core copies the whole shadow register into its active configuration at
+the first edge at which the request is seen, P is 0 and no beat has been
+sampled for the last 24 cycles. A line is therefore always processed with
+one configuration. In a stream of well-formed lines 544 cycles apart this
+edge falls in the last 8 cycles before the next line start. When the camera
+is stopped it comes within a few cycles of the request. A beat sampled at the
+copying edge is processed with the new configuration. The configuration
+registers are clock-gated and change only at that edge.
+
+An update with ``clear_status`` set also clears the sticky error bits and the
+line and hit counts at the same edge. Every copy adds one to the applied
+update count.
+
+Status
+------
+
+The core keeps its status in a holding register, which a second handshake
+carries to a status copy in the ring domain: the core holds a snapshot
+stable while its request is raised, the ring copies it on seeing the
+request, and the core takes a fresh snapshot once the acknowledge has been
+withdrawn. The round repeats without pause, so the ring's copy is never more
+than 12 ``clk_ring`` periods older than the core's state. ``ring_capture``
+loads that copy in the same cycle, with the live busy bit and the ring's view
+of the core reset. During a core reset the copy keeps its last value and the
+core-active bit reads 0; after the reset the copy shows the reset status
+within 12 ``clk_ring`` periods of the core leaving reset.
+
+Scan and clock gating
+=====================
+
+Eight scan chains on ``clk_core`` carry every core-domain flip-flop, balanced
+to within one flip-flop and ordered by placement. ``scan_mode`` is held high
+through scan test. It passes ``rst_core_n`` straight to the core logic,
+bypassing the synchronizer, opens the test enable of every clock gate and
+holds the SRAM enables low. ``scan_en`` selects shift. The ``clk_ring``
+domain stays off the chains; the tester loads and reads it through
+``ring_in`` and ``ring_out``. No chain ends on a synchronizer's first stage.
+
+Clock gates come from the wrapper ``clock_gate`` (IHP ``sg13g2_slgcp_1``,
+sky130 ``sky130_fd_sc_hd__sdlclkp_1``). They gate the active configuration
+registers, enabled at the copying edge, and each lane's registers, enabled
+while the configuration enables the lane.
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ``clk_ring``
+     - ``clk_core``
+     - update request
+     - two-stage synchronizer
+   * - ``clk_ring``
+     - ``clk_core``
+     - shadow register
+     - held stable from request to acknowledge, copied on the synchronized
+       request
+   * - ``clk_core``
+     - ``clk_ring``
+     - update acknowledge, status request, core-active
+     - two-stage synchronizer
+   * - ``clk_core``
+     - ``clk_ring``
+     - status holding register
+     - held stable from request to acknowledge, copied on the synchronized
+       request
+   * - ``clk_ring``
+     - ``clk_core``
+     - status acknowledge
+     - two-stage synchronizer
+   * - ports
+     - both
+     - ``rst_core_n``, ``rst_ring_n``
+     - reset synchronizer in each domain

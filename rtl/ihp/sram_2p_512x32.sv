@@ -1,0 +1,75 @@
+module sram_2p_512x32 (
+    input  logic        clk,
+    input  logic        test_mode,
+    input  logic        write_enable,
+    input  logic [8:0]  write_address,
+    input  logic [31:0] write_data,
+    input  logic        read_enable,
+    input  logic [8:0]  read_address,
+    output logic [31:0] read_data
+);
+
+  logic        write_active;
+  logic        read_active;
+  logic [31:0] macro_dout;
+  logic        collision_q;
+  logic [31:0] collision_data_q;
+
+  // memory enables held low through scan test
+  assign write_active = write_enable & ~test_mode;
+  assign read_active = read_enable & ~test_mode;
+
+  // port A writes, port B reads; BIST inputs inactive, delay select at 1
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (write_active),
+      .A_WEN       (write_active),
+      .A_REN       (1'b0),
+      .A_ADDR      (write_address),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (),
+      .A_BM        ({32{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (9'd0),
+      .A_BIST_DIN  (32'd0),
+      .A_BIST_BM   (32'd0),
+      .B_CLK       (clk),
+      .B_MEN       (read_active),
+      .B_WEN       (1'b0),
+      .B_REN       (read_active),
+      .B_ADDR      (read_address),
+      .B_DIN       (32'd0),
+      .B_DLY       (1'b1),
+      .B_DOUT      (macro_dout),
+      .B_BM        (32'd0),
+      .B_BIST_CLK  (1'b0),
+      .B_BIST_EN   (1'b0),
+      .B_BIST_MEN  (1'b0),
+      .B_BIST_WEN  (1'b0),
+      .B_BIST_REN  (1'b0),
+      .B_BIST_ADDR (9'd0),
+      .B_BIST_DIN  (32'd0),
+      .B_BIST_BM   (32'd0)
+  );
+
+  // same-word read and write: the macro has no conflict handling,
+  // so the write data is returned in place of the array output
+  always_ff @(posedge clk) begin
+    collision_q <= write_active & read_active & (write_address == read_address);
+    collision_data_q <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (collision_q) begin
+      read_data <= collision_data_q;
+    end else begin
+      read_data <= macro_dout;
+    end
+  end
+
+endmodule

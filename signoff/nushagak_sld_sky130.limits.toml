@@ -1,0 +1,11 @@
+kind = "block"
+kit = "sky130hd"
+cells = 200000
+
+[[goal]]
+figure = "bench_line_cycles"
+max = 544
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 24
