@@ -211,8 +211,10 @@ low, ``ring_shift``, ``ring_capture`` and ``ring_update`` are ignored.
 Configuration register
 ======================
 
-The ring register is 144 bits. Software shifts a configuration word in with
-bit 0 first out and bit 143 last in, then pulses ``ring_update``. Fields that
+The ring register is 144 bits. Software shifts a configuration word in bit 0
+first, so that after 144 shifts bit 0 of the word lies in bit 0 of the
+register, then pulses ``ring_update``. A captured status word comes out of
+``ring_out`` bit 0 first. Fields that
 a build with fewer than 8 lanes lacks are ignored.
 
 .. list-table::
@@ -289,7 +291,8 @@ load as 0.
      - An update is in progress; ``ring_update`` is ignored
    * - 1
      - ``core_active``
-     - The core is out of reset, as seen through a synchronizer
+     - The core is out of reset, as seen through a synchronizer, and a
+       status copy has arrived since the last reset of either domain
    * - 2
      - ``primed``
      - The integrator and noise memories are primed
@@ -319,7 +322,10 @@ load as 0.
      - Hit columns reported on ``det_hit``, modulo 65536
 
 Bits 2 to 47 come from the core through the status copy, which is at most 12
-``clk_ring`` periods old. Bits 0 and 1 are live.
+``clk_ring`` periods old with the clocks at their stated frequencies. Bits 0
+and 1 are live, as they stood before the capturing edge. While
+``rst_ring_n`` is low, and until the ring has left reset, ``ring_update`` is
+ignored.
 
 Meeting cases
 =============

@@ -65,7 +65,11 @@ A core reset alone returns every ``clk_core`` register to its reset value:
 the beat count, the priming state, the lane phases, the status, the active
 configuration (to the defaults in the interface specification) and the
 pipeline, so that every ``det_*`` output is 0 during the reset and stays 0
-until the first beat taken after it reaches the east port. The SRAMs keep
+until the first beat taken after it reaches the east port. The one exception
+is the status holding register, which keeps its value through the reset,
+because the ring may be copying it when the reset arrives. Clock gates stay
+open while the core is in reset, so that gated registers are clocked in
+reset as well. The SRAMs keep
 their contents but are not read again before they are primed. The ring
 domain is not affected. An update that is pending in the ring at a core
 reset stays pending and is applied after the reset, once the conditions of
@@ -136,7 +140,8 @@ Each case below sets its own sticky bit in the status word.
      - P returns to 0 by the 32-cycle timeout, or an early line starts
      - The beats already taken stand. Nothing else happens.
    * - gap
-     - a cycle without a beat while P is above 0
+     - a cycle without a beat while P is above 0, so a line that times out
+       also sets it
      - The line is no longer well formed, and its later beats report no hit.
        They stay active and still update the words that they reach.
    * - long line
@@ -481,7 +486,8 @@ request, and the core takes a fresh snapshot once the acknowledge has been
 withdrawn. The round repeats without pause, so the ring's copy is never more
 than 12 ``clk_ring`` periods older than the core's state. ``ring_capture``
 loads that copy in the same cycle, with the live busy bit and the ring's view
-of the core reset. During a core reset the copy keeps its last value and the
+of the core reset. The bound of 12 periods holds with ``clk_core`` at least
+twice as fast as ``clk_ring``, as it is at the stated frequencies. During a core reset the copy keeps its last value and the
 core-active bit reads 0; after the reset the copy shows the reset status
 within 12 ``clk_ring`` periods of the core leaving reset.
 
