@@ -1,0 +1,199 @@
+Floorplan
+=========
+
+Nushagak-SLD is laid out as one flat block on IHP SG13G2. Its fifteen
+two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 x 219.77 um)
+stand in four rows of four with their long edges running east to west.
+Their pins face two logic channels that run west to east, and the logic of
+each lane lies in the channel beside its own SRAM. The floorplan script
+(``flow/floorplan.tcl``) derives the core and the outline from the
+synthesized netlist, places the SRAMs into the slot map by a query on their
+instance paths, and stops when the map does not fit. Its settings are in
+``flow/settings/floorplan.tcl``.
+
+Core and outline
+----------------
+
+The core is sized so that the synthesized standard cells and the SRAMs fill
+62% of it:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{0.62}
+
+The outline is 1.6 times as wide as it is tall, and the core lies inside it
+with the same margin *m* on every side. With *H* the height of the outline,
+
+.. math::
+
+   (1.6\,H - 2m)(H - 2m) = A_\mathrm{core}
+
+is solved for *H*. The core width is then rounded up to whole sites
+(0.48 um) and the core height to whole rows (3.78 um). The margin is
+30.24 um, which is a whole number of sites and of rows, so the core corner
+lies on the placement grid and the margin stays even. The outline must
+stay within 7 mm2.
+
+The figures below are those of ``make place RUN=main`` (run record
+placement_62, see runs/) at LANES = 8.
+
+==============================  ======================
+Quantity                        Value
+==============================  ======================
+standard cells, synthesized     1,006,410 um2
+SRAMs (15)                      2,259,752 um2
+core                            2,921.76 x 1,806.84 um
+outline                         2,982.24 x 1,867.32 um
+outline area                    5.57 mm2
+==============================  ======================
+
+Slot map
+--------
+
+================  ===========  =========  ===============  ===============  ===============  ===============
+Row               Orientation  Pins face  Column 1 (west)  Column 2         Column 3         Column 4 (east)
+================  ===========  =========  ===============  ===============  ===============  ===============
+north             R0           channel A  lane 0           lane 1           lane 2           lane 3
+wall, north half  MX           channel A  exponential      boxcar           noise            free
+wall, south half  R0           channel B  history 3        history 2        history 1        history 0
+south             MX           channel B  lane 4           lane 5           lane 6           lane 7
+================  ===========  =========  ===============  ===============  ===============  ===============
+
+The LEF of the SRAM puts every signal pin on Metal2 along its bottom edge
+in R0. MX mirrors the macro about its horizontal axis and puts the pins on
+its top edge. The north row and the south half of the wall therefore face
+their pins south, and the north half of the wall and the south row face
+them north, so every pin edge faces a channel with the orientations of the
+table. The script matches each macro by its wrapper path (for example
+``g_lane[5].u_lane.u_accumulator_ram`` followed by ``u_macro``), accepting
+either separator, and stops when a slot or a macro is left unmatched. Lane
+slots may stay empty only when the lane count is below eight, and then from
+column 4 westwards.
+
+The north row touches the north core edge and the south row the south core
+edge. The two wall rows stand back to back, centred on the middle row line
+of the core. All four rows use the same columns, which start 60 um east of
+the west core edge (the west passage between the channels) and stand 5 um
+apart. East of column 4 an east strip of at least 80 um runs the full height
+of the core and takes whatever width is left. The map therefore needs
+
+.. math::
+
+   60 + 4 \times 685.49 + 3 \times 5 + 80 = 2{,}896.96\ \mathrm{um}
+
+of core width, against 2,921.76 um at 62%, so the strip is about 105 um
+wide.
+
+The plan's map had a passage of 120 um and a strip of 140 um. It needs
+3,016.96 um, which did not fit the core at 62% once the synthesized cell
+area (1.04 mm2) came in below the 1.3 mm2 of the size estimate; it fits only
+from about 58%. A trial placement at 58% left the passage at 0.4% and the
+strip at 1.4% cell density, so both serve as routing and pin space rather
+than as placement area. The map was therefore redrawn with the narrower
+passage and strip, which keeps every slot, orientation and channel of the
+plan (design review, F1).
+
+Halos, channels and keep-outs
+-----------------------------
+
+Placement rows are cut 2 um around every SRAM, and row pieces under 10 um
+are removed, so the 5 um gaps between the SRAMs of a row hold no cells.
+Along each pin edge, a band 15 um deep is kept at 70% density by a partial
+placement blockage. It leaves room for about one hold delay cell for each
+driven SRAM input, and the read-data registers of the SRAM wrapper are
+placed in it beside their DOUT pins, since the SRAM read binds the clock.
+The channels are about 464 um high.
+
+Pins
+----
+
+=============  ====================================================  ============================================
+Edge           Ports                                                 Range
+=============  ====================================================  ============================================
+west           ``clk_core``, ``rst_core_n``, ``pix_*``               beside the wall, within the west passage
+east           ``det_*``                                             300 um centred on the middle of the core
+north          ``clk_ring``, ``rst_ring_n``, ``ring_*``              above the east strip
+south          ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``  below the east strip
+=============  ====================================================  ============================================
+
+Pins on the east and west edges are on Metal3, those on the north and
+south edges on Metal4. Signals and clocks are routed on Metal2 to Metal5.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. The SRAM supplies ``VDD!`` and
+``VDDARRAY!`` join VDD and ``VSS!`` joins VSS.
+
+==========  =========  ========  ======  ========================================
+Layer       Direction  Width     Pitch   Role
+==========  =========  ========  ======  ========================================
+Metal1      east-west  0.44 um   row     cell rails
+Metal5      east-west  2 um      20 um   over each SRAM, crossing its Metal4 pins
+TopMetal1   north-south 6 um     80 um   straps, joined to the rails and Metal5
+TopMetal2   east-west  10 um     100 um  straps, which carry the block's pins
+==========  =========  ========  ======  ========================================
+
+VDD and VSS straps of one layer stand half a pitch apart, so no two
+TopMetal2 lines wider than 5 um run side by side within 5 um. The VDDARRAY
+pins cover the upper 166 um of each SRAM and some VDD pins only its lower
+47 um, so the Metal5 stripes cover the whole SRAM. The drop target of 3%
+per rail is judged by sign-off, and has not been judged yet.
+
+Scan
+----
+
+Every flop clocked by ``clk_core`` is swapped for the scan flop of the
+same drive after the floorplan and before the power grid, keeping its
+instance name. The 339 flops of the ``clk_ring`` domain stay plain. After
+global placement the flops are split into eight vertical bands of equal
+count. Each chain runs north along the west half of its band and south
+along the east half, so that both of its ends lie near the south edge,
+where the scan ports are. Synthesis ties ``scan_out`` low through one
+buffer per bit, and the stitch moves the input of that buffer to the last
+flop of the chain. A chain whose last flop would be a synchronizer's first
+stage has its last two flops exchanged. ``scan_en`` reaches every scan
+enable, and placement repair buffers it into a tree. ``scan_mode`` is held
+by case analysis in both modes.
+
+In run placement_62 the eight chains hold 1,321 or 1,322 flops each,
+10,574 in all.
+
+Placement
+---------
+
+``make place`` (run record placement_62) places the block at 62%.
+
+=========================================  ===========================
+Figure                                     Value
+=========================================  ===========================
+core                                       2,921.76 x 1,806.84 um
+outline                                    2,982.24 x 1,867.32 um (5.57 mm2)
+channels                                   464 um
+utilization after placement                66.9%
+worst setup slack, slow corner, ideal      +0.21 ns
+total negative slack                       0 ns
+=========================================  ===========================
+
+Timing is estimated from the placement at slow_1p08V_125C with scan flops,
+clock gates, 5% derates and the clock uncertainty in, and with ideal
+clocks. The SRAM read binds: DOUT arrives 6.92 ns after the clock (6.6 ns
+derated) and the scan flop that takes it needs 0.34 ns of setup. The SRAM
+clocks are to arrive 0.5 to 0.8 ns early once the clock tree is built,
+which is not counted here.
+
+Cell density by region (``flow/density.tcl``, cell area over row area):
+
+=====================  ========
+Region                 Density
+=====================  ========
+north lanes            0.392
+middle wall channels   0.485
+south lanes            0.399
+west passage           0.004
+east strip             0.020
+=====================  ========
+
+The placer leaves the west passage and the east strip almost empty. The
+input registers, the integrator arithmetic and the output stages are
+drawn into the channels by their fan-out.

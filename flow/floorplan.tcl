@@ -1,0 +1,200 @@
+source flow/libraries.tcl
+source flow/settings/floorplan.tcl
+set run $::env(FLOW_RUN)
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_folder/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_verilog $::env(NETLIST)
+link_design nushagak_sld
+source flow/timing.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline is 1.6 times as wide as tall, with the core inside at an even margin
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set margin $core_margin
+set a $outline_aspect
+set b [expr {-2.0 * $margin * ($a + 1.0)}]
+set c [expr {4.0 * $margin * $margin - $core_target}]
+set outline_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_width [expr {ceil(($a * $outline_height - 2.0 * $margin) / $site_width) * $site_width}]
+set core_height [expr {ceil(($outline_height - 2.0 * $margin) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.3f" $cell_area $macro_area $utilization]
+puts [format "floorplan: core %.2f x %.2f um (%.0f um2), outline %.2f x %.2f um (%.0f um2, ratio %.3f)" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# slot map against the core
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$margin + $core_width}]
+set core_ury [expr {$margin + $core_height}]
+set master [[ord::get_db] findMaster $macro_master]
+set macro_width [expr {double([$master getWidth]) / $dbu}]
+set macro_height [expr {double([$master getHeight]) / $dbu}]
+set wall_west [expr {$core_llx + $west_passage}]
+set columns_width [expr {4 * $macro_width + 3 * $column_gap}]
+set map_width [expr {$west_passage + $columns_width + $east_strip}]
+set channel [expr {($core_height - 4 * $macro_height) / 2.0}]
+puts [format "floorplan: slot map needs %.2f um of width, core has %.2f; channels %.2f um high" \
+  $map_width $core_width $channel]
+if {$map_width > $core_width || $channel < $min_channel} {
+  error [format "floorplan: the slot map does not fit the core (width %.2f of %.2f um, channels %.2f um, least %.2f); redraw the map" \
+    $map_width $core_width $channel $min_channel]
+}
+
+proc snap {value step origin} {
+  expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+set wall_middle [snap [expr {$core_lly + $core_height / 2.0}] $row_height $core_lly]
+set north_bottom [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly) / $row_height) * $row_height}]
+set row_bottoms [list \
+  $north_bottom \
+  $wall_middle \
+  [expr {$wall_middle - $macro_height}] \
+  $core_lly]
+
+# find each wrapper's macro by its path
+proc path_pattern {path} {
+  set pattern [string map {. {[./]} [ {\[} ] {\]}} $path]
+  return "^${pattern}\[./\]u_macro\$"
+}
+
+set placed {}
+set slot_table {}
+set empty_lanes {}
+foreach row $slot_rows bottom $row_bottoms {
+  lassign $row row_name orientation paths
+  for {set column 0} {$column < 4} {incr column} {
+    set path [lindex $paths $column]
+    if {$path eq ""} {
+      continue
+    }
+    set found {}
+    foreach inst $macros {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp [path_pattern $path] $name]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] > 1} {
+      error "floorplan: slot $row_name/$column ($path) matches [llength $found] macros"
+    }
+    if {![llength $found]} {
+      if {[regexp {^g_lane\[(\d+)\]} $path -> lane]} {
+        lappend empty_lanes $lane
+        puts "floorplan: slot $row_name/$column ($path) stays empty"
+        continue
+      }
+      error "floorplan: no macro for slot $row_name/$column ($path)"
+    }
+    set inst [lindex $found 0]
+    set x [snap [expr {$wall_west + $column * ($macro_width + $column_gap)}] $site_width $core_llx]
+    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    lappend slot_table [list $row_name $column $orientation [format %.3f $x] [format %.3f $bottom] [$inst getName]]
+  }
+}
+foreach inst $macros {
+  if {$inst ni $placed} {
+    error "floorplan: macro [$inst getName] has no slot"
+  }
+}
+
+# lanes empty from column 4 westwards
+set count [expr {8 - [llength $empty_lanes]}]
+foreach lane $empty_lanes {
+  if {$lane < $count / 2 || ($lane >= 4 && $lane < 4 + $count / 2)} {
+    error "floorplan: lane $lane is missing out of order"
+  }
+}
+
+# no rows under the macros or in their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# loose bands along the pin edges
+foreach entry $slot_table {
+  lassign $entry row_name column orientation x y name
+  set x2 [expr {$x + $macro_width}]
+  if {$orientation eq "R0"} {
+    set band_top [expr {$y - $macro_halo}]
+    set band [list $x [expr {$band_top - $pin_band_depth}] $x2 $band_top]
+  } else {
+    set band_bottom [expr {$y + $macro_height + $macro_halo}]
+    set band [list $x $band_bottom $x2 [expr {$band_bottom + $pin_band_depth}]]
+  }
+  create_blockage -region $band -max_density $pin_band_density
+}
+
+# pins by edge
+set wall_bottom [lindex $row_bottoms 2]
+set wall_top [expr {[lindex $row_bottoms 1] + $macro_height}]
+set strip_west [expr {$core_urx - $east_strip}]
+set middle [expr {$core_lly + $core_height / 2.0}]
+set half_span [expr {$detection_pin_span / 2.0}]
+set regions [dict create \
+  west [format "left:%.2f-%.2f" $wall_bottom $wall_top] \
+  east [format "right:%.2f-%.2f" [expr {$middle - $half_span}] [expr {$middle + $half_span}]] \
+  north [format "top:%.2f-%.2f" $strip_west $core_urx] \
+  south [format "bottom:%.2f-%.2f" $strip_west $core_urx]]
+dict for {side names} $pin_sides {
+  set_io_pin_constraint -pin_names [get_ports $names] -region [dict get $regions $side]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+write_db $run/floorplan.odb
+write_def $run/floorplan.def
+
+set report [open $run/floorplan.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "core_um %.2f %.2f" $core_width $core_height]
+puts $report [format "die_um %.2f %.2f" $die_width $die_height]
+puts $report [format "map_width_um %.2f" $map_width]
+puts $report [format "channel_um %.2f" $channel]
+foreach entry $slot_table {
+  puts $report "slot $entry"
+}
+close $report

@@ -1,0 +1,13 @@
+source flow/libraries.tcl
+set run $::env(FLOW_RUN)
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_folder/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $run/placed.def
+
+save_image -width 2000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $run/placed.png
