@@ -432,10 +432,16 @@ are tied to 1 and the bit masks enable all bits. On sky130 it instantiates
 Its read data comes after the falling edge and is caught by the same
 register at the next rising edge.
 
-A well-formed stream never reads and writes one word in the same cycle.
-Where a malformed stream does, the wrapper returns the data being written as
-the read data, so no unknown value enters the pipeline. In scan test
-(``scan_mode`` high) the memory enables are held low.
+A well-formed stream never reads and writes one word in the same cycle:
+within a line every pending write lies below P. A malformed one can, when
+an early line cuts a line of at most four beats and its count meets the
+pending writes. The beats that make such reads are those of the early line,
+which is not active, so the read data is never used. The macro has no
+conflict handling, so the wrapper does not issue a read of the word being
+written, and returns 0 for it, which keeps unknown values out of the
+pipeline and leaves the write undisturbed. The selection follows the read
+data register, so the macro output still drives only that register. In scan
+test (``scan_mode`` high) the memory enables are held low.
 
 Configuration ring
 ==================

@@ -11,12 +11,16 @@ module sram_2p_512x32 (
 
   logic        write_active;
   logic        read_active;
+  logic        collision;
   logic [31:0] macro_dout;
+  logic [31:0] dout_q;
   logic        collision_q;
-  logic [31:0] collision_data_q;
+  logic        collision_late_q;
 
+  // a read of the word being written is not issued and reads as 0
   assign write_active = write_enable & ~test_mode;
-  assign read_active = read_enable & ~test_mode;
+  assign collision = write_active & read_enable & (write_address == read_address);
+  assign read_active = read_enable & ~test_mode & ~collision;
 
   // port 0 writes, port 1 reads; read data follows the falling edge
   // and is caught by the rising edge after it, as on the other kit
@@ -34,17 +38,13 @@ module sram_2p_512x32 (
       .dout1  (macro_dout)
   );
 
+  // read data register, fed by the macro alone
   always_ff @(posedge clk) begin
-    collision_q <= write_active & read_active & (write_address == read_address);
-    collision_data_q <= write_data;
+    dout_q <= macro_dout;
+    collision_q <= collision;
+    collision_late_q <= collision_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (collision_q) begin
-      read_data <= collision_data_q;
-    end else begin
-      read_data <= macro_dout;
-    end
-  end
+  assign read_data = collision_late_q ? 32'd0 : dout_q;
 
 endmodule
