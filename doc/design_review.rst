@@ -156,3 +156,13 @@ plusargs (see the verification plan, Nushagak-SLD verification).
      - The ring domain keeps a status copy refreshed without pause, at most
        12 ring periods old; a capture loads it in the same cycle.
      - ``test=config``
+   * - F1
+     - At the first synthesis the plan's slot map (120 um passage, four
+       columns, 140 um strip, 3,016.96 um) did not fit the 2,935.68 um core
+       that 62% utilization gives, because the cell area came in below the
+       estimate.
+     - serious
+     - Map redrawn with a 60 um west passage and an east strip of at least
+       80 um taking the rest; slots, orientations and channels are kept. A
+       trial at 58% had shown both regions nearly empty of cells.
+     - Floorplan check in CI; run records placement_58 and placement_62.

@@ -82,7 +82,12 @@ of the core and takes whatever width is left. The map therefore needs
    60 + 4 \times 685.49 + 3 \times 5 + 80 = 2{,}896.96\ \mathrm{um}
 
 of core width, against 2,921.76 um at 62%, so the strip is about 105 um
-wide.
+wide. The margin is 25 um, which the core keeps as long as the synthesized
+cell area stays above about 952,000 um2, 5% below the present figure. The
+map needs four columns whatever the lane count, since the wall holds seven
+SRAMs, so a build with fewer than eight lanes needs a map of its own; at
+62% and 1.6:1 the core is narrower than 2,897 um for every lane count below
+eight.
 
 The plan's map had a passage of 120 um and a strip of 140 um. It needs
 3,016.96 um, which did not fit the core at 62% once the synthesized cell

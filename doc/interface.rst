@@ -205,7 +205,9 @@ Resets
      - third ``clk_ring`` rising edge with ``rst_ring_n`` high
      - ``ring_out`` 0
 
-While ``rst_core_n`` is low, ``pix_*`` are ignored. While ``rst_ring_n`` is
+The first edge that takes a transfer is one edge later when the port rises
+within the synchronizer's recovery window before an edge. While
+``rst_core_n`` is low, ``pix_*`` are ignored. While ``rst_ring_n`` is
 low, ``ring_shift``, ``ring_capture`` and ``ring_update`` are ignored.
 
 Configuration register
@@ -316,7 +318,7 @@ load as 0.
      - Updates applied since the core reset, modulo 256
    * - 31:16
      - ``line_count``
-     - In-phase line starts, modulo 65536
+     - In-phase and restarted line starts, modulo 65536
    * - 47:32
      - ``hit_count``
      - Hit columns reported on ``det_hit``, modulo 65536
@@ -338,20 +340,22 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Case
      - Outcome
    * - SRAM read and write of one word in one cycle
-     - The read returns the data being written. A well-formed stream never
-       does this.
+     - The read is not issued and returns 0. Only an early line that cuts a
+       line of at most four beats does this, and its beats are not active.
    * - Update request against a line start
-     - The copy waits until P is 0 and no beat has been sampled for 24
-       cycles. A beat sampled at the copying edge uses the new
+     - The copy waits until P is 0 and no active beat has been sampled for
+       24 cycles. A beat sampled at the copying edge uses the new
        configuration. No line is processed with two configurations.
    * - Update request while a line is in the pipeline
      - The copy waits for the line to leave; in a stream 544 cycles apart it
-       comes in the last 8 cycles before the next line.
+       comes at one of the last nine edges up to the next line start.
    * - Update request with no traffic
      - Copied within a few cycles of the synchronized request.
    * - ``ring_update`` while busy
      - Ignored. The shadow register and the request are unchanged; the busy
-       bit shows why.
+       bit shows why. Busy lasts until the acknowledge has been withdrawn,
+       so an update on the first cycle after busy clears is taken as a new
+       request.
    * - ``ring_capture`` and ``ring_shift`` on one edge
      - The capture wins and no shift happens.
    * - ``ring_update`` with ``ring_shift`` or ``ring_capture``
@@ -364,7 +368,9 @@ Where two requests meet on one resource, the outcome is as follows.
        is recorded.
    * - Ring reset during an update
      - The update is applied whole or not at all. The applied-update count,
-       read after the reset, tells which.
+       read after the reset once ``core_active`` is 1, tells which, because
+       the ring copies status only from a round started after it left
+       reset.
    * - Core reset during an update
      - The active configuration returns to the defaults. An update whose
        request is still raised when the core leaves reset is applied then.
@@ -377,18 +383,23 @@ Where two requests meet on one resource, the outcome is as follows.
      - Each domain behaves as for its own reset. The shadow register keeps
        its contents.
    * - Early line
-     - Counted and forwarded; writes nothing and reports no hit. The line
-       before it is counted short.
+     - Sets ``early_line`` and is forwarded; writes nothing and reports no
+       hit. The line before it sets ``short_line``.
+   * - Restarted line (a line start that finds P above 0 after three or more
+       cycles without a beat)
+     - Sets ``early_line``; beat 0 is not active, beats 1 to 511 are
+       processed as in an in-phase line. The line before it sets
+       ``short_line``.
    * - Extra beats after beat 511
-     - Forwarded and counted as a long line; they neither advance the beat
-       count nor write any SRAM. A line start that follows is in phase.
+     - Forwarded and set ``long_line``; they neither advance the beat count
+       nor write any SRAM. A line start that follows is in phase.
    * - Gap inside a line
      - Later beats of the line keep their place and update their words, but
        report no hit.
    * - Line that stops short
      - P returns to 0 32 cycles after the last beat; the beats taken stand.
    * - Beat outside a line
-     - Forwarded and counted; nothing else.
-   * - Fault after a line has partly left
+     - Forwarded and sets ``outside_beat``; nothing else.
+   * - Gap after a line has partly left
      - Hits already reported stand; the first suppressed beat is the first
-       one sampled after the cycle in which the fault was sampled.
+       one sampled after the cycle in which the gap was sampled.

@@ -50,8 +50,10 @@ the configuration ring only. The two clocks are asynchronous.
 asynchronously and released through a two-stage synchronizer in its own
 domain, so the logic leaves reset at the second rising edge of its clock
 after the port rises. The first edge at which the block acts on its inputs
-is therefore the third rising edge with the reset port high. A beat or a
-ring command sampled at that edge is taken.
+is therefore the third rising edge with the reset port high, provided that
+the port rises at least the synchronizer's recovery time before the first
+of those edges; otherwise it is one edge later. A beat or a ring command
+sampled at that edge is taken.
 
 Each reset must be held low for at least 8 ``clk_ring`` periods (320 ns),
 which covers both synchronizers and every request and acknowledge of the
@@ -64,13 +66,16 @@ Core reset
 A core reset alone returns every ``clk_core`` register to its reset value:
 the beat count, the priming state, the lane phases, the status, the active
 configuration (to the defaults in the interface specification) and the
-pipeline, so that every ``det_*`` output is 0 during the reset and stays 0
-until the first beat taken after it reaches the east port. The one exception
+pipeline, so that every ``det_*`` output is 0 during the reset.
+``det_valid``, ``det_hit``, ``det_score`` and ``det_drift`` stay 0 until the
+first beat taken after the reset reaches the east port, while
+``det_line_start`` and ``det_pixel`` carry what was sampled 23 cycles
+earlier, as on every cycle. The one exception
 is the status holding register, which keeps its value through the reset,
 because the ring may be copying it when the reset arrives. Clock gates stay
 open while the core is in reset, so that gated registers are clocked in
-reset as well. The SRAMs keep
-their contents but are not read again before they are primed. The ring
+reset as well. The SRAMs keep their contents, and their read data is
+replaced by the priming values until priming ends. The ring
 domain is not affected. An update that is pending in the ring at a core
 reset stays pending and is applied after the reset, once the conditions of
 `Configuration update`_ hold.
@@ -84,7 +89,10 @@ reset. The shadow register has no reset and keeps its contents, and the
 active configuration in the core is not changed. An update that is pending
 at a ring reset is either applied whole or not applied at all, never in part.
 Software tells which by the applied-update count of the status word, read
-after the reset.
+after the reset once ``core_active`` is 1. The ring takes a status copy only
+from a round that the core starts after the ring has left reset: a status
+request that is already raised when the ring leaves reset is acknowledged
+without a copy, and ``core_active`` rises with the first copy that follows.
 
 Data path
 =========
@@ -110,15 +118,21 @@ only as follows.
 A beat with ``pix_line_start`` low while P is 0 belongs to no line. It
 neither advances P nor writes an SRAM.
 
-A line is *in phase* when its ``pix_line_start`` beat finds P at 0, and
-*early* otherwise. An in-phase line is *well formed* when its 512 beats
-arrive on 512 consecutive cycles. The camera sends well-formed lines at
-least 544 cycles apart, which is the throughput the block sustains with no
-backpressure.
+A line is *in phase* when its ``pix_line_start`` beat finds P at 0. A line
+whose start finds P above 0 is *restarted* when at least three cycles
+without a beat come right before its start, and *early* otherwise. An
+in-phase line is *well formed* when its 512 beats arrive on 512 consecutive
+cycles. The camera sends well-formed lines at least 544 cycles apart, which
+is the throughput the block sustains with no backpressure.
 
-Only the beats of in-phase lines are *active*. An active beat updates the
-SRAM words that it reaches and produces scores. Every other beat is
-forwarded and takes part in nothing else.
+The beats of in-phase lines and beats 1 to 511 of restarted lines are
+*active*. An active beat updates the SRAM words that it reaches and produces
+scores. Every other beat is forwarded and takes part in nothing else. Beat 0
+of a restarted line read the word at the old P, so it is not active; the
+three quiet cycles before it let every write of the interrupted line land
+before beat 1 reads. In-phase and restarted lines alike advance the lane
+phases, the line count and the warm-up counts; a restarted line is never
+well formed.
 
 Malformed streams
 -----------------
@@ -133,9 +147,9 @@ Each case below sets its own sticky bit in the status word.
      - Effect
    * - early line
      - a ``pix_line_start`` beat finds P above 0
-     - The line restarts at beat 0 as stated above, but none of its beats is
-       active: it writes no SRAM and reports no hit. The interrupted line is
-       also short.
+     - The line starts at beat 0 as stated above. An early line has no
+       active beat: it writes no SRAM and reports no hit. A restarted line
+       loses only its beat 0. The interrupted line is also short.
    * - short line
      - P returns to 0 by the 32-cycle timeout, or an early line starts
      - The beats already taken stand. Nothing else happens.
@@ -152,12 +166,15 @@ Each case below sets its own sticky bit in the status word.
      - any other beat with ``pix_line_start`` low and P at 0
      - The beat belongs to no line.
 
-Hits are suppressed from the fault onwards. The first beat whose hits are
-suppressed is the first beat sampled after the cycle in which the fault is
-sampled; for an early line it is the line's first beat. Earlier beats of the
-same line have usually left the block already, so their hits stand. A
-downstream consumer that rejects whole lines must do so from the status bits
-or from its own count of beats.
+Within a line, hits are suppressed from a gap onwards. Each line carries a
+fault flag, cleared at its start and set by the first cycle without a beat
+while P is above 0; a beat reports no hit once the flag is set, so the first
+suppressed beat is the first one sampled after the cycle in which the gap
+is sampled. Earlier beats of the same line have usually left the block
+already, so their hits stand. A downstream consumer that rejects whole lines
+must do so from the status bits or from its own count of beats. Beats
+outside a line and the beats of early lines are not active and report no
+hit; they do not touch the fault flag of the line that follows.
 
 Because a word is written only by an active beat that reaches it, every
 word's sums stay consistent with the lines that actually wrote it.
@@ -181,12 +198,13 @@ Priming and warm-up
 -------------------
 
 The SRAMs have no reset. After a core reset the integrator and noise state
-is *unprimed*. While it is unprimed, every in-phase line is a priming line:
+is *unprimed*. While it is unprimed, every in-phase or restarted line is a priming line:
 its beats take the read data of every SRAM as the priming values below, in
 place of what was read, and go through the ordinary arithmetic, whose
 results are written. The state becomes primed at the end of the first
 priming line that is well formed. A priming line that is not well formed
-leaves the state unprimed, and the next in-phase line primes again.
+leaves the state unprimed, and the next in-phase or restarted line primes
+again.
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +228,15 @@ writes B = 256 x, S = 8 x, the history as x and A = 0, and the noise becomes
 
 Each lane is primed in the same way on its own. A lane is unprimed after a
 core reset and whenever the configuration disables it. While a lane is
-enabled and unprimed, each in-phase line reads its accumulator as 0. The
+enabled and unprimed, each in-phase or restarted line reads its accumulator
+as 0. The
 lane becomes primed at the end of the first well-formed line that it takes
 part in while enabled.
 
 Hits are suppressed during warm-up: for the priming line and the 8 in-phase
-lines that start after the integrator is primed, and for each lane on its
-own priming line and the 8 in-phase lines that start after it is primed. A
+or restarted lines that start after the integrator is primed, and for each
+lane on its own priming line and the 8 such lines that start after it is
+primed. A
 lane in warm-up, or disabled, takes no part in the drift maximum.
 
 Arithmetic
@@ -275,7 +295,7 @@ scores like a bright one.
 
 Lane phase. Each lane holds a 6-bit phase f and has a signed slope s from the
 configuration, in units of 1/64 column per line, clamped to -64..64. At each
-in-phase line start (including priming lines):
+in-phase or restarted line start (including priming lines):
 
 .. code-block:: none
 
@@ -286,12 +306,15 @@ in-phase line start (including priming lines):
 d is the whole-column shift that the lane applies for the whole line. The
 phase uses the slope of the configuration in effect for the line. Phases
 advance for every lane, enabled or not, and are reset to 0 by a core reset.
+They are kept with the line state, outside the lanes' gated clocks.
 
 With two columns a word, an odd shift straddles two words. For d = +1 the
 lane takes the high half of the previous beat's word and the low half of
-its own; for d = -1, the high half of its own word and the low half of the
-next word, which is the word read on the cycle after the beat (the beat
-count is then one higher, whether or not a beat arrives).
+its own. Column 2p-1 reads 0 at beat 0 (the tap edge) and at beat 1 of a
+restarted line, whose beat 0 read the wrong word. For d = -1 the lane takes
+the high half of its own word and the low half of the next word. Below beat
+511 the next word is the one read on the cycle after the beat, at P = p+1,
+whether or not a beat arrives; at beat 511, column 1024 reads 0.
 
 CFAR test. For lane l, column c of slot s:
 
@@ -307,7 +330,8 @@ CFAR test. For lane l, column c of slot s:
    cand   = z when hit and the lane is enabled and out of warm-up, else 0
 
 The sums count columns through neighbouring slots, and p is the beat index of
-slot s. With 16 reference cells on each side, ``alpha`` is the threshold
+slot s. Slots beyond the line's own beats lie beyond a tap edge in a
+well-formed line, where the one-sided rule leaves them out. With 16 reference cells on each side, ``alpha`` is the threshold
 factor in units of 1/32 of the mean reference cell.
 
 Drift and column maxima. For each column:
@@ -321,6 +345,9 @@ Drift and column maxima. For each column:
 M(c - 1) and M(c + 1) are the neighbours through the slots, so the even
 column of slot s is compared with the odd column of slot s-1, and the odd
 column with the even column of slot s+1. A plateau reports its last column.
+A line at the camera's spacing has idle slots, with M = 0, on both sides;
+only lines that follow one another within a cycle are compared across their
+boundary.
 
 Outputs. For the two columns of a slot, at L = 23 cycles after its beat was
 sampled:
@@ -334,8 +361,8 @@ sampled:
 
 i is 0 for the even column and 1 for the odd one. det_score and det_drift are
 defined on every cycle, with or without a hit. A hit is suppressed when the
-slot's beat is not active, when the integrator is in warm-up, and from a
-fault of its line onwards.
+slot's beat is not active, when the integrator is in warm-up, and when the
+fault flag of its line is set.
 
 Pipeline
 --------
@@ -372,7 +399,8 @@ gives what each stage's registers hold; it is the contract between the units.
      - CFAR look-ahead: nine slots of z, so that the right reference cells of
        the slot in stage 16 are present
    * - 17
-     - left and right sums
+     - left and right sums; the scores of the slots that have left stage 16
+       are kept through stage 25 for the left sums
    * - 18
      - threshold products
    * - 19
@@ -382,7 +410,8 @@ gives what each stage's registers hold; it is the contract between the units.
    * - 22
      - M and D of the slot, waiting for the next slot's M
    * - 23
-     - column maximum into the output register
+     - column maximum into the output register; the full M of the slot's
+       odd column is kept for the next slot's comparison
 
 Reads lead writes by four cycles, so a word of line n-1 is always read
 before line n overwrites it, including the shifted reads at words 0 and 511.
@@ -464,19 +493,24 @@ Configuration update
 --------------------
 
 An update raises a request that a two-stage synchronizer carries to
-``clk_core``. The block is busy from the update edge until the core's
-acknowledge has returned through a two-stage synchronizer and the request
-has been withdrawn, so the shadow register is stable for as long as the core
-may copy it.
+``clk_core``. The block is busy from the update edge until the whole
+four-phase handshake has completed: the core's acknowledge has returned
+through a two-stage synchronizer, the request has been withdrawn, and the
+acknowledge has been seen withdrawn in turn. The shadow register is
+therefore stable for as long as the core may copy it, and a new request can
+never be taken for the old acknowledge.
 
 The core copies the whole shadow register into its active configuration at
-the first edge at which the request is seen, P is 0 and no beat has been
-sampled for the last 24 cycles. A line is therefore always processed with
-one configuration. In a stream of well-formed lines 544 cycles apart this
-edge falls in the last 8 cycles before the next line start. When the camera
-is stopped it comes within a few cycles of the request. A beat sampled at the
-copying edge is processed with the new configuration. The configuration
-registers are clock-gated and change only at that edge.
+the first edge at which the request is seen, P is 0 and no active beat has
+been sampled for the last 24 cycles. After a core reset the count starts as
+if 24 quiet cycles had passed. Beats that are not active use no
+configuration, so long lines and beats outside a line do not hold the copy
+off. A line is therefore always processed with one configuration. In a
+stream of well-formed lines 544 cycles apart the copy can come at any of
+the last nine edges up to and including the next line start. When the
+camera is stopped it comes within a few cycles of the request. A beat
+sampled at the copying edge is processed with the new configuration. The
+configuration registers are clock-gated and change only at that edge.
 
 An update with ``clear_status`` set also clears the sticky error bits and the
 line and hit counts at the same edge. Every copy adds one to the applied

@@ -1,0 +1,234 @@
+Own checks
+==========
+
+The sign-off command runs the testbench on the RTL and on the netlists and
+proves the final netlist against the synthesized one. Four short checks of
+the project cover what it leaves out: a four-state simulation from an unknown
+start, a shift through every scan chain of the placed netlist, the sky130
+reference of requirement 9, and an equivalence proof of each IHP netlist
+against the RTL. Each is a make target that works in ``build/checks/``.
+
+A check fails when a tool exits with an error, when a log lacks the line
+that states its verdict, or when an input is missing, so a check that cannot
+run never passes. Every check has a second target, named with ``-fault``,
+that plants one fault in a copy of its input under ``build/checks/`` and
+passes only if the check fails on that copy for the expected reason. The
+generators of the faulty copies are kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Target
+     - Runs
+     - Fails when
+     - Planted fault
+   * - ``four-state``
+     - ``four_state_tb`` on the RTL, then on the synthesized IHP netlist,
+       in four-state simulation from an unknown start
+     - a control output is unknown in any cycle after the resets have acted,
+       or a data output once the first beat has left
+     - the flip-flop that drives ``det_valid`` holds its own value and has no
+       reset (``unreset_output.py``)
+   * - ``scan-shift``
+     - chain tracing on the placed, stitched netlist, then ``scan_shift_tb``
+       with shift at 25 MHz
+     - a chain does not reproduce its ``scan_in`` exactly its length later,
+       a scan flop is on no chain, or the chain lengths differ by more than
+       one
+     - chain 3 with its middle flop's scan enable tied low, and chain 5 with
+       its middle flop's scan input tied low (``break_chain.py``)
+   * - ``sky130-reference``
+     - the cell check on the sky130 netlist, then every run of
+       ``nushagak_sld_tb`` on that netlist
+     - an instance is neither a ``sky130_fd_sc_hd`` cell nor the SRAM, or a
+       run does not end in ``BENCH PASS``, or a latency other than 23 cycles
+       is printed
+     - one ``and2`` cell left as a generic AND gate
+       (``unmapped_cell.py``), and ``det_valid`` without reset
+   * - ``eqcheck``, ``eqcheck-placed``
+     - an equivalence proof of the synthesized and of the placed IHP
+       netlist against the RTL
+     - the checker gives any exit status but 0
+     - one ``and2`` gate that feeds a flip-flop turned into an ``or2``
+       (``swap_gate.py``)
+
+The commands of the simulator, the synthesis tool and the equivalence
+checker stand in ``tools/checks.mk``, which the top-level Makefile includes.
+The scripts in ``checks/`` call only open tools.
+
+Four-state simulation
+---------------------
+
+``four_state_tb`` drives the block from time 0 with every register and SRAM
+word unknown and both reset ports unknown for one cycle. It then holds both
+resets low for the minimum length of 8 ``clk_ring`` periods and releases
+them together. The traffic that follows is chosen to reach every path that
+could carry an unknown value to a port:
+
+* a configuration shifted into the ring and applied, and three status reads;
+* a priming line and a well-formed line, 544 cycles apart;
+* an early line, which starts at beat 100 of the line before it;
+* a gap of three cycles at beat 200;
+* a line start, beat 1, two idle cycles and an early line start, so that
+  word 1 of every SRAM is read and written at the same edge;
+* a beat outside a line, and a long line of 514 beats;
+* a short line that times out, followed by a well-formed line;
+* a core reset alone in the middle of a line, and a line after it.
+
+``det_valid``, ``det_line_start`` and ``det_hit`` are sampled at every
+falling edge of ``clk_core`` from the first rising edge after the resets are
+asserted, and ``ring_out`` at every falling edge of ``clk_ring`` from the
+first rising edge of that clock. ``det_score``, ``det_drift`` and
+``det_pixel`` are sampled from 23 cycles after the first beat is taken. Any
+bit that is X or Z is an error. The testbench also reads the status word
+after the malformed lines and requires the sticky bits 3 to 7 to be set, so
+that the traffic is known to have reached the cases above, and it fails if
+fewer than 1,000 cycles of each kind were checked.
+
+The netlist runs with the kit's cell and SRAM models and with specify blocks
+off.
+
+Scan shift
+----------
+
+The placed database is written out as Verilog by OpenROAD from the DEF that
+the placement stage leaves beside it, with filler and decap cells left out.
+``checks/scan_chains.py`` then follows each chain from ``scan_in[i]``
+through the scan input (SCD) of every scan flop, across any buffers and
+inverters that repair has put on the chain, to ``scan_out[i]``. It counts the
+flops and the inversions, and fails if a chain forks, stops short, meets a
+flop twice or ends at another chain's output. It also fails if a scan flop of
+the netlist lies on no chain, or if the longest and shortest chains differ by
+more than one flop.
+
+``scan_shift_tb`` takes the traced lengths and polarities as plusargs and
+holds ``scan_mode`` and ``scan_en`` high and ``rst_core_n`` inactive, with
+``clk_core`` at 25 MHz. It shifts random bits into all eight chains at once,
+with a run of 48 ones and a run of 48 zeros after the longest chain has
+filled, for twice the longest chain plus 192 cycles. ``scan_out[i]`` is read
+half a period after each shift edge and must equal the bit sent exactly the
+chain's length earlier, inverted where the chain inverts. Because the bits
+are random, a chain that is one flop longer or shorter than traced fails at
+once. Each chain must also show both a rising and a falling output.
+
+Capture, the ``clk_ring`` domain (which is off the chains) and the timing of
+the shift paths are not judged here. The placed netlist has no clock tree
+yet, and the simulation has no delays.
+
+sky130 reference
+----------------
+
+``checks/sky130_cells.py`` reads the flat sky130 netlist and fails on any
+instance whose cell is not named in the ``sky130_fd_sc_hd`` Liberty or is
+not the SRAM ``sky130_sram_2kbyte_1rw1r_32x512_8``, on a second module, and
+on an assignment that holds logic. The testbench then runs on that netlist,
+unchanged, once for each entry of the bench's plusargs in the design
+description, with the kit's functional cell models (``FUNCTIONAL`` defined
+and ``UNIT_DELAY`` empty), its primitives and its SRAM model.
+``checks/bench_results.py`` requires every run to have exited with 0 and to
+end in ``BENCH PASS``, at least one run to print ``FIGURE latency_cycles``,
+and every such figure to be 23, the latency of the IHP build.
+
+The kit's SRAM model prints every access. It runs from a copy under
+``build/checks/`` with its ``VERBOSE`` parameter at 0.
+
+The sign-off configuration of the reference, ``signoff/nushagak_sld_sky130.toml``,
+names the synthesized netlist alone. Of the groups that a reference without
+decks can run, only the checks that read the sources or the synthesized
+netlist have something to judge, and ``make sky130-signoff`` runs them:
+``design``, ``bench``, ``gatesim``, ``size`` and ``goals``. ``gatesim``
+passes every run on the synthesized netlist from three random starts and
+from all ones, but its item for the final netlist cannot run without a
+routed database and fails. ``equiv``, ``rtl``, ``structure`` and
+``crossings`` compare or read the final netlist, the timing group needs
+extracted parasitics, and the layout group a placed and routed database, so
+none of them can judge a reference that is never laid out.
+
+Equivalence
+-----------
+
+Synthesis writes a word-level reference of the RTL as the design
+description lists it, with ``scan_out`` removed, and the netlist is copied
+with ``scan_out`` turned into an internal wire, because scan insertion
+rewires those outputs. The intermediate stages that synthesis writes are
+given to the checker as hints. The proof runs with both clocks,
+``clk_core`` and ``clk_ring``, named, with ``scan_en`` held at 0, and with
+unknown values of the reference free to take any value, since the only
+unknown values there are the unreachable defaults of one-hot multiplexers.
+The checker refuses inputs in its working folder and paths through a
+symbolic link, so it runs in the real path of its folder with its inputs in
+``in/``. The wall-clock budget is 1,800 s (``EQUIVALENCE_WALL_S``). Only
+exit status 0 passes.
+
+With two clocks the rule against pulses on clocks and resets is off, so
+glitches and the clock-domain crossings are not judged here. The shift path
+of the placed netlist is not proved, because ``scan_en`` is held low, and is
+covered by the scan shift simulation instead.
+
+Results
+-------
+
+The runs below used the netlists of the RTL with the SRAM wrappers that
+return 0 for a same-word read, at eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Target
+     - Result
+     - Run time
+     - Folder
+   * - ``four-state``
+     - No unknown output on RTL or netlist in 4,892 checked cycles each.
+       The status word reads ``0801fe``.
+     - 3 s
+     - ``four_state/``
+   * - ``four-state-fault``
+     - Fails, with ``det_valid`` unknown from the first checked cycle.
+     - 3 s
+     - ``four_state/``
+   * - ``scan-shift``
+     - 8 chains of 1,321 or 1,322 flops (10,574 in all), none inverting,
+       with every bit matched.
+     - 8 s
+     - ``scan_shift/``
+   * - ``scan-shift-fault``
+     - Fails on both copies. Chain 3 mismatches on all 1,515 compared bits,
+       and chain 5 ends after 661 flops without reaching ``scan_out[5]``.
+     - 12 s
+     - ``scan_shift/``
+   * - ``sky130-reference``
+     - 53,443 instances of 182 cells, 15 of them SRAMs, all mapped. All 8
+       runs end in ``BENCH PASS``, and the workload prints a latency of 23.
+     - 91 s
+     - ``sky130_reference/``
+   * - ``sky130-reference-fault``
+     - Fails on both copies, with one unmapped ``$_AND_``, and with the
+       workload run ending in ``BENCH FAIL`` as no beat reaches the east
+       port.
+     - 5 s
+     - ``sky130_reference/``
+   * - ``sky130-signoff``
+     - ``design``, ``bench``, ``size`` and ``goals`` pass. ``gatesim``
+       passes 8 of 9 items and fails on the missing routed database.
+     - 200 s
+     - ``build/signoff/``
+   * - ``eqcheck``
+     - Equivalent, with the 15 SRAMs compared at their pins.
+     - 16 s
+     - ``eqcheck/synthesized/``
+   * - ``eqcheck-placed``
+     - Equivalent.
+     - 16 s
+     - ``eqcheck/placed/``
+   * - ``eqcheck-fault``
+     - Not equivalent (exit 1), with the swapped gate named as the suspect.
+     - 63 s
+     - ``eqcheck/fault/``
+
+The first proof against the synthesized netlist found a difference at the
+write data of an SRAM, because the netlist was older than a change to the
+SRAM wrappers. After synthesis was run again from the changed RTL the proof
+passed.
