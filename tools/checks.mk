@@ -1,0 +1,182 @@
+CHECKS := build/checks
+
+IHP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nushagak_sld.json'))['files']))")
+IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+IHP_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+IHP_MODELS := $(IHP_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(IHP_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v
+IHP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: checks checks-fault four-state four-state-fault scan-shift scan-shift-fault sky130-reference \
+  sky130-reference-fault sky130-signoff eqcheck eqcheck-synthesized eqcheck-placed eqcheck-fault
+
+checks: four-state scan-shift sky130-reference eqcheck
+checks-fault: four-state-fault scan-shift-fault sky130-reference-fault eqcheck-fault
+
+# four-state simulation from an unknown start, RTL then the synthesized netlist
+FOUR_STATE := $(CHECKS)/four_state
+
+# $(call four_state,NAME,DESIGN FILES)
+four_state = mkdir -p $(FOUR_STATE) && \
+  printf '%s\n' $(2) $(IHP_MODELS) tb/four_state_tb.sv > $(FOUR_STATE)/$(1).f && \
+  $(POPPY) sim -f $(FOUR_STATE)/$(1).f -DFUNCTIONAL -nospecify --top four_state_tb --seed 1 \
+    > $(FOUR_STATE)/$(1).log 2>&1
+
+four-state: $(SYNTH_IHP)/nushagak_sld.v tb/four_state_tb.sv
+	$(call four_state,rtl,$(IHP_RTL)) || { tail -20 $(FOUR_STATE)/rtl.log; exit 1; }
+	grep 'FOUR-STATE PASS' $(FOUR_STATE)/rtl.log
+	$(call four_state,netlist,$(SYNTH_IHP)/nushagak_sld.v) || { tail -20 $(FOUR_STATE)/netlist.log; exit 1; }
+	grep 'FOUR-STATE PASS' $(FOUR_STATE)/netlist.log
+
+four-state-fault: $(SYNTH_IHP)/nushagak_sld.v tb/four_state_tb.sv
+	@mkdir -p $(FOUR_STATE)
+	python3 tests/cases/unreset_output.py $< det_valid $(FOUR_STATE)/unreset_det_valid.v
+	@if $(call four_state,fault,$(FOUR_STATE)/unreset_det_valid.v); then \
+	  echo "four-state passed a netlist whose det_valid has no reset"; exit 1; \
+	fi
+	grep -m 2 'unknown det_valid' $(FOUR_STATE)/fault.log
+	grep 'FOUR-STATE FAIL' $(FOUR_STATE)/fault.log
+
+# scan shift through every chain of the placed, stitched netlist at 25 MHz
+SCAN_SHIFT := $(CHECKS)/scan_shift
+
+$(SCAN_SHIFT)/placed.v: $(RUN_DIR)/placed.odb checks/def_to_verilog.tcl
+	@mkdir -p $(@D)
+	DEF=$(RUN_DIR)/placed.def VERILOG=$@ $(OPENROAD) -exit checks/def_to_verilog.tcl > $(SCAN_SHIFT)/def_to_verilog.log 2>&1
+
+# $(call scan_shift,NAME,NETLIST): trace the chains, then shift through them
+scan_shift = python3 checks/scan_chains.py $(2) --arguments $(SCAN_SHIFT)/$(1).args > $(SCAN_SHIFT)/$(1)_chains.txt; \
+  status=$$?; cat $(SCAN_SHIFT)/$(1)_chains.txt; [ $$status -eq 0 ] && \
+  printf '%s\n' $(2) $(IHP_MODELS) tb/scan_shift_tb.sv > $(SCAN_SHIFT)/$(1).f && \
+  $(POPPY) sim -f $(SCAN_SHIFT)/$(1).f -f $(SCAN_SHIFT)/$(1).args -DFUNCTIONAL -nospecify \
+    --top scan_shift_tb --seed 1 > $(SCAN_SHIFT)/$(1).log 2>&1
+
+scan-shift: $(SCAN_SHIFT)/placed.v tb/scan_shift_tb.sv checks/scan_chains.py
+	$(call scan_shift,placed,$<) || { tail -20 $(SCAN_SHIFT)/placed.log; exit 1; }
+	grep '^chain .* flops' $(SCAN_SHIFT)/placed.log
+	grep 'SCAN SHIFT PASS' $(SCAN_SHIFT)/placed.log
+
+scan-shift-fault: $(SCAN_SHIFT)/placed.v tb/scan_shift_tb.sv checks/scan_chains.py
+	python3 tests/cases/break_chain.py $< $(SCAN_SHIFT)/held_chain.v --mode hold --chain 3
+	@if $(call scan_shift,held_chain,$(SCAN_SHIFT)/held_chain.v); then \
+	  echo "scan-shift passed a chain with a flop that does not shift"; exit 1; \
+	fi
+	grep 'chain 3 does not reproduce' $(SCAN_SHIFT)/held_chain.log
+	python3 tests/cases/break_chain.py $< $(SCAN_SHIFT)/cut_chain.v --mode cut --chain 5
+	@if $(call scan_shift,cut_chain,$(SCAN_SHIFT)/cut_chain.v); then \
+	  echo "scan-shift passed a chain cut in the middle"; exit 1; \
+	fi
+	grep 'FAIL chain 5' $(SCAN_SHIFT)/cut_chain_chains.txt
+
+# sky130 reference: mapped cells only, and every testbench run on the netlist at latency 23
+SKY130_REFERENCE := $(CHECKS)/sky130_reference
+SKY130_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SKY130_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SKY130_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SKY130_DESIGN := designs/nushagak_sld_sky130.json
+SKY130_LATENCY := 23
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SKY130_DESIGN)'))['bench']['files']))")
+
+# The kit's SRAM model prints every access, so the testbench runs with a
+# copy that has VERBOSE at 0.
+$(SKY130_REFERENCE)/$(SKY130_SRAM).v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SKY130_SRAM).v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+# $(call sky130_bench,NETLIST,FOLDER,RUNS): each run's log and exit status in FOLDER
+sky130_bench = rm -rf $(2) && mkdir -p $(2) && \
+  printf '%s\n' $(SKY130_CELL_MODELS)/primitives.v $(SKY130_CELL_MODELS)/sky130_fd_sc_hd.v \
+    $(SKY130_REFERENCE)/$(SKY130_SRAM).v $(1) $(BENCH_FILES) > $(2)/sim.f && \
+  python3 -c "import json; print('\n'.join(json.load(open('$(SKY130_DESIGN)'))['bench']['plusargs']))" \
+    | grep -E '$(3)' > $(2)/runs.txt && \
+  while read -r arguments; do \
+    name=$$(echo $$arguments | tr -d '+' | tr ' ' ','); \
+    $(POPPY) sim -f $(2)/sim.f -DFUNCTIONAL -DUNIT_DELAY= --top nushagak_sld_tb --seed 1 \
+      $$arguments +period_ns=7.692 > $(2)/$$name.log 2>&1; \
+    echo $$? > $(2)/$$name.log.status; \
+    tail -n 1 $(2)/$$name.log.status | sed "s/^/$$name: exit /"; \
+  done < $(2)/runs.txt
+
+sky130-reference: $(SYNTH_SKY130)/nushagak_sld.v $(SKY130_REFERENCE)/$(SKY130_SRAM).v checks/sky130_cells.py checks/bench_results.py
+	python3 checks/sky130_cells.py $< --liberty $(SKY130_LIBERTY) --macro $(SKY130_SRAM)
+	$(call sky130_bench,$<,$(SKY130_REFERENCE)/runs,.)
+	python3 checks/bench_results.py --latency $(SKY130_LATENCY) $(SKY130_REFERENCE)/runs/*.log
+
+sky130-reference-fault: $(SYNTH_SKY130)/nushagak_sld.v $(SKY130_REFERENCE)/$(SKY130_SRAM).v checks/sky130_cells.py checks/bench_results.py
+	python3 tests/cases/unmapped_cell.py $< $(SKY130_REFERENCE)/unmapped.v
+	@if python3 checks/sky130_cells.py $(SKY130_REFERENCE)/unmapped.v --liberty $(SKY130_LIBERTY) \
+	    --macro $(SKY130_SRAM) > $(SKY130_REFERENCE)/unmapped.txt; then \
+	  echo "sky130-reference passed an unmapped instance"; exit 1; \
+	fi
+	grep FAIL $(SKY130_REFERENCE)/unmapped.txt
+	python3 tests/cases/unreset_output.py $< det_valid $(SKY130_REFERENCE)/unreset_det_valid.v
+	$(call sky130_bench,$(SKY130_REFERENCE)/unreset_det_valid.v,$(SKY130_REFERENCE)/fault_runs,workload)
+	@if python3 checks/bench_results.py --latency $(SKY130_LATENCY) $(SKY130_REFERENCE)/fault_runs/*.log \
+	    > $(SKY130_REFERENCE)/fault_runs.txt; then \
+	  echo "sky130-reference passed a netlist whose det_valid has no reset"; exit 1; \
+	fi
+	grep FAIL $(SKY130_REFERENCE)/fault_runs.txt
+
+# what sign-off can judge of a netlist that is never laid out
+sky130-signoff: $(SYNTH_SKY130)/nushagak_sld.v
+	$(SIGNOFF) run signoff/nushagak_sld_sky130.toml --only design,bench,gatesim,size,goals
+
+# equivalence of the synthesized and the placed netlist with the RTL
+EQUIVALENCE := $(CHECKS)/eqcheck
+EQUIVALENCE_WALL_S ?= 1800
+
+# The checker refuses inputs in its working folder and paths through a
+# symbolic link, so it runs in the real folder with its inputs in in/.
+define equivalence_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: 'nushagak_sld'
+verilog_design2_top: 'nushagak_sld'
+liberty_files: [$(subst $(space),$(comma)$(space),$(IHP_LIBERTY))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['clk_core', 'clk_ring']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: $(EQUIVALENCE_WALL_S)
+threads: $(THREADS)
+endef
+export equivalence_job
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# $(call equivalence,NETLIST,FOLDER)
+equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
+  $(GATESYN) ref --top nushagak_sld $(addprefix --lib ,$(IHP_LIBERTY)) --remove-port scan_out \
+    --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(IHP_RTL) > $(2)/ref.log 2>&1 && \
+  python3 checks/remove_output.py $(1) scan_out $(2)/in/netlist.v && \
+  cp -r $(SYNTH_IHP)/stages $(2)/in/stages && \
+  printf '%s\n' "$$equivalence_job" > $(2)/job.yaml && \
+  (cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1)
+
+eqcheck: eqcheck-synthesized eqcheck-placed
+
+eqcheck-synthesized: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
+	$(call equivalence,$<,$(EQUIVALENCE)/synthesized) || { tail -5 $(EQUIVALENCE)/synthesized/eqcheck.out; exit 1; }
+	grep 'Verdict' $(EQUIVALENCE)/synthesized/eqcheck.out
+
+eqcheck-placed: $(SCAN_SHIFT)/placed.v checks/remove_output.py
+	$(call equivalence,$<,$(EQUIVALENCE)/placed) || { tail -5 $(EQUIVALENCE)/placed/eqcheck.out; exit 1; }
+	grep 'Verdict' $(EQUIVALENCE)/placed/eqcheck.out
+
+eqcheck-fault: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
+	@mkdir -p $(EQUIVALENCE)
+	python3 tests/cases/swap_gate.py $< $(EQUIVALENCE)/swapped_gate.v
+	@$(call equivalence,$(EQUIVALENCE)/swapped_gate.v,$(EQUIVALENCE)/fault); \
+	status=$$?; tail -3 $(EQUIVALENCE)/fault/eqcheck.out; \
+	if [ $$status -ne 1 ]; then echo "eqcheck gave exit $$status on a swapped gate, not 1"; exit 1; fi
+	grep 'NOT-EQUIVALENT' $(EQUIVALENCE)/fault/eqcheck.out
