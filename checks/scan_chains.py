@@ -94,9 +94,11 @@ def main():
         inversions = 0
         while True:
             found = next_stage(net, instances, loads, assigns, outputs)
-            if len(found) != 1:
-                where = f"after {length} flops" if length else "at its input"
-                errors.append(f"chain {chain} reaches {len(found)} scan inputs or outputs {where}: "
+            if not found:
+                errors.append(f"chain {chain} ends after {length} flops without reaching scan_out[{chain}]")
+                break
+            if len(found) > 1:
+                errors.append(f"chain {chain} forks after {length} flops into "
                               + ", ".join(item[1] for item in found[:4]))
                 break
             kind, name, inverted = found[0]
