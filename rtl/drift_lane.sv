@@ -8,6 +8,7 @@ module drift_lane #(
     input  logic [8:0]       read_address,
     input  logic             s2_active,
     input  logic [8:0]       s2_beat,
+    input  logic             s2_left_edge,
     input  logic [1:0]       s2_shift,
     input  logic             s2_prime,
     input  logic             s2_live,
@@ -108,7 +109,7 @@ module drift_lane #(
       s3_active <= s2_active;
       s3_beat <= s2_beat;
       s3_shift <= s2_shift;
-      s3_clear[0] <= s2_prime | ((s2_shift == SHIFT_UP) & (s2_beat == '0));
+      s3_clear[0] <= s2_prime | ((s2_shift == SHIFT_UP) & s2_left_edge);
       s3_clear[1] <= s2_prime | ((s2_shift == SHIFT_DOWN) & (s2_beat == LAST_BEAT));
       s3_live <= s2_live;
       s3_near_start <= s2_beat < EDGE_CELLS;
@@ -141,9 +142,9 @@ module drift_lane #(
   end
 
   // local copies of configuration fields
-  // The configuration changes only after 24 cycles without a beat, so a copy
-  // one cycle late is never used by an active slot. The copies take the long
-  // wire from the configuration registers off the arithmetic paths.
+  // The configuration changes only after 24 cycles without an active beat,
+  // so a copy one cycle late is never used by an active slot. The copies take
+  // the long wire from the configuration registers off the arithmetic paths.
   always_ff @(posedge lane_clk or negedge reset_n) begin
     if (!reset_n) begin
       decay_shift <= '0;

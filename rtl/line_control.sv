@@ -14,6 +14,7 @@ module line_control #(
     output logic [15:0]           s2_pixels,
     output logic                  s2_active,
     output logic [8:0]            s2_beat,
+    output logic                  s2_left_edge,
     output logic                  s2_prime,
     output logic                  s2_report_ok,
     output logic [LANES-1:0][1:0] s2_lane_shift,
@@ -34,12 +35,14 @@ module line_control #(
   localparam logic [8:0] LAST_BEAT = 9'd511;
   localparam logic [3:0] WARMUP_COUNT = 4'(WARMUP_LINES);
   localparam logic [4:0] IDLE_LIMIT = 5'(IDLE_TIMEOUT - 1);
+  localparam logic [4:0] RESTART_IDLE = 5'd3;
   localparam logic [4:0] QUIET_COUNT = 5'(QUIET_CYCLES);
   localparam logic signed [7:0] SLOPE_MIN = -8'sd64;
   localparam logic signed [7:0] SLOPE_MAX = 8'sd64;
 
   logic [8:0]  beat_count;
   logic        line_active;
+  logic        line_restarted;
   logic        line_priming;
   logic        line_warm;
   logic        line_fault;
@@ -49,8 +52,12 @@ module line_control #(
   logic        long_window;
 
   logic        count_zero;
+  logic        start_beat;
   logic        line_begin;
   logic        early_begin;
+  logic        restart_begin;
+  logic        new_line;
+  logic        active_beat;
   logic        next_beat;
   logic        stray_beat;
   logic        gap_cycle;
@@ -63,6 +70,7 @@ module line_control #(
   logic [15:0] s1_pixels;
   logic        s1_active;
   logic [8:0]  s1_beat;
+  logic        s1_left_edge;
   logic        s1_prime;
   logic        s1_report_ok;
   logic        s1_line_begin;
@@ -70,14 +78,22 @@ module line_control #(
 
   // beat classification against the count before the edge
   assign count_zero = beat_count == 9'd0;
-  assign line_begin = pix_valid & pix_line_start & count_zero;
-  assign early_begin = pix_valid & pix_line_start & ~count_zero;
+  assign start_beat = pix_valid & pix_line_start;
+  assign line_begin = start_beat & count_zero;
+  assign early_begin = start_beat & ~count_zero;
   assign next_beat = pix_valid & ~pix_line_start & ~count_zero;
   assign stray_beat = pix_valid & ~pix_line_start & count_zero;
   assign gap_cycle = ~pix_valid & ~count_zero;
   assign timeout = gap_cycle & (idle_count == IDLE_LIMIT);
   assign last_beat = next_beat & (beat_count == LAST_BEAT);
-  assign line_end = last_beat & line_active & ~line_fault;
+  assign line_end = last_beat & line_active & ~line_fault & ~line_restarted;
+
+  // Three quiet cycles let every write of the interrupted line land before
+  // beat 1 reads, so such a start keeps all but its beat 0, which read the
+  // word at the old count.
+  assign restart_begin = early_begin & (idle_count >= RESTART_IDLE);
+  assign new_line = line_begin | restart_begin;
+  assign active_beat = line_begin | (next_beat & line_active);
 
   assign read_address = beat_count;
 
@@ -86,11 +102,12 @@ module line_control #(
     if (!reset_n) begin
       beat_count <= '0;
       line_active <= 1'b0;
+      line_restarted <= 1'b0;
       line_priming <= 1'b0;
       line_warm <= 1'b0;
       line_fault <= 1'b0;
     end else begin
-      if (pix_valid & pix_line_start) begin
+      if (start_beat) begin
         beat_count <= 9'd1;
       end else if (next_beat) begin
         beat_count <= beat_count + 9'd1;
@@ -98,15 +115,16 @@ module line_control #(
         beat_count <= '0;
       end
 
-      if (line_begin) begin
+      if (new_line) begin
         line_active <= 1'b1;
+        line_restarted <= restart_begin;
         line_priming <= ~primed;
         line_warm <= ~primed | (warmup_count != 4'd0);
       end else if (early_begin) begin
         line_active <= 1'b0;
       end
 
-      if (pix_valid & pix_line_start) begin
+      if (new_line) begin
         line_fault <= 1'b0;
       end else if (gap_cycle) begin
         line_fault <= 1'b1;
@@ -123,7 +141,7 @@ module line_control #(
       if (line_end & line_priming) begin
         primed <= 1'b1;
         warmup_count <= WARMUP_COUNT;
-      end else if (line_begin & primed & (warmup_count != 4'd0)) begin
+      end else if (new_line & primed & (warmup_count != 4'd0)) begin
         warmup_count <= warmup_count - 4'd1;
       end
     end
@@ -142,7 +160,7 @@ module line_control #(
         idle_count <= '0;
       end
 
-      if (pix_valid) begin
+      if (active_beat) begin
         quiet_wait <= QUIET_COUNT;
       end else if (quiet_wait != 5'd0) begin
         quiet_wait <= quiet_wait - 5'd1;
@@ -164,7 +182,7 @@ module line_control #(
       long_line_event <= 1'b0;
       outside_beat_event <= 1'b0;
     end else begin
-      line_start_event <= line_begin;
+      line_start_event <= new_line;
       early_line_event <= early_begin;
       short_line_event <= early_begin | timeout;
       gap_event <= gap_cycle;
@@ -181,6 +199,7 @@ module line_control #(
       s1_pixels <= '0;
       s1_active <= 1'b0;
       s1_beat <= '0;
+      s1_left_edge <= 1'b0;
       s1_prime <= 1'b0;
       s1_report_ok <= 1'b0;
       s1_line_begin <= 1'b0;
@@ -189,11 +208,12 @@ module line_control #(
       s1_valid <= pix_valid;
       s1_line_start <= pix_line_start;
       s1_pixels <= pix_data;
-      s1_active <= line_begin | (next_beat & line_active);
+      s1_active <= active_beat;
       s1_beat <= beat_count;
+      s1_left_edge <= start_beat | (next_beat & line_restarted & (beat_count == 9'd1));
       s1_prime <= line_begin ? ~primed : line_priming;
       s1_report_ok <= line_begin ? (primed & (warmup_count == 4'd0)) : (next_beat & line_active & ~line_warm & ~line_fault);
-      s1_line_begin <= line_begin;
+      s1_line_begin <= new_line;
       s1_line_end <= line_end;
     end
   end
@@ -206,6 +226,7 @@ module line_control #(
       s2_pixels <= '0;
       s2_active <= 1'b0;
       s2_beat <= '0;
+      s2_left_edge <= 1'b0;
       s2_prime <= 1'b0;
       s2_report_ok <= 1'b0;
     end else begin
@@ -214,6 +235,7 @@ module line_control #(
       s2_pixels <= s1_pixels;
       s2_active <= s1_active;
       s2_beat <= s1_beat;
+      s2_left_edge <= s1_left_edge;
       s2_prime <= s1_prime;
       s2_report_ok <= s1_report_ok;
     end

@@ -67,9 +67,9 @@ module noise_estimator (
 
   // Settings and the values derived from them are registered here, which
   // keeps the wires from the configuration out of the arithmetic. The
-  // configuration changes only at an edge that follows 24 cycles without a
-  // beat, and a beat taken at that edge reaches stage 3 two edges later, so
-  // the extra cycle is never seen.
+  // configuration changes only at an edge that follows 24 cycles without an
+  // active beat, and a beat taken at that edge reaches stage 3 two edges
+  // later, so the extra cycle is never seen.
   assign floor_limit = (noise_floor == 16'd0) ? 16'd1 : noise_floor;
 
   always_ff @(posedge clk or negedge reset_n) begin

@@ -56,6 +56,7 @@ module nushagak_sld #(
   logic [15:0]                 s2_pixels;
   logic                        s2_active;
   logic [8:0]                  s2_beat;
+  logic                        s2_left_edge;
   logic                        s2_prime;
   logic                        s2_report_ok;
   logic [LANES-1:0][1:0]       s2_lane_shift;
@@ -109,6 +110,7 @@ module nushagak_sld #(
       .s2_pixels          (s2_pixels),
       .s2_active          (s2_active),
       .s2_beat            (s2_beat),
+      .s2_left_edge       (s2_left_edge),
       .s2_prime           (s2_prime),
       .s2_report_ok       (s2_report_ok),
       .s2_lane_shift      (s2_lane_shift),
@@ -168,6 +170,7 @@ module nushagak_sld #(
         .read_address  (read_address),
         .s2_active     (s2_active),
         .s2_beat       (s2_beat),
+        .s2_left_edge  (s2_left_edge),
         .s2_shift      (s2_lane_shift[lane]),
         .s2_prime      (s2_lane_prime[lane]),
         .s2_live       (s2_lane_live[lane]),

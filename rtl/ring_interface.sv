@@ -22,6 +22,8 @@ module ring_interface (
   logic [STATUS_BITS-1:0] status_word;
   logic [47:2]            status_copy;
   logic                   status_current;
+  logic [1:0]             request_settle;
+  logic                   status_armed;
   logic                   update_acknowledge_seen;
   logic                   status_request_seen;
   logic                   core_active_seen;
@@ -90,7 +92,23 @@ module ring_interface (
   end
 
   // status handshake
-  assign status_take = status_request_seen & ~status_acknowledge;
+  // A request already raised when the ring leaves reset may hold a snapshot
+  // from before an update that the core applied during the reset, so that
+  // round is acknowledged without a copy. The request is judged only once
+  // the synchronizer holds a sample taken after the reset.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      request_settle <= '0;
+      status_armed <= 1'b0;
+    end else begin
+      request_settle <= {request_settle[0], 1'b1};
+      if (request_settle[1] & ~status_request_seen) begin
+        status_armed <= 1'b1;
+      end
+    end
+  end
+
+  assign status_take = status_request_seen & ~status_acknowledge & status_armed;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
