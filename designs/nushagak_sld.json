@@ -60,7 +60,9 @@
       "+test=priming",
       "+test=fullscale",
       "+test=resets",
-      "+test=handshake_resets"
+      "+test=handshake_resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,8 +20,8 @@ earlier. It keeps every SRAM as a plain array of words, one line deep, and
 applies each active beat's reads and writes in beat order. Because reads lead
 writes by four cycles and an early line writes nothing, this order gives the
 same words as the pipeline for every stream, malformed ones included. The
-model follows the slot rules of the specification: the beat count, in-phase
-and early lines, priming and warm-up of the integrator and of each lane, lane
+model follows the slot rules of the specification: the beat count, in-phase,
+restarted and early lines, priming and warm-up of the integrator and of each lane, lane
 phases and shifts, the CFAR sums over slots with the one-sided rule near the
 tap edges, the drift and column maxima, and suppression from the first beat
 after a fault. It also keeps the status word.
@@ -52,7 +52,8 @@ The following checks run on every cycle of every run.
        edge, 0 during a core reset and at the two edges after it.
    * - Latency
      - Every beat taken is seen on ``det_valid`` exactly 23 cycles later with
-       its line start and pixels, and no beat appears that was not taken.
+       its line start and pixels, no beat is lost, and none appears that was
+       not taken.
    * - Ring register
      - ``ring_out`` equals bit 0 of a mirror of the ring register wherever the
        mirror knows the bit. Commands during a ring reset and at the two
@@ -67,10 +68,11 @@ The following checks run on every cycle of every run.
 
 The exact edge at which the core copies an update depends on the
 synchronizer, so the model copies at the first eligible edge from the second
-``clk_core`` edge after the update, and the testbench issues updates only where any edge up to
-8 cycles later gives the same result. A beat taken inside that spread fails
-the run. Where a reset cuts an update, the applied-update count read
-afterwards decides whether the model takes the new configuration.
+``clk_core`` edge after the update, and the testbench issues updates only
+where any edge up to 8 cycles later gives the same result. A beat taken inside that spread fails
+the run. Where a reset cuts an update, the applied-update count, read once
+``core_active`` is 1 and busy is 0, decides whether the model takes the new
+configuration.
 
 Runs
 ====
@@ -112,13 +114,15 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        slopes reversed so that every lane shifts both ways.
      - R6, C5
    * - ``malformed``
-     - An early line at beat 300, a short line, a line start on the 33rd and
-       on the 32nd idle cycle, an early line cut by another early line, lines
+     - An early line at beat 300, a short line, a line start on the 33rd
+       idle cycle (in phase), line starts after 31 and 3 idle cycles
+       (restarted) and after 2 (early), an early line cut by another, lines
        of 513 and 515 beats each followed by a line 544 cycles after the
        first start, a one-cycle gap after beat 299, a ten-cycle gap, and a
        beat outside a line. Clean lines follow each case. Cycles without a
        beat carry random data. Sticky bits are cleared by updates between the
-       cases and read back.
+       cases and read back, and at the end each fault is sent alone and its
+       own bit is checked exactly.
      - R7, R8, C3, C4
    * - ``priming``
      - A short first line and a line with a gap, neither of which may prime;
@@ -143,7 +147,7 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
      - Reset rules of the specification
    * - ``handshake_resets``
      - A ring reset in each of the first 10 ring cycles after an update edge,
-       a core reset in each of the first 40 core cycles after it, then core
+       a core reset in each of the first 32 core cycles after it, then core
        and ring resets at 10 offsets about 4 ns apart across the status
        round. After each reset the applied-update count selects the old or
        new configuration, and lines checked bit-exact show that it is not
@@ -159,18 +163,14 @@ Reading of the specification
 
 Where the documents leave a point open, the model takes the following reading.
 
-* The copy of an update needs the 24 edges before the copying edge to be
-  without a beat, so a line start at the copying edge takes the new
-  configuration.
-* ``det_pixel`` and ``det_line_start`` forward ``pix_data`` and
-  ``pix_line_start`` on every cycle, with or without a beat. The testbench
-  keeps them at 0 between beats until the first line after a reset, so that
-  the rule that outputs stay 0 until the first beat reaches the east port
-  holds under either reading.
-* The line count counts in-phase line starts only. An early line and a beat
-  outside a line are recorded by their sticky bits.
-* The long-line case applies after the 512th beat of any line, early lines
-  included.
+* ``det_line_start`` and ``det_pixel`` forward what the block sampled on
+  every cycle from the first edge that takes a transfer after a reset, with
+  or without a beat. Nothing is sampled during a reset or at the two edges
+  after it, so those slots come out as 0.
+* The long-line case applies after the 512th beat of any line, early and
+  restarted lines included.
+* The age of the status copy is counted while the core is out of reset,
+  because the copy keeps its last value through a core reset.
 
 The saturation of A' cannot be reached by any input. The residual r3 lies
 between -2040 and 2040 when the memories are consistent, and with k_lane at
