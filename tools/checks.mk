@@ -10,7 +10,7 @@ IHP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: checks checks-fault four-state four-state-fault scan-shift scan-shift-fault sky130-reference \
-  sky130-reference-fault sky130-signoff eqcheck eqcheck-synthesized eqcheck-placed eqcheck-fault
+  sky130-reference-fault sky130-signoff eqcheck eqcheck-synthesized eqcheck-placed eqcheck-routed eqcheck-fault
 
 checks: four-state scan-shift sky130-reference eqcheck
 checks-fault: four-state-fault scan-shift-fault sky130-reference-fault eqcheck-fault
@@ -122,7 +122,7 @@ sky130-reference-fault: $(SYNTH_SKY130)/nushagak_sld.v $(SKY130_REFERENCE)/$(SKY
 
 # what sign-off can judge of a netlist that is never laid out
 sky130-signoff: $(SYNTH_SKY130)/nushagak_sld.v
-	$(SIGNOFF) run signoff/nushagak_sld_sky130.toml --only design,bench,gatesim,size,goals
+	$(SIGNOFF) run signoff/nushagak_sld_sky130.toml --only design,bench,gatesim,size,goals --out build/signoff/sky130
 
 # equivalence of the synthesized and the placed netlist with the RTL
 EQUIVALENCE := $(CHECKS)/eqcheck
@@ -163,7 +163,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   printf '%s\n' "$$equivalence_job" > $(2)/job.yaml && \
   (cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1)
 
-eqcheck: eqcheck-synthesized eqcheck-placed
+eqcheck: eqcheck-synthesized eqcheck-placed eqcheck-routed
 
 eqcheck-synthesized: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
 	$(call equivalence,$<,$(EQUIVALENCE)/synthesized) || { tail -5 $(EQUIVALENCE)/synthesized/eqcheck.out; exit 1; }
@@ -172,6 +172,15 @@ eqcheck-synthesized: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
 eqcheck-placed: $(SCAN_SHIFT)/placed.v checks/remove_output.py
 	$(call equivalence,$<,$(EQUIVALENCE)/placed) || { tail -5 $(EQUIVALENCE)/placed/eqcheck.out; exit 1; }
 	grep 'Verdict' $(EQUIVALENCE)/placed/eqcheck.out
+
+# the routed netlist, without fill, from the final DEF
+$(EQUIVALENCE)/routed.v: $(RUN_DIR)/final.def checks/def_to_verilog.tcl
+	@mkdir -p $(@D)
+	DEF=$(RUN_DIR)/final.def VERILOG=$@ $(OPENROAD) -exit checks/def_to_verilog.tcl > $(EQUIVALENCE)/routed_def_to_verilog.log 2>&1
+
+eqcheck-routed: $(EQUIVALENCE)/routed.v checks/remove_output.py
+	$(call equivalence,$<,$(EQUIVALENCE)/routed) || { tail -5 $(EQUIVALENCE)/routed/eqcheck.out; exit 1; }
+	grep 'Verdict' $(EQUIVALENCE)/routed/eqcheck.out
 
 eqcheck-fault: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
 	@mkdir -p $(EQUIVALENCE)
