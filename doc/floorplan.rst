@@ -112,14 +112,14 @@ The channels are about 464 um high.
 Pins
 ----
 
-=============  ====================================================  ============================================
-Edge           Ports                                                 Range
-=============  ====================================================  ============================================
-west           ``clk_core``, ``rst_core_n``, ``pix_*``               beside the wall, within the west passage
-east           ``det_*``                                             300 um centred on the middle of the core
-north          ``clk_ring``, ``rst_ring_n``, ``ring_*``              above the east strip
+=============  =====================================================  ============================================
+Edge           Ports                                                  Range
+=============  =====================================================  ============================================
+west           ``clk_core``, ``rst_core_n``, ``pix_*``                beside the wall, within the west passage
+east           ``det_*``                                              300 um centred on the middle of the core
+north          ``clk_ring``, ``rst_ring_n``, ``ring_*``               above the east strip
 south          ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``  below the east strip
-=============  ====================================================  ============================================
+=============  =====================================================  ============================================
 
 Pins on the east and west edges are on Metal3, those on the north and
 south edges on Metal4. Signals and clocks are routed on Metal2 to Metal5.
@@ -130,20 +130,31 @@ Power grid
 The block has one supply pair, VDD and VSS. The SRAM supplies ``VDD!`` and
 ``VDDARRAY!`` join VDD and ``VSS!`` joins VSS.
 
-==========  =========  ========  ======  ========================================
-Layer       Direction  Width     Pitch   Role
-==========  =========  ========  ======  ========================================
-Metal1      east-west  0.44 um   row     cell rails
-Metal5      east-west  2 um      20 um   over each SRAM, crossing its Metal4 pins
-TopMetal1   north-south 6 um     80 um   straps, joined to the rails and Metal5
-TopMetal2   east-west  10 um     100 um  straps, which carry the block's pins
-==========  =========  ========  ======  ========================================
+==========  ===========  ========  ======  ========================================
+Layer       Direction    Width     Pitch   Role
+==========  ===========  ========  ======  ========================================
+Metal1      east-west    0.44 um   row     cell rails
+Metal5      east-west    2 um      20 um   over each SRAM, crossing its Metal4 pins
+TopMetal1   north-south  6 um      80 um   straps, joined to the rails and Metal5
+TopMetal2   east-west    10 um     100 um  straps, which carry the block's pins
+==========  ===========  ========  ======  ========================================
 
 VDD and VSS straps of one layer stand half a pitch apart, so no two
 TopMetal2 lines wider than 5 um run side by side within 5 um. The VDDARRAY
 pins cover the upper 166 um of each SRAM and some VDD pins only its lower
-47 um, so the Metal5 stripes cover the whole SRAM. The drop target of 3%
-per rail is judged by sign-off, and has not been judged yet.
+47 um, so the Metal5 stripes cover the whole SRAM. The block is fed at its
+TopMetal2 straps, which are its VDD and VSS pins.
+
+The TopMetal1 straps start 68 um from the west core edge. With 20 um, a
+VSS strap stood over the east edge of column 4, where the rails of the east
+strip and the Metal5 stripes of the SRAM reached TopMetal1 under the same
+strap, and their TopVia1 cuts overlapped (27 router markers, run record
+route_offset). No strap now covers the outer edge of column 1 or column 4.
+The vias from the rails to TopMetal1 are two cuts wide. The full width of
+the strap blocked the Metal2 tracks under every strap, and global routing
+overflowed there by 4 to 12 tracks. Sign-off judges the drop against 3% per
+rail, fed at the TopMetal2 pins. In run main the worst rail dropped 0.23%
+(2.8 mV) at the 266 mW of the workload (run record signoff_full).
 
 Scan
 ----
@@ -202,3 +213,114 @@ east strip             0.020
 The placer leaves the west passage and the east strip almost empty. The
 input registers, the integrator arithmetic and the output stages are
 drawn into the channels by their fan-out.
+
+Clock tree
+----------
+
+``clk_core`` enters at the west passage, the common end of the integrator
+and both channels. A root buffer stands beside the pin. From it a chain of
+``sg13g2_buf_8`` repeaters, at most 700 um apart, runs to the middle of
+each channel. There each spine splits into a west and an east half, and
+each half feeds the taps of its two SRAM columns, so that every column tap
+is reached over the same number of buffers and nearly the same wire. A
+third chain runs along the middle of the core to the east strip, with one
+tap on each half of its height. The script (``flow/cts.tcl``) finds the
+channels, columns and strip from the SRAMs as placed, and its settings are
+in ``flow/settings/cts.tcl``.
+
+Every register goes to the nearest tap of its region: north of the middle
+of the core to channel A, south of it to channel B, east of the SRAM
+columns to the east strip. The nine clock gates (one for each lane and one
+for the configuration) hang one level higher, beside the tap, because each
+lane gate drives about 1,030 registers and its own tree is the deepest. The
+tree builder then builds the trees below the gates first and the trees
+below the taps after them, with clusters of at most 8 sinks within 60 um
+(the fan-out limit of the kit), and a skew bound of 0.15 ns. The builder
+balances each tree on its own, so ``sg13g2_buf_2`` buffers are added at the
+head of every tap and gate until its mean register latency is within
+0.04 ns of the latest one.
+
+``clk_ring`` gets its own tree from its pin on the north edge. Its 339
+registers lie at the north end of the east strip.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are taken off the net before the tree is built and are
+then clocked early relative to the registers around them (the registers
+that drive their inputs and those that take their read data). The lead *L*
+is sized from three figures of the placement at the slow corner with ideal
+clocks:
+
+=========================================  ==========  ===============
+Path                                       Slack, L=0  Slack with lead
+=========================================  ==========  ===============
+SRAM read (DOUT to its register)           +0.21 ns    +0.21 + L
+SRAM inputs, setup (worst, ``B_MEN``)      +1.09 ns    +1.09 - L
+SRAM inputs, hold (``A_DIN``)              -0.65 ns    -0.65 + L
+=========================================  ==========  ===============
+
+A lead of 0.65 ns leaves +0.86 ns on the read, +0.44 ns on the inputs and
+removes the hold miss at the slow corner. Hold repair then pads the
+remaining inputs to a margin of 0.1 ns (against 0.03 ns for registers),
+because the SRAM input hold is large and grows with the slew.
+
+Each SRAM gets one ``sg13g2_buf_8`` beside its ``A_CLK`` and ``B_CLK`` pins,
+driven from the latest trunk net on its side of the SRAM that does not pass
+the target arrival, and ``sg13g2_buf_2`` buffers ahead of it until it is
+within 0.1 ns of the target.
+
+Figures
+~~~~~~~
+
+Figures of run main. Latencies and leads are those of the tree on
+estimated wires, slacks those of the flow on extracted wires, and the last
+three are from sign-off (run record signoff_full).
+
+=========================================  ===========================
+Figure                                     Value
+=========================================  ===========================
+clock buffers built by the tree builder    2,477
+buffers balancing taps and gates           62
+tap and gate mean latency, slow            2.53 to 2.63 ns
+register latency, slow                     2.54 to 2.71 ns
+SRAM clock lead, slow                      0.65 to 0.83 ns
+worst setup slack, slow, extracted         +0.63 ns
+worst hold slack, both corners, extracted  +0.07 ns
+mean latency at sign-off, slow             2.44 ns
+port skew at sign-off                      0.49 ns
+clock pin slew at sign-off, typical        49 ps
+=========================================  ===========================
+
+The port skew lies just under the bound of 0.5 ns that sign-off allows
+where SRAMs sit on port paths, and is the closest margin of the tree.
+
+Routing
+-------
+
+Signals and clocks are routed on Metal2 to Metal5. Metal2 and Metal4, the
+vertical layers, are closed in the 5 um gaps between the SRAM columns of
+the wall, so that no signal crosses the wall and the crossings between the
+channels go round by the west passage and the east strip. Global routing
+keeps back 65% of Metal2, 50% of Metal3, 10% of Metal4 and 15% of Metal5.
+After the global route, setup and hold are repaired again at both corners,
+antenna diodes (``sg13g2_antennanp``) are added with a 10% margin, and the
+rows are filled with ``sg13g2_fill_*`` cells before detailed routing. Decap
+cells are left out, since they break rule M1.b. ``flow/final.tcl`` repairs
+timing once more on extracted wires and writes the final database, DEF and
+netlist. ``flow/gds.py`` streams the final DEF with the cells' and the
+SRAMs' own layouts into ``nushagak_sld.gds``.
+
+==========================================  ==========================
+Figure (run main)                           Value
+==========================================  ==========================
+global route overflow, first and repaired   1 gcell edge, by 1 track
+detailed route markers                      0
+antenna violations                          0
+utilization after routing                   67.2%
+setup WNS, slow, extracted (flow)           +0.63 ns
+hold WNS, both corners, extracted (flow)    +0.07 ns
+==========================================  ==========================
+
+The one edge over its reduced capacity has free tracks, and the detailed
+route closes it.

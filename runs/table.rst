@@ -31,3 +31,57 @@ Runs
      - not routed
      - outline 5.57 mm2
      - b7bfd4d
+   * - route_offset (main, straps from 20 um)
+     - routed, GDS
+     - +0.70 (flow, extracted)
+     - 0
+     - +0.07 (flow)
+     - 4
+     - 27
+     - 67% of the core
+     - e65fe1a, working-tree RTL
+   * - signoff_timing (main, straps from 68 um)
+     - routed, timing sign-off
+     - +0.58 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 12
+     - 0
+     - 67% of the core
+     - 4fdb6fa
+   * - pd2_grid (two-cut rail vias)
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - 67% of the core
+     - 4fdb6fa
+   * - signoff_full, first run
+     - whole sign-off
+     - +0.44 (sign-off)
+     - 0
+     - -0.059 (sign-off)
+     - 0, 10 after repair
+     - 0
+     - 1.289 mm2 cells, 67.2%
+     - 4fdb6fa
+   * - signoff_full, second run
+     - whole sign-off
+     - +0.43 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 1, 40 after repair
+     - 0
+     - 1.293 mm2 cells, 67.3%
+     - 4fdb6fa
+   * - signoff_full, third run (main, wall gaps closed)
+     - whole sign-off
+     - +0.257 (sign-off, shift); +0.515 (func)
+     - 0
+     - +0.056 (sign-off)
+     - 1, 1 after repair
+     - 0
+     - 1.288 mm2 cells, 67.2%
+     - 4fdb6fa

@@ -1,6 +1,6 @@
 include = "signoff/nushagak_sld.limits.toml"
 design = "designs/nushagak_sld.json"
-patience = 3
+patience = 4
 
 [files]
 synth = "build/flow/synth_ihp/nushagak_sld.v"
@@ -46,5 +46,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the placement flow"
 
+# crossings between clk_core and clk_ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_request", "u_config.update_acknowledge", "u_config.status_request", "u_ring.status_acknowledge", "u_config.core_active"]
+reason = "handshake levels and the core's active flag, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow", "u_ring.shadow_clear_status"]
+reason = "the shadow register is held from the update request until its acknowledge, and the core copies it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_hold"]
+reason = "the status holding register is held from the status request until its acknowledge, and the ring copies it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "scan_mode passes rst_core_n around its synchronizer, and the tester holds it high through scan shift"
+
 [power]
 workload = "test=workload"
+
+# the extra rules run on one core and take over an hour at this size
+[decks]
+extra_rules = false

@@ -1,0 +1,43 @@
+source flow/corners.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+set run $::env(FLOW_RUN)
+
+read_db $run/route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+corner_wires $platform $rc_factors
+
+# wider hold margin at the SRAM inputs, as in the clock tree stage
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] \
+  [get_pins -of_objects [get_cells -filter "is_macro"] -filter "name =~ *_CLK"]
+
+# repair on extracted wires, routing again where it changes cells
+set rules $platform/IHP_rcx_patterns.rules
+repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rules]
+global_connect
+extract_parasitics -for_timing -ext_model_file $rules
+
+set report $run/final_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 1 >> $report
+  report_checks -path_delay min -corner $corner -format end -group_path_count 1 >> $report
+}
+report_tns >> $report
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -corner slow >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner fast >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner slow >> $report
+report_design_area >> $report
+check_antennas -report_file $run/final_antenna.rpt
+detailed_route -check_only -output_drc $run/final_drc.rpt
+
+write_db $run/final.odb
+write_def $run/final.def
+write_verilog $run/final.v

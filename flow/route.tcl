@@ -1,0 +1,82 @@
+source flow/corners.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+set run $::env(FLOW_RUN)
+
+read_db $run/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+corner_wires $platform $rc_factors
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# wider hold margin at the SRAM inputs, as in the clock tree stage
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] \
+  [get_pins -of_objects [get_cells -filter "is_macro"] -filter "name =~ *_CLK"]
+
+# No signal crosses the wall of SRAMs through the 5 um gaps between its
+# columns, which the hold and repair buffers overfilled. Crossings go round
+# by the west passage and the east strip instead.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set bottoms [lsort -integer [dict keys $rows]]
+foreach bottom [lrange $bottoms 1 2] {
+  set row [lsort -integer -index 0 [dict get $rows $bottom]]
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    foreach layer $wall_gap_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [lindex $left 1] $bottom [lindex $right 0] [lindex $left 2]
+    }
+  }
+}
+
+# global route
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $run/congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report $run/global_route_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+
+# repair on the global routes, then fillers ahead of detailed routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+detailed_placement
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# detailed route, with another antenna round where it leaves some
+detailed_route -output_drc $run/route_drc.rpt -verbose 1
+for {set round 1} {$round < $route_rounds && [check_antennas -report_file $run/antenna.rpt] > 0} {incr round} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $run/route_drc.rpt -verbose 1
+}
+check_antennas -report_file $run/antenna.rpt
+
+write_db $run/route.odb
+write_def $run/route.def

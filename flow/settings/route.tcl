@@ -1,0 +1,13 @@
+# Global route capacity kept back by layer. Metal4 keeps back less than
+# Metal5, because it is the upper of the two vertical layers and carries the
+# crossings of the channels round the wall.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.15}
+
+# vertical layers closed in the gaps between the columns of the wall
+set wall_gap_layers {Metal2 Metal4}
+
+# antenna repair and fill
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_rounds 3
