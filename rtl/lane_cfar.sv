@@ -12,9 +12,9 @@ module lane_cfar (
 
   // score[k] holds the scores of the slot in stage k
   logic [1:0][15:0] score [8:25];
-  logic             live [8:18];
-  logic             near_start [8:16];
-  logic             near_end [8:16];
+  logic [18:8]      live;
+  logic [16:8]      near_start;
+  logic [16:8]      near_end;
 
   // sums of both columns over stages 8 to 14 and over stages 18 to 24
   logic [19:0]      right_window;
