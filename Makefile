@@ -17,7 +17,7 @@ CONSTRAINTS := $(filter-out constraints/nushagak_sld_views.sdc,$(sort $(wildcard
 FLOW_COMMON := flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
 FLOW_CORNERS := flow/corners.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(CONSTRAINTS)
 
-.PHONY: all synth synth-sky130 floorplan place cts route final gds picture routed-picture signoff check-grid check-grid-fault check-floorplan check-floorplan-fault early views handoff check-views check-views-fault clean FORCE
+.PHONY: all synth synth-sky130 floorplan place cts route final gds picture routed-picture readme-picture signoff check-grid check-grid-fault check-floorplan check-floorplan-fault early views handoff check-views check-views-fault clean FORCE
 all: place
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes,
@@ -106,6 +106,12 @@ $(RUN_DIR)/routed.png: $(RUN_DIR)/final.def flow/picture.tcl
 	FLOW_RUN=$(RUN_DIR) PICTURE_STAGE=final PICTURE_NAME=routed $(call picture,flow/picture.tcl,$(RUN_DIR)/routed_picture.log)
 
 routed-picture: $(RUN_DIR)/routed.png
+
+# the README's picture of the routed block, committed as doc/images/layout.png
+readme-picture: $(RUN_DIR)/final.def flow/picture.tcl
+	@mkdir -p doc/images
+	FLOW_RUN=$(RUN_DIR) PICTURE_STAGE=final PICTURE_NAME=layout PICTURE_WIDTH=800 PICTURE_FOLDER=doc/images \
+	  $(call picture,flow/picture.tcl,$(RUN_DIR)/readme_picture.log)
 
 # floorplan and scan targets, and the same check on a copy with one macro moved
 check-floorplan: $(RUN_DIR)/placed.odb

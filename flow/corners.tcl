@@ -20,6 +20,11 @@ proc corner_wires {platform factors} {
       if {![regexp {^set_(layer|wire)_rc } $line]} {
         continue
       }
+      # Cut resistance stays at the technology LEF's value, which extraction
+      # and sign-off use; the platform's via values are a tenth of it.
+      if {[regexp { -via } $line]} {
+        continue
+      }
       set words {}
       set scale 0
       foreach word $line {
@@ -40,5 +45,9 @@ proc read_constraints {} {
   global kit
   set kit ihp
   read_sdc constraints/nushagak_sld_func.sdc
+  # The flow alone bounds data slew, tighter than the library: on nets that
+  # cross the wall, slews near 2 ns made the flow's timing 0.7 ns kinder
+  # than sign-off's (run record signoff_relayout).
+  set_max_transition 0.8 [current_design]
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 }

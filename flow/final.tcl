@@ -16,7 +16,7 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] \
 
 # repair on extracted wires, routing again where it changes cells
 set rules $platform/IHP_rcx_patterns.rules
-repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $final_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rules]
 global_connect
 extract_parasitics -for_timing -ext_model_file $rules

@@ -37,6 +37,13 @@ modes = ["shift"]
 output_ns = [0.0, 3.8]
 load_ff = 30
 
+# scan test drives the core reset in step with the scan clock
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_pct = [10.0, 40.0]
+driver = "sg13g2_buf_2"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -72,7 +79,7 @@ reason = "asserted asynchronously and released through a two-flop reset synchron
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
-reason = "scan_mode passes rst_core_n around its synchronizer, and the tester holds it high through scan shift"
+reason = "scan_mode passes rst_core_n around its synchronizer; in scan test the tester drives it in step with the scan clock, and the shift SDC times it as a clocked input"
 
 [power]
 workload = "test=workload"

@@ -1,5 +1,5 @@
-# wire values of the corners against the platform's nominal set
-set rc_factors {slow 1.1 fast 0.9}
+# wire values of the corners against the nominal set, as sign-off scales them
+set rc_factors {slow 1.12 fast 0.88}
 
 # trunk from the west passage: one spine for each channel and a branch to the east strip
 set trunk_cell sg13g2_buf_8

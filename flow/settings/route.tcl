@@ -11,3 +11,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_rounds 3
+
+# Final repair works to a setup margin, because its extraction is nominal
+# while sign-off scales capacitance by 1.12 at the slow corner; on the long
+# nets that cross the wall the two differed by up to 0.8 ns (run record
+# signoff_relayout).
+set final_setup_margin 0.6
