@@ -169,64 +169,61 @@ covered by the scan shift simulation instead.
 Results
 -------
 
-The runs below used the netlists of the RTL with the SRAM wrappers that
-return 0 for a same-word read, at eight lanes.
+The runs below are of commit f888908 (``make four-state scan-shift
+sky130-reference check-grid check-views handoff`` and ``make eqcheck`` in CI),
+at eight lanes. The planted-fault targets were run on the netlists of the
+first routed layout and are not repeated at every change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 14 16
+   :widths: 24 46 30
 
    * - Target
      - Result
-     - Run time
      - Folder
    * - ``four-state``
-     - No unknown output on RTL or netlist in 4,892 checked cycles each.
-       The status word reads ``0801fe``.
-     - 3 s
-     - ``four_state/``
+     - No unknown output on the RTL or the synthesized netlist.
+     - ``build/checks/four_state/``
    * - ``four-state-fault``
      - Fails, with ``det_valid`` unknown from the first checked cycle.
-     - 3 s
-     - ``four_state/``
+     - ``build/checks/four_state/``
    * - ``scan-shift``
-     - 8 chains of 1,321 or 1,322 flops (10,574 in all), none inverting,
-       with every bit matched.
-     - 8 s
-     - ``scan_shift/``
+     - 8 chains of 1,322 or 1,323 flops (10,577 in all), none inverting,
+       every shifted bit matched.
+     - ``build/checks/scan_shift/``
    * - ``scan-shift-fault``
-     - Fails on both copies. Chain 3 mismatches on all 1,515 compared bits,
-       and chain 5 ends after 661 flops without reaching ``scan_out[5]``.
-     - 12 s
-     - ``scan_shift/``
+     - Fails on both copies: one chain mismatches on every compared bit,
+       and a cut chain ends without reaching its ``scan_out``.
+     - ``build/checks/scan_shift/``
    * - ``sky130-reference``
-     - 53,443 instances of 182 cells, 15 of them SRAMs, all mapped. All 8
+     - 53,198 instances of 193 cells, 15 of them SRAMs, all mapped. All 10
        runs end in ``BENCH PASS``, and the workload prints a latency of 23.
-     - 91 s
-     - ``sky130_reference/``
+     - ``build/checks/sky130_reference/``
    * - ``sky130-reference-fault``
      - Fails on both copies, with one unmapped ``$_AND_``, and with the
-       workload run ending in ``BENCH FAIL`` as no beat reaches the east
-       port.
-     - 5 s
-     - ``sky130_reference/``
+       workload run ending in ``BENCH FAIL``.
+     - ``build/checks/sky130_reference/``
    * - ``sky130-signoff``
-     - ``design``, ``bench``, ``size`` and ``goals`` pass. ``gatesim``
-       passes 8 of 9 items and fails on the missing routed database.
-     - 200 s
-     - ``build/signoff/``
+     - ``design``, ``bench``, ``size`` and ``goals`` pass; ``gatesim``
+       passes on the synthesized netlist and has no routed netlist to judge
+       (listed in signoff/pending).
+     - ``build/signoff/sky130/``
    * - ``eqcheck``
-     - Equivalent, with the 15 SRAMs compared at their pins.
-     - 16 s
-     - ``eqcheck/synthesized/``
-   * - ``eqcheck-placed``
-     - Equivalent.
-     - 16 s
-     - ``eqcheck/placed/``
+     - Synthesized, placed and routed netlists equivalent to the RTL, with
+       the 15 SRAMs compared at their pins. The routed proof is the slow
+       one (27 minutes on a loaded machine).
+     - ``build/checks/eqcheck/``
    * - ``eqcheck-fault``
      - Not equivalent (exit 1), with the swapped gate named as the suspect.
-     - 63 s
-     - ``eqcheck/fault/``
+     - ``build/checks/eqcheck/fault/``
+   * - ``check-grid``
+     - No pair of TopMetal2 lines wider than 5 um runs side by side for over
+       50 um closer than 5 um; the straps stand 40 um apart at the closest.
+     - ``build/flow/main/check_grid.log``
+   * - ``check-views``
+     - LEF, three Liberty models, netlists and SPEF read back with every
+       port; slow arcs exceed fast ones.
+     - ``build/flow/main/views/``
 
 The first proof against the synthesized netlist found a difference at the
 write data of an SRAM, because the netlist was older than a change to the

@@ -74,7 +74,7 @@ and passes only if the check fails.
 Outline and pins
 ================
 
-The outline is 2,982.72 x 1,867.32 um (5.57 mm2), with its origin at the
+The outline is 2,983.20 x 1,867.32 um (5.57 mm2), with its origin at the
 south-west corner. The abstract is drawn for orientation R0, in which the
 pixel inputs face west and the detections face east.
 
@@ -325,6 +325,8 @@ sky130 reference netlist.
 Status
 ======
 
-The block is not yet signed off. The README gives the state of the targets,
-and ``signoff/pending`` lists every open item with its figure. The views of
-a run are only as final as its layout.
+The block is signed off at commit f888908 (README, Status). The README
+gives the targets against the measured figures, and ``signoff/pending``
+lists what stays open with its figure. The views of a run are only as final
+as its layout: they are rebuilt from the committed scripts by ``make
+handoff``.

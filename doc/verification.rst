@@ -177,3 +177,37 @@ between -2040 and 2040 when the memories are consistent, and with k_lane at
 most 4 the accumulator stays within -32640 to 32640. The ``fullscale`` run
 holds the largest residual long enough to approach that bound but does not
 reach the clamp. The score clamp at 65535 is reached in the same run.
+
+Coverage and mutants
+====================
+
+The sign-off command's coverage and mutant checks pass on the RTL (run
+``make test``, commit f888908). The mutant draw left eight survivors, below
+the limits of the check but listed here, each with the reason that no port
+test catches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - lost reset of ``s4_near_end`` in a lane, of the forwarded-pixel delay
+       line, and of the ring's status acknowledge
+     - Every reset of legal length (8 ring periods, at least 42 core cycles)
+       clocks zeros through these registers before it ends, so their reset
+       values are never seen.
+   * - bit 0 of the constant fill in the score shift
+     - The bit reaches the score only at e = 0, which needs a noise floor of
+       1 or 0 and a column noise below 2/256 grey levels; no run sets that
+       up.
+   * - SRAM read enable stuck at 1, collision term stuck, collision stuck at
+       0
+     - Only reads of inactive beats ever collide, and their data is never
+       used; a disabled lane's reads are not used either.
+   * - bit 2 of the integrator warm-up decrement stuck at 0
+     - A lane cannot be primed before the integrator, and its own warm-up of
+       8 lines always covers the integrator's, so the integrator warm-up is
+       never the one that suppresses a hit.
+
+These are weaknesses of observability, not of the tests' checks; no design
+change is made to remove them.

@@ -85,3 +85,30 @@ Runs
      - 0
      - 1.288 mm2 cells, 67.2%
      - 4fdb6fa
+   * - signoff_relayout, lane_cfar rebuild
+     - routed, timing sign-off
+     - -0.12 (sign-off); -0.25 recovery in shift
+     - -0.12
+     - +0.054 (sign-off)
+     - 1 after repair
+     - 0
+     - 1.28 mm2 cells
+     - 306ae81
+   * - signoff_relayout, flow fixes
+     - routed, timing sign-off
+     - +0.20 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 1 track on 1 gcell edge after repair; 14 over the adjusted capacity, with free tracks, after antenna repair
+     - 0
+     - 68% of the core
+     - f888908
+   * - signoff_pass
+     - whole sign-off, SIGNOFF PASS
+     - +0.202 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 1 track on 1 gcell edge after repair
+     - 0
+     - 1.31 mm2 cells, 67.6%
+     - f888908
