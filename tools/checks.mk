@@ -10,10 +10,20 @@ IHP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: checks checks-fault four-state four-state-fault scan-shift scan-shift-fault sky130-reference \
-  sky130-reference-fault sky130-signoff eqcheck eqcheck-synthesized eqcheck-placed eqcheck-routed eqcheck-fault
+  sky130-reference-fault sky130-signoff equivalence equivalence-synthesized equivalence-placed \
+  equivalence-routed equivalence-fault tools-present
 
-checks: four-state scan-shift sky130-reference eqcheck
-checks-fault: four-state-fault scan-shift-fault sky130-reference-fault eqcheck-fault
+checks: four-state scan-shift sky130-reference equivalence
+checks-fault: four-state-fault scan-shift-fault sky130-reference-fault equivalence-fault
+
+# synthesis, layout, simulation and equivalence tools on the path
+tools-present:
+	@missing=""; \
+	for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null 2>&1 || missing="$$missing $$tool"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools not found:$$missing" >&2; exit 1; fi; \
+	echo "tools present: $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)"
 
 # four-state simulation from an unknown start, RTL then the synthesized netlist
 FOUR_STATE := $(CHECKS)/four_state
@@ -124,53 +134,92 @@ sky130-reference-fault: $(SYNTH_SKY130)/nushagak_sld.v $(SKY130_REFERENCE)/$(SKY
 sky130-signoff: $(SYNTH_SKY130)/nushagak_sld.v
 	$(SIGNOFF) run signoff/nushagak_sld_sky130.toml --only design,bench,gatesim,size,goals --out build/signoff/sky130
 
-# equivalence of the synthesized and the placed netlist with the RTL
-EQUIVALENCE := $(CHECKS)/eqcheck
+# equivalence as a chain: the synthesized netlist against the RTL, then the
+# placed netlist against the synthesized one and the routed against the placed
+EQUIVALENCE := $(CHECKS)/equivalence
 EQUIVALENCE_WALL_S ?= 1800
 
-# The checker refuses inputs in its working folder and paths through a
-# symbolic link, so it runs in the real folder with its inputs in in/.
-define equivalence_job
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/netlist.v', 'in/ref.v.boxes']
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+define equivalence_common
 verilog_design1_top: 'nushagak_sld'
 verilog_design2_top: 'nushagak_sld'
 liberty_files: [$(subst $(space),$(comma)$(space),$(IHP_LIBERTY))]
-mode: replace
-golden_x: dont_care
-coarse_cells: true
 clock: ['clk_core', 'clk_ring']
 control_rule: off
-constants: {scan_en: 0}
-hints: ['in/stages']
 report_json: report.json
 log_file: eqcheck.log
 budget_wall_s: $(EQUIVALENCE_WALL_S)
 threads: $(THREADS)
 endef
-export equivalence_job
-empty :=
-space := $(empty) $(empty)
-comma := ,
 
-# $(call equivalence,NETLIST,FOLDER)
-equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
+define equivalence_rtl_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+constants: {scan_en: 0}
+hints: ['in/stages']
+$(equivalence_common)
+endef
+
+# Layout keeps every register and its name, so the layout netlists are
+# compared register by register, which takes seconds. Against the RTL the
+# routed netlist took 12 to 27 minutes, because the synthesis hints no
+# longer decide the registers whose inputs repair has rebuffered.
+define equivalence_netlist_job
+input_paths:
+  - ['in/golden.v']
+  - ['in/netlist.v']
+registers: paired
+$(equivalence_common)
+endef
+export equivalence_rtl_job equivalence_netlist_job
+
+# The checker refuses inputs in its working folder and paths through a
+# symbolic link, so it runs in the real folder with its inputs in in/.
+# $(call equivalence_run,FOLDER,JOB,EXTRA JOB LINE)
+equivalence_run = printf '%s\n' "$$$(2)" $(3) > $(1)/job.yaml && \
+  (cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1)
+
+# $(call equivalence_synthesized,NETLIST,FOLDER)
+equivalence_synthesized = rm -rf $(2) && mkdir -p $(2)/in && \
   $(GATESYN) ref --top nushagak_sld $(addprefix --lib ,$(IHP_LIBERTY)) --remove-port scan_out \
     --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(IHP_RTL) > $(2)/ref.log 2>&1 && \
   python3 checks/remove_output.py $(1) scan_out $(2)/in/netlist.v && \
   cp -r $(SYNTH_IHP)/stages $(2)/in/stages && \
-  printf '%s\n' "$$equivalence_job" > $(2)/job.yaml && \
-  (cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1)
+  $(call equivalence_run,$(2),equivalence_rtl_job)
 
-eqcheck: eqcheck-synthesized eqcheck-placed eqcheck-routed
+# The synthesized netlist has no scan flops, so scan_out is taken off both
+# netlists and scan_en is held low.
+# $(call equivalence_placed,NETLIST,FOLDER)
+equivalence_placed = rm -rf $(2) && mkdir -p $(2)/in && \
+  python3 checks/remove_output.py $(SYNTH_IHP)/nushagak_sld.v scan_out $(2)/in/golden.v && \
+  python3 checks/remove_output.py $(1) scan_out $(2)/in/netlist.v && \
+  $(call equivalence_run,$(2),equivalence_netlist_job,'constants: {scan_en: 0}')
 
-eqcheck-synthesized: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
-	$(call equivalence,$<,$(EQUIVALENCE)/synthesized) || { tail -5 $(EQUIVALENCE)/synthesized/eqcheck.out; exit 1; }
+# $(call equivalence_routed,NETLIST,FOLDER): scan ports included
+equivalence_routed = rm -rf $(2) && mkdir -p $(2)/in && \
+  cp $(SCAN_SHIFT)/placed.v $(2)/in/golden.v && cp $(1) $(2)/in/netlist.v && \
+  $(call equivalence_run,$(2),equivalence_netlist_job)
+
+# $(call equivalence_fault,RUN,FOLDER,FAULT): only exit 1, not equivalent, passes
+equivalence_fault = $(1); status=$$?; tail -3 $(2)/eqcheck.out; \
+  if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on $(3), not 1"; exit 1; fi; \
+  grep 'NOT-EQUIVALENT' $(2)/eqcheck.out
+
+equivalence: equivalence-synthesized equivalence-placed equivalence-routed
+
+equivalence-synthesized: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
+	$(call equivalence_synthesized,$<,$(EQUIVALENCE)/synthesized) || { tail -5 $(EQUIVALENCE)/synthesized/eqcheck.out; exit 1; }
 	grep 'Verdict' $(EQUIVALENCE)/synthesized/eqcheck.out
 
-eqcheck-placed: $(SCAN_SHIFT)/placed.v checks/remove_output.py
-	$(call equivalence,$<,$(EQUIVALENCE)/placed) || { tail -5 $(EQUIVALENCE)/placed/eqcheck.out; exit 1; }
+equivalence-placed: $(SCAN_SHIFT)/placed.v $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
+	$(call equivalence_placed,$<,$(EQUIVALENCE)/placed) || { tail -5 $(EQUIVALENCE)/placed/eqcheck.out; exit 1; }
 	grep 'Verdict' $(EQUIVALENCE)/placed/eqcheck.out
 
 # the routed netlist, without fill, from the final DEF
@@ -178,14 +227,18 @@ $(EQUIVALENCE)/routed.v: $(RUN_DIR)/final.def checks/def_to_verilog.tcl
 	@mkdir -p $(@D)
 	DEF=$(RUN_DIR)/final.def VERILOG=$@ $(OPENROAD) -exit checks/def_to_verilog.tcl > $(EQUIVALENCE)/routed_def_to_verilog.log 2>&1
 
-eqcheck-routed: $(EQUIVALENCE)/routed.v checks/remove_output.py
-	$(call equivalence,$<,$(EQUIVALENCE)/routed) || { tail -5 $(EQUIVALENCE)/routed/eqcheck.out; exit 1; }
+equivalence-routed: $(EQUIVALENCE)/routed.v $(SCAN_SHIFT)/placed.v
+	$(call equivalence_routed,$<,$(EQUIVALENCE)/routed) || { tail -5 $(EQUIVALENCE)/routed/eqcheck.out; exit 1; }
 	grep 'Verdict' $(EQUIVALENCE)/routed/eqcheck.out
 
-eqcheck-fault: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
-	@mkdir -p $(EQUIVALENCE)
-	python3 tests/cases/swap_gate.py $< $(EQUIVALENCE)/swapped_gate.v
-	@$(call equivalence,$(EQUIVALENCE)/swapped_gate.v,$(EQUIVALENCE)/fault); \
-	status=$$?; tail -3 $(EQUIVALENCE)/fault/eqcheck.out; \
-	if [ $$status -ne 1 ]; then echo "eqcheck gave exit $$status on a swapped gate, not 1"; exit 1; fi
-	grep 'NOT-EQUIVALENT' $(EQUIVALENCE)/fault/eqcheck.out
+# one planted fault for each link, and for the routed link also a hold cell
+equivalence-fault: $(SYNTH_IHP)/nushagak_sld.v $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/routed.v checks/remove_output.py \
+  tests/cases/swap_gate.py tests/cases/invert_delay_cell.py
+	python3 tests/cases/swap_gate.py $(SYNTH_IHP)/nushagak_sld.v $(EQUIVALENCE)/synthesized_swapped_gate.v
+	@$(call equivalence_fault,$(call equivalence_synthesized,$(EQUIVALENCE)/synthesized_swapped_gate.v,$(EQUIVALENCE)/fault_synthesized),$(EQUIVALENCE)/fault_synthesized,a swapped gate in the synthesized netlist)
+	python3 tests/cases/swap_gate.py $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/placed_swapped_gate.v
+	@$(call equivalence_fault,$(call equivalence_placed,$(EQUIVALENCE)/placed_swapped_gate.v,$(EQUIVALENCE)/fault_placed),$(EQUIVALENCE)/fault_placed,a swapped gate in the placed netlist)
+	python3 tests/cases/swap_gate.py $(EQUIVALENCE)/routed.v $(EQUIVALENCE)/routed_swapped_gate.v
+	@$(call equivalence_fault,$(call equivalence_routed,$(EQUIVALENCE)/routed_swapped_gate.v,$(EQUIVALENCE)/fault_routed),$(EQUIVALENCE)/fault_routed,a swapped gate in the routed netlist)
+	python3 tests/cases/invert_delay_cell.py $(EQUIVALENCE)/routed.v $(EQUIVALENCE)/routed_inverted_delay.v
+	@$(call equivalence_fault,$(call equivalence_routed,$(EQUIVALENCE)/routed_inverted_delay.v,$(EQUIVALENCE)/fault_routed_delay),$(EQUIVALENCE)/fault_routed_delay,an inverted delay cell in the routed netlist)
