@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 200000
+cells = 120000
 
 [limits]
 ir_drop_pct = 3.0
@@ -70,4 +70,4 @@ max = 24
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5571000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 200000
+cells = 106000
 
 [[goal]]
 figure = "bench_line_cycles"
