@@ -3,7 +3,6 @@ SHELL := /bin/bash
 
 LANES ?= 8
 RUN ?= main
-UTILIZATION ?=
 BUILD := build/flow
 SYNTH_IHP := $(BUILD)/synth_ihp
 SYNTH_SKY130 := $(BUILD)/synth_sky130
@@ -17,7 +16,7 @@ CONSTRAINTS := $(filter-out constraints/nushagak_sld_views.sdc,$(sort $(wildcard
 FLOW_COMMON := flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
 FLOW_CORNERS := flow/corners.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(CONSTRAINTS)
 
-.PHONY: all synth synth-sky130 floorplan place cts route final gds picture routed-picture readme-picture signoff check-grid check-grid-fault check-floorplan check-floorplan-fault early views handoff check-views check-views-fault clean FORCE
+.PHONY: all synth synth-sky130 floorplan place cts route final gds picture routed-picture readme-picture signoff check-grid check-grid-fault check-route check-route-fault check-floorplan check-floorplan-fault early views handoff check-views check-views-fault clean FORCE
 all: place
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes,
@@ -43,7 +42,7 @@ synth: $(SYNTH_IHP)/nushagak_sld.v
 synth-sky130: $(SYNTH_SKY130)/nushagak_sld.v
 
 # layout stages, each from the database of the one before
-$(eval $(call stamp,$(STAMPS)/floorplan,$(SYNTH_IHP)/nushagak_sld.v flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON),utilization=$(UTILIZATION)))
+$(eval $(call stamp,$(STAMPS)/floorplan,$(SYNTH_IHP)/nushagak_sld.v flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_swap,$(RUN_DIR)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/power,$(RUN_DIR)/scan_swap.odb flow/power.tcl flow/settings/power.tcl flow/libraries.tcl))
 $(eval $(call stamp,$(STAMPS)/global_place,$(RUN_DIR)/power.odb flow/global_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
@@ -51,7 +50,7 @@ $(eval $(call stamp,$(STAMPS)/scan_stitch,$(RUN_DIR)/global_place.odb flow/scan_
 $(eval $(call stamp,$(STAMPS)/place,$(RUN_DIR)/scan_stitch.odb flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 
 $(RUN_DIR)/floorplan.odb: $(STAMPS)/floorplan $(SYNTH_IHP)/nushagak_sld.v
-	FLOW_RUN=$(RUN_DIR) NETLIST=$(SYNTH_IHP)/nushagak_sld.v UTILIZATION=$(UTILIZATION) \
+	FLOW_RUN=$(RUN_DIR) NETLIST=$(SYNTH_IHP)/nushagak_sld.v \
 	  $(call layout,flow/floorplan.tcl,$(RUN_DIR)/floorplan.log)
 
 $(RUN_DIR)/scan_swap.odb: $(STAMPS)/scan_swap $(RUN_DIR)/floorplan.odb
@@ -144,9 +143,22 @@ check-grid-fault: $(RUN_DIR)/final.def
 	fi
 	@grep 'FAIL' $(RUN_DIR)/check_grid_fault.log
 
+# overflow of every global route of the route and final stages, and the
+# same check on a log with one overflow planted after repair
+check-route: $(RUN_DIR)/final.def checks/route_overflow.py
+	python3 checks/route_overflow.py $(RUN_DIR)/route.log $(RUN_DIR)/final.log | tee $(RUN_DIR)/check_route.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-route-fault: $(RUN_DIR)/final.def checks/route_overflow.py tests/cases/overflow_log.py
+	python3 tests/cases/overflow_log.py $(RUN_DIR)/route.log $(RUN_DIR)/route_overflow.log
+	@if python3 checks/route_overflow.py $(RUN_DIR)/route_overflow.log > $(RUN_DIR)/check_route_fault.log; then \
+	  echo "check-route passed a log with overflow after repair"; exit 1; \
+	fi
+	@grep 'FAIL .*after repair' $(RUN_DIR)/check_route_fault.log
+
 # the whole sign-off on the final layout; it takes about half an hour
 # the project's own checks come first, then the whole sign-off run
-signoff: $(RUN_DIR)/final.def $(RUN_DIR)/nushagak_sld.gds check-grid check-floorplan checks check-views handoff sky130-signoff
+signoff: $(RUN_DIR)/final.def $(RUN_DIR)/nushagak_sld.gds check-grid check-floorplan check-route checks check-views handoff sky130-signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # hand-off views of the final layout, one corner a session; the slow corner
@@ -166,25 +178,83 @@ $(VIEWS)/nushagak_sld.lef: $(STAMPS)/views $(RUN_DIR)/final.def
 
 views: $(VIEWS)/nushagak_sld.lef
 
-# the views read back with the kit, and the same check on a model without det_valid
+# the views read back with the kit and held to the final DEF, and the same
+# check on a model without det_valid beside an abstract with a pin on the
+# wrong layer and no Metal2 obstruction
 check-views: $(VIEWS)/nushagak_sld.lef checks/views.tcl
-	VIEWS=$(VIEWS) $(OPENROAD) -exit checks/views.tcl 2>&1 | tee $(VIEWS)/check_views.log; \
+	VIEWS=$(VIEWS) LAYOUT_DEF=$(RUN_DIR)/final.def $(OPENROAD) -exit checks/views.tcl 2>&1 | tee $(VIEWS)/check_views.log; \
 	  exit $${PIPESTATUS[0]}
 
-check-views-fault: $(VIEWS)/nushagak_sld.lef checks/views.tcl tests/cases/drop_liberty_pin.py
+check-views-fault: $(VIEWS)/nushagak_sld.lef checks/views.tcl tests/cases/drop_liberty_pin.py tests/cases/alter_lef.py
 	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
 	for file in $(VIEWS)/nushagak_sld*; do ln -s $$(realpath $$file) $(VIEWS_FAULT)/; done
-	rm $(VIEWS_FAULT)/nushagak_sld_slow_1p08V_125C.lib
+	rm $(VIEWS_FAULT)/nushagak_sld_slow_1p08V_125C.lib $(VIEWS_FAULT)/nushagak_sld.lef
 	python3 tests/cases/drop_liberty_pin.py $(VIEWS)/nushagak_sld_slow_1p08V_125C.lib det_valid \
 	  $(VIEWS_FAULT)/nushagak_sld_slow_1p08V_125C.lib
-	@if VIEWS=$(VIEWS_FAULT) $(OPENROAD) -exit checks/views.tcl > $(VIEWS_FAULT)/check_views.log 2>&1; then \
-	  echo "check-views passed a model without det_valid"; exit 1; \
+	python3 tests/cases/alter_lef.py $(VIEWS)/nushagak_sld.lef det_valid Metal4 Metal2 $(VIEWS_FAULT)/nushagak_sld.lef
+	@if VIEWS=$(VIEWS_FAULT) LAYOUT_DEF=$(RUN_DIR)/final.def $(OPENROAD) -exit checks/views.tcl > $(VIEWS_FAULT)/check_views.log 2>&1; then \
+	  echo "check-views passed a model without det_valid and a wrong abstract"; exit 1; \
 	fi
 	grep 'FAIL slow_1p08V_125C Liberty: 94 of 95 ports, missing det_valid' $(VIEWS_FAULT)/check_views.log
+	grep 'FAIL LEF: pin layers .*det_valid Metal4 in the LEF, Metal3 in the DEF' $(VIEWS_FAULT)/check_views.log
+	grep 'FAIL LEF: obstructions cover .*, not on Metal2$$' $(VIEWS_FAULT)/check_views.log
 	@grep 'FAIL' $(VIEWS_FAULT)/check_views.log
 
+# Timing models against sign-off timing of the routed block, each corner
+# and each side in a session of its own. Sign-off extracts the layout that
+# its configuration names, which is run main's. MODEL_SIGNOFF may name a
+# whole sign-off run of the same layout instead.
+MODEL_SIGNOFF := build/signoff/handoff
+MODEL_CHECK := $(VIEWS)/model_check
+MODEL_FAULT := build/checks/model_fault
+
+.PHONY: model-check model-check-fault integration-figures
+
+build/signoff/handoff/report.json: $(RUN_DIR)/final.def $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/handoff
+
+# $(call model_table,SIDE,CORNER,SETTINGS,FOLDER)
+model_table = SIDE=$(1) CORNER=$(2) $(3) OUTPUT=$(4)/$(1)_$(2).tsv \
+  $(OPENROAD) -threads $(THREADS) -exit checks/model_against_block.tcl > $(4)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(4)/$(1)_$(2).log; exit 1; }
+block_settings = DATABASE=$(MODEL_SIGNOFF)/layout/final.odb SPEF=$(MODEL_SIGNOFF)/parasitics/$(1).spef
+model_settings = LIBERTY=$(2)/nushagak_sld_$(1).lib LEF=$(VIEWS)/nushagak_sld.lef
+
+# $(call model_compare,TABLES OF THE SLOW MODEL,LOG)
+model_compare = python3 checks/model_against_block.py \
+  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(MODEL_CHECK)/block_$(corner).tsv \
+    $(if $(filter slow%,$(corner)),$(1),$(MODEL_CHECK))/model_$(corner).tsv) \
+  --layout $(RUN_DIR)/final.def --report $(MODEL_SIGNOFF)/report.json --run "run $(RUN), $(MODEL_SIGNOFF)" > $(2)
+
+model-check: $(VIEWS)/nushagak_sld.lef $(MODEL_SIGNOFF)/report.json checks/model_against_block.tcl checks/model_against_block.py
+	rm -rf $(MODEL_CHECK) && mkdir -p $(MODEL_CHECK)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call model_table,block,$$corner,$(call block_settings,$$corner),$(MODEL_CHECK)); \
+	  $(call model_table,model,$$corner,$(call model_settings,$$corner,$(VIEWS)),$(MODEL_CHECK)); \
+	done
+	$(call model_compare,$(MODEL_CHECK),$(MODEL_CHECK)/model_check.log); status=$$?; \
+	  cat $(MODEL_CHECK)/model_check.log; exit $$status
+
+# the same with the slow model's det_valid made 0.1 ns faster
+model-check-fault: model-check tests/cases/faster_liberty_arc.py
+	rm -rf $(MODEL_FAULT) && mkdir -p $(MODEL_FAULT)
+	python3 tests/cases/faster_liberty_arc.py $(VIEWS)/nushagak_sld_slow_1p08V_125C.lib det_valid rising_edge 0.1 \
+	  $(MODEL_FAULT)/nushagak_sld_slow_1p08V_125C.lib
+	$(call model_table,model,slow_1p08V_125C,$(call model_settings,slow_1p08V_125C,$(MODEL_FAULT)),$(MODEL_FAULT))
+	@if $(call model_compare,$(MODEL_FAULT),$(MODEL_FAULT)/model_check.log); then \
+	  echo "model-check passed a model whose det_valid is 0.1 ns early"; exit 1; \
+	fi
+	grep 'FAIL slow_1p08V_125C det_valid latest output' $(MODEL_FAULT)/model_check.log
+	grep 'MODEL CHECK FAIL' $(MODEL_FAULT)/model_check.log
+
+# figures of the integration notes, from the views, the scan chains and the
+# whole sign-off run of the same layout
+integration-figures: $(VIEWS)/nushagak_sld.lef checks/integration_figures.py
+	python3 checks/integration_figures.py --layout $(RUN_DIR)/final.def --lef $(VIEWS)/nushagak_sld.lef \
+	  --chains $(RUN_DIR)/scan_chains.txt --report build/signoff/full/report.json --run "run $(RUN)"
+
 # GDS and checked views for the chip
-handoff: $(RUN_DIR)/nushagak_sld.gds check-views
+handoff: $(RUN_DIR)/nushagak_sld.gds check-views model-check
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(RUN_DIR)/nushagak_sld.gds $(HANDOFF)/
 	cp $(addprefix $(VIEWS)/nushagak_sld,.lef .v _power.v _func.sdc _shift.sdc) $(HANDOFF)/
@@ -199,3 +269,29 @@ include tools/checks.mk
 .PHONY: test
 test:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# flow slack against sign-off slack at the worst endpoints of the functional
+# mode, for a finished run and the sign-off run of its layout; it reads only
+# files that exist and remakes none of them
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
+CORRELATION := build/correlation/$(RUN)
+
+# $(call correlation_timing,CHECK,CORNER,SPEF,SIDE): one corner in the sign-off timer
+correlation_timing = CORRELATION=$(CORRELATION) CHECK=$(1) CORNER=$(2) SPEF=$(3) SIDE=$(4) DEF=$(RUN_DIR)/final.def \
+  $(OPENROAD) -threads $(THREADS) -exit checks/correlation_signoff.tcl > $(CORRELATION)/$(4)_$(1).log 2>&1
+
+.PHONY: correlation
+correlation: $(RUN_DIR)/final.odb $(SIGNOFF_OUT)/report.json $(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+  $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef flow/correlation.tcl checks/correlation_signoff.tcl checks/correlation_table.py
+	@mkdir -p $(CORRELATION)
+	FLOW_RUN=$(RUN_DIR) CORRELATION=$(CORRELATION) $(call layout,flow/correlation.tcl,$(CORRELATION)/flow.log)
+	$(call correlation_timing,setup,slow_1p08V_125C,$(SIGNOFF_SPEF)/slow_1p08V_125C.spef,signoff)
+	$(call correlation_timing,hold,fast_1p32V_m40C,$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef,signoff)
+	$(call correlation_timing,setup,slow_1p08V_125C,$(CORRELATION)/flow_nominal.spef,flow_wires_nominal)
+	$(call correlation_timing,hold,fast_1p32V_m40C,$(CORRELATION)/flow_nominal.spef,flow_wires_nominal)
+	$(call correlation_timing,setup,slow_1p08V_125C,$(CORRELATION)/flow_slow.spef,flow_wires_scaled)
+	$(call correlation_timing,hold,fast_1p32V_m40C,$(CORRELATION)/flow_fast.spef,flow_wires_scaled)
+	FLOW_RUN=$(RUN_DIR) CORRELATION=$(CORRELATION) OTHER=signoff $(call layout,flow/correlation.tcl,$(CORRELATION)/flow_paths.log)
+	python3 checks/correlation_table.py $(CORRELATION) --report $(SIGNOFF_OUT)/report.json \
+	  --def $(RUN_DIR)/final.def --output $(CORRELATION)/correlation.rst

@@ -2,13 +2,14 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-# targets, not a trial's override
-unset -nocomplain ::env(UTILIZATION)
 source flow/settings/floorplan.tcl
+set die_width_target $die_width
+set die_height_target $die_height
 source flow/settings/scan.tcl
 set utilization_tolerance 0.01
 set aspect_tolerance 0.01
-set outline_limit_um2 7.0e6
+set outline_limit_um2 5.571e6
+set outline_tolerance 0.005
 set position_tolerance 0.01
 
 set failures 0
@@ -54,6 +55,8 @@ set die_height [um [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 check [expr {abs($ratio - $outline_aspect) <= $aspect_tolerance * $outline_aspect}] \
   [format "outline %.2f x %.2f um, ratio %.3f, target %.2f" $die_width $die_height $ratio $outline_aspect]
+check [expr {abs($die_width - $die_width_target) <= $outline_tolerance && abs($die_height - $die_height_target) <= $outline_tolerance}] \
+  [format "outline %.2f x %.2f um, fixed at %.2f x %.2f um" $die_width $die_height $die_width_target $die_height_target]
 check [expr {$die_width * $die_height <= $outline_limit_um2}] \
   [format "outline area %.0f um2, limit %.0f" [expr {$die_width * $die_height}] $outline_limit_um2]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
@@ -73,7 +76,7 @@ set macro_height [um [$master getHeight]]
 set wall_west [expr {$core_llx + $west_passage}]
 set wall_middle [expr {$core_lly + round(($core_ury - $core_lly) / 2.0 / $row_height) * $row_height}]
 set north_bottom [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly) / $row_height) * $row_height}]
-set bottoms [list $north_bottom $wall_middle [expr {$wall_middle - $macro_height}] $core_lly]
+set bottoms [list $north_bottom $wall_middle [expr {$wall_middle - $wall_gap - $macro_height}] $core_lly]
 set columns_east [expr {$wall_west + 4 * $macro_width + 3 * $column_gap}]
 check [expr {$core_urx - $columns_east >= $east_strip - $position_tolerance}] \
   [format "east strip %.2f um wide, at least %.2f" [expr {$core_urx - $columns_east}] $east_strip]

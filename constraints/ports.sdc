@@ -36,7 +36,8 @@ set_output_delay {*}$core_clock -min 0.0 $detections
 
 # scan ports at 40% of the core period of the mode
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_inputs
 set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]

@@ -6,46 +6,55 @@ two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 x 219.77 um)
 stand in four rows of four with their long edges running east to west.
 Their pins face two logic channels that run west to east, and the logic of
 each lane lies in the channel beside its own SRAM. The floorplan script
-(``flow/floorplan.tcl``) derives the core and the outline from the
-synthesized netlist, places the SRAMs into the slot map by a query on their
+(``flow/floorplan.tcl``) takes a fixed outline, places the SRAMs into the slot map by a query on their
 instance paths, and stops when the map does not fit. Its settings are in
 ``flow/settings/floorplan.tcl``.
 
 Core and outline
 ----------------
 
-The core is sized so that the synthesized standard cells and the SRAMs fill
-62% of it:
+The outline is fixed at 2,983.20 x 1,867.32 um (5,570,553 um2), and the
+floorplan script takes it as numbers from its settings, so that a change of
+synthesis cannot move the die. It was derived once, from the synthesis of
+the frozen RTL (commit 306ae81), in three steps.
+
+The core was sized so that the synthesized standard cells and the SRAMs
+fill 62% of it:
 
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{0.62}
+   = \frac{1{,}008{,}320 + 2{,}259{,}752}{0.62}\ \mathrm{um^2}
 
 The outline is 1.6 times as wide as it is tall, and the core lies inside it
-with the same margin *m* on every side. With *H* the height of the outline,
+with the same margin *m* = 30.24 um on every side. With *H* the height of
+the outline,
 
 .. math::
 
    (1.6\,H - 2m)(H - 2m) = A_\mathrm{core}
 
-is solved for *H*. The core width is then rounded up to whole sites
-(0.48 um) and the core height to whole rows (3.78 um). The margin is
-30.24 um, which is a whole number of sites and of rows, so the core corner
-lies on the placement grid and the margin stays even. The outline must
-stay within 7 mm2.
-
-The figures below are those of ``make place RUN=main`` (run record
-placement_62, see runs/) at LANES = 8.
+was solved for *H*. The core width was then rounded up to whole sites
+(0.48 um) and the core height to whole rows (3.78 um). The margin is a
+whole number of sites and of rows, so the core corner lies on the placement
+grid and the margin stays even. The floorplan script stops if the fixed
+core is not a whole number of sites and rows.
 
 ==============================  ======================
 Quantity                        Value
 ==============================  ======================
-standard cells, synthesized     1,006,410 um2
+standard cells, synthesized     1,008,320 um2 (306ae81)
 SRAMs (15)                      2,259,752 um2
-core                            2,921.76 x 1,806.84 um
-outline                         2,982.24 x 1,867.32 um
-outline area                    5.57 mm2
+core                            2,922.72 x 1,806.84 um (6,089 sites, 478 rows)
+outline                         2,983.20 x 1,867.32 um
+outline area                    5.571 mm2
+outline ratio                   1.598
 ==============================  ======================
+
+The specification's goal for the die area is at most 5,571,000 um2. The
+floorplan check (``make check-floorplan``) holds the outline to these
+figures and the area to that goal, and reports the starting utilization of
+the current synthesis, which must stay within one point of 62%.
 
 Slot map
 --------

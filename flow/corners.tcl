@@ -45,6 +45,9 @@ proc read_constraints {} {
   global kit
   set kit ihp
   read_sdc constraints/nushagak_sld_func.sdc
+  # The flow also times the scan enable, which the functional mode holds at
+  # 0, so that its tree and the shift paths' hold are built and repaired.
+  unset_case_analysis [get_ports scan_en]
   # The flow alone bounds data slew, tighter than the library: on nets that
   # cross the wall, slews near 2 ns made the flow's timing 0.7 ns kinder
   # than sign-off's (run record signoff_relayout).

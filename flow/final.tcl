@@ -16,6 +16,7 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] \
 
 # repair on extracted wires, routing again where it changes cells
 set rules $platform/IHP_rcx_patterns.rules
+puts "route: global route, final repair on extracted wires"
 repair_routed_timing -setup_margin $final_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rules]
 global_connect

@@ -35,18 +35,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline is 1.6 times as wide as tall, with the core inside at an even margin
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set margin $core_margin
-set a $outline_aspect
-set b [expr {-2.0 * $margin * ($a + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set outline_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {ceil(($a * $outline_height - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {ceil(($outline_height - 2.0 * $margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.3f" $cell_area $macro_area $utilization]
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error [format "floorplan: core size %.2f um is not a multiple of %.2f um" $size $step]
+  }
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, starting utilization %.3f (target %.2f)" \
+  $cell_area $macro_area [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $utilization]
 puts [format "floorplan: core %.2f x %.2f um (%.0f um2), outline %.2f x %.2f um (%.0f um2, ratio %.3f)" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
   [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
@@ -91,7 +89,7 @@ set north_bottom [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly
 set row_bottoms [list \
   $north_bottom \
   $wall_middle \
-  [expr {$wall_middle - $macro_height}] \
+  [expr {$wall_middle - $wall_gap - $macro_height}] \
   $core_lly]
 
 # find each wrapper's macro by its path

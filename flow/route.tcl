@@ -37,10 +37,12 @@ foreach bottom [lrange $bottoms 1 2] {
   }
 }
 
-# global route
+# global route; make check-route reads the log between these marks and
+# requires every route that detailed routing follows to end with no overflow
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+puts "route: global route, first"
 global_route -congestion_report_file $run/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set report $run/global_route_timing.txt
@@ -49,6 +51,7 @@ report_worst_slack -min >> $report
 report_tns >> $report
 
 # repair on the global routes, then fillers ahead of detailed routing
+puts "route: global route, incremental update during repair, replaced below"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -56,6 +59,13 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement
 global_route -end_incremental
+
+# The repairs add buffers in the integrator's region above its RAMs. The
+# incremental update reroutes only nets near the new overflow and left a few
+# edges there over capacity, so the repaired netlist is routed again in full.
+puts "route: global route, after repair"
+global_route -verbose
+puts "route: global route, antenna repair"
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 filler_placement $fill_cells
@@ -68,9 +78,11 @@ report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+puts "route: detailed route"
 # detailed route, with another antenna round where it leaves some
 detailed_route -output_drc $run/route_drc.rpt -verbose 1
 for {set round 1} {$round < $route_rounds && [check_antennas -report_file $run/antenna.rpt] > 0} {incr round} {
+  puts "route: global route, antenna repair round $round"
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_placement
   global_connect

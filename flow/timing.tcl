@@ -1,5 +1,8 @@
 # constraints of the functional mode and the platform's wire values
 set kit ihp
 read_sdc constraints/nushagak_sld_func.sdc
+# The flow also times the scan enable, which the functional mode holds at
+# 0, so that its tree and the shift paths' hold are built and repaired.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}

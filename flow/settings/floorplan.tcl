@@ -1,17 +1,18 @@
-# core and outline
-set utilization 0.62
-set outline_aspect 1.6
+# fixed outline: the RTL-freeze synthesis at 62% starting utilization
+set die_width 2983.20
+set die_height 1867.32
 set core_margin 30.24
-# a trial run may set another utilization; the floorplan check still holds the target
-if {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) ne ""} {
-  set utilization $::env(UTILIZATION)
-}
+set outline_aspect 1.6
+set utilization 0.62
 
 # slot map, rows north to south; each slot names the wrapper instance path
 set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set west_passage 60.0
 set east_strip 80.0
 set column_gap 5.0
+# The SRAMs' Metal2 and n-well shapes stop 0.03 um short of their top edge,
+# so the two rows of the wall, which meet top to top, stand apart by this much.
+set wall_gap 2.0
 set slot_rows {
   {north R0 {g_lane[0].u_lane.u_accumulator_ram g_lane[1].u_lane.u_accumulator_ram g_lane[2].u_lane.u_accumulator_ram g_lane[3].u_lane.u_accumulator_ram}}
   {wall_north MX {u_integrator.u_background_ram u_integrator.u_boxcar_ram u_noise.u_noise_ram {}}}
