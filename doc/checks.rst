@@ -5,8 +5,9 @@ The sign-off command runs the testbench on the RTL and on the netlists and
 proves the final netlist against the synthesized one. Four short checks of
 the project cover what it leaves out: a four-state simulation from an unknown
 start, a shift through every scan chain of the placed netlist, the sky130
-reference of requirement 9, and an equivalence proof of each IHP netlist
-against the RTL. Each is a make target that works in ``build/checks/``.
+reference of requirement 9, and a chain of equivalence proofs from the RTL
+to the routed IHP netlist. Each is a make target that works in
+``build/checks/``.
 
 A check fails when a tool exits with an error, when a log lacks the line
 that states its verdict, or when an input is missing, so a check that cannot
@@ -46,12 +47,15 @@ generators of the faulty copies are kept in ``tests/cases/``.
        is printed
      - one ``and2`` cell left as a generic AND gate
        (``unmapped_cell.py``), and ``det_valid`` without reset
-   * - ``eqcheck``, ``eqcheck-placed``
-     - an equivalence proof of the synthesized and of the placed IHP
-       netlist against the RTL
-     - the checker gives any exit status but 0
-     - one ``and2`` gate that feeds a flip-flop turned into an ``or2``
-       (``swap_gate.py``)
+   * - ``equivalence``
+     - the synthesized IHP netlist against the RTL, the placed netlist
+       against the synthesized one and the routed netlist against the
+       placed one (``equivalence-synthesized``, ``-placed``, ``-routed``)
+     - the checker gives any exit status but 0 in any of the three proofs
+     - in each netlist, one ``and2`` gate that feeds a flip-flop turned
+       into an ``or2`` (``swap_gate.py``), and in the routed netlist also
+       one hold delay cell turned into an inverter
+       (``invert_delay_cell.py``)
 
 The commands of the simulator, the synthesis tool and the equivalence
 checker stand in ``tools/checks.mk``, which the top-level Makefile includes.
@@ -148,31 +152,100 @@ none of them can judge a reference that is never laid out.
 Equivalence
 -----------
 
-Synthesis writes a word-level reference of the RTL as the design
-description lists it, with ``scan_out`` removed, and the netlist is copied
-with ``scan_out`` turned into an internal wire, because scan insertion
-rewires those outputs. The intermediate stages that synthesis writes are
-given to the checker as hints. The proof runs with both clocks,
-``clk_core`` and ``clk_ring``, named, with ``scan_en`` held at 0, and with
-unknown values of the reference free to take any value, since the only
-unknown values there are the unreachable defaults of one-hot multiplexers.
+The routed netlist is proved equal to the RTL by a chain of three proofs,
+each of a netlist against the one before it: the synthesized netlist against
+the RTL, the placed netlist against the synthesized one, and the routed
+netlist against the placed one. Each proof shows that every behaviour of its
+netlist from power-up is one of the behaviours of the design before it, so
+the chain proves the routed netlist against the RTL. Each netlist that one
+proof judges is the same file that the next proof takes as its reference.
+
+Against the RTL, synthesis writes a word-level reference of the RTL as the
+design description lists it, with ``scan_out`` removed, and the netlist is
+copied with ``scan_out`` turned into an internal wire, because scan
+insertion rewires those outputs. The intermediate stages that synthesis
+writes are given to the checker as hints. Registers are matched by
+behaviour, ``scan_en`` is held at 0, and unknown values of the reference are
+free to take any value, since the only unknown values there are the
+unreachable defaults of one-hot multiplexers.
+
+Layout keeps every register under its synthesized name, so the placed and
+the routed netlists are compared register by register. Each register input,
+macro pin and output port must be the same function of the ports and
+register outputs in both netlists. The placed netlist is compared with
+``scan_out`` taken off both netlists and ``scan_en`` held at 0, because the
+synthesized netlist has no scan flops. The routed netlist is compared whole,
+``scan_out`` and the shift path included. If a layout step ever clones,
+merges or renames a register, these two proofs fail and must then match
+registers by behaviour, as the proof against the RTL does. The two antenna
+diodes of the routed netlist only load their nets and are left out by the
+checker.
+
+Every proof runs with both clocks, ``clk_core`` and ``clk_ring``, named.
 The checker refuses inputs in its working folder and paths through a
 symbolic link, so it runs in the real path of its folder with its inputs in
-``in/``. The wall-clock budget is 1,800 s (``EQUIVALENCE_WALL_S``). Only
-exit status 0 passes.
+``in/``. The wall-clock budget is 1,800 s for each proof
+(``EQUIVALENCE_WALL_S``). Only exit status 0 passes.
 
 With two clocks the rule against pulses on clocks and resets is off, so
 glitches and the clock-domain crossings are not judged here. The shift path
-of the placed netlist is not proved, because ``scan_en`` is held low, and is
+is proved from the placed to the routed netlist only. Against the RTL it is
 covered by the scan shift simulation instead.
+
+Proof time
+~~~~~~~~~~
+
+The placed and the routed netlists were first each proved against the RTL
+directly. On the layout of commit f888908 the routed proof took 743 s of
+checker time in the clean-clone CI run and 1,051 s on a loaded machine
+(17 min 36 s for the make target), against 12 s for the placed netlist. Its
+report gives the cause: the synthesis hints left six compare points
+undecided, the ``collision_q`` registers of the four history wrappers and
+of the background and boxcar wrappers, so the checker searched the whole
+design with free registers. Synthesis feeds these six registers from two
+shared comparator nets, and the repair of the clock tree stage put an
+inverter pair between each net and its registers. The clock tree netlist
+of the same layout, proved against the RTL, stopped at the same six points
+and had no answer within 600 s.
+
+From the placed to the routed netlist, layout adds 7,119 cells (2,559 in
+the clock tree, 2,438 slew and fanout buffers, 982 rebuffers, 911 hold
+cells, 201 remapped gates, 26 input buffers and 2 antenna diodes), removes
+765 and resizes 3,268. Tie cells are the same in both, and fill and decap
+cells are not written to the netlist.
+
+The chain was run on the same synthesized netlist and layout with
+``THREADS=8``. Times are the checker's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Netlist
+     - Against the RTL
+     - In the chain
+   * - synthesized
+     - 12 s
+     - 13 s, the same proof against the RTL
+   * - placed
+     - 12 s
+     - 1.3 s, against the synthesized netlist
+   * - routed
+     - 1,051 s
+     - 1.3 s, against the placed netlist
+
+``make equivalence`` took 25 s from an empty folder, with both layout
+netlists written out from their DEF, and ``make equivalence-fault`` took
+63 s, of which 54 s is the planted fault against the RTL.
 
 Results
 -------
 
 The runs below are of commit f888908 (``make four-state scan-shift
-sky130-reference check-grid check-views handoff`` and ``make eqcheck`` in CI),
-at eight lanes. The planted-fault targets were run on the netlists of the
-first routed layout and are not repeated at every change.
+sky130-reference check-grid check-views handoff``, and ``make equivalence
+equivalence-fault`` on the synthesized netlist and layout of that commit),
+at eight lanes. The other planted-fault targets were run on the netlists of
+the first routed layout and are not repeated at every change.
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +281,16 @@ first routed layout and are not repeated at every change.
        passes on the synthesized netlist and has no routed netlist to judge
        (listed in signoff/pending).
      - ``build/signoff/sky130/``
-   * - ``eqcheck``
-     - Synthesized, placed and routed netlists equivalent to the RTL, with
-       the 15 SRAMs compared at their pins. The routed proof is the slow
-       one (27 minutes on a loaded machine).
-     - ``build/checks/eqcheck/``
-   * - ``eqcheck-fault``
-     - Not equivalent (exit 1), with the swapped gate named as the suspect.
-     - ``build/checks/eqcheck/fault/``
+   * - ``equivalence``
+     - Synthesized netlist equivalent to the RTL, placed netlist to the
+       synthesized one and routed netlist to the placed one, with the 15
+       SRAMs compared at their pins. 4,758, 37,515 and 58,677 compare
+       points.
+     - ``build/checks/equivalence/``
+   * - ``equivalence-fault``
+     - Not equivalent (exit 1) in all four cases, with the swapped gate or
+       the inverted delay cell named as the suspect.
+     - ``build/checks/equivalence/fault_*/``
    * - ``check-grid``
      - No pair of TopMetal2 lines wider than 5 um runs side by side for over
        50 um closer than 5 um; the straps stand 40 um apart at the closest.

@@ -34,7 +34,7 @@ was added to reach a size.
 The sky130 reference at eight lanes gave 54,360 cells with no unmapped
 instance.
 
-The gatesyn estimate of the layout met 7.692 ns with 0.07 ns to spare.
+The timing estimate of synthesis met 7.692 ns with 0.07 ns to spare.
 Its latest path was the SRAM read (``B_DOUT`` into the wrapper's read data
 register), which the early SRAM clock of the clock tree is to relieve.
 Before repair, the worst register-to-register paths were the CFAR
