@@ -86,20 +86,162 @@ foreach corner $corners {
     "$corner SPEF: [llength $unannotated] driven nets without parasitics[expr {[llength $unannotated] ? ", such as [lrange $unannotated 0 4]" : ""}] ($dangling unloaded drivers left out)"
 }
 
+# The final DEF as the abstract must show it: die area, pin shapes placed,
+# the metal layers that carry wiring, and every TopMetal2 wire with its net.
+proc place_rect {rect orient x y} {
+  set corners {}
+  foreach {u v} $rect {
+    switch $orient {
+      N {lappend corners $u $v}
+      S {lappend corners [expr {-$u}] [expr {-$v}]}
+      E {lappend corners $v [expr {-$u}]}
+      W {lappend corners [expr {-$v}] $u}
+      FN {lappend corners [expr {-$u}] $v}
+      FS {lappend corners $u [expr {-$v}]}
+      FE {lappend corners $v $u}
+      FW {lappend corners [expr {-$v}] [expr {-$u}]}
+    }
+  }
+  lassign $corners x1 y1 x2 y2
+  list [expr {min($x1, $x2) + $x}] [expr {min($y1, $y2) + $y}] [expr {max($x1, $x2) + $x}] [expr {max($y1, $y2) + $y}]
+}
+
+proc read_layout {file} {
+  set layout [dict create units 0 die {} pins {} wired {} top_wires {} signal_top_wires 0]
+  set section ""
+  set net ""
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {$section eq ""} {
+      if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+        dict set layout units $units
+      } elseif {[regexp {^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> x1 y1 x2 y2]} {
+        dict set layout die [list $x1 $y1 $x2 $y2]
+      } else {
+        regexp {^(PINS|SPECIALNETS|NETS) } $line -> section
+      }
+      continue
+    }
+    if {[regexp {^END (PINS|SPECIALNETS|NETS)} $line]} {
+      set section ""
+      continue
+    }
+    if {$section eq "PINS"} {
+      if {[regexp {^\s*- (\S+)} $line -> pin]} {
+        dict set layout pins $pin {}
+        set shapes {}
+      } elseif {[regexp {^\s*\+ PORT} $line]} {
+        set shapes {}
+      } elseif {[regexp {\+ LAYER (\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> layer x1 y1 x2 y2]} {
+        lappend shapes [list $layer [list $x1 $y1 $x2 $y2]]
+      }
+      if {[regexp {\+ (?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> x y orient]} {
+        set placed [dict get $layout pins $pin]
+        foreach shape $shapes {
+          lappend placed [list [lindex $shape 0] [place_rect [lindex $shape 1] $orient $x $y]]
+        }
+        dict set layout pins $pin $placed
+        set shapes {}
+      }
+      continue
+    }
+    regexp {^\s*- (\S+)} $line -> net
+    if {![regexp {(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)(?:\s+(\d+))?(.*)$} $line -> layer width rest]} continue
+    dict set layout wired $layer 1
+    if {$layer ne "TopMetal2"} continue
+    if {$section eq "NETS"} {
+      dict incr layout signal_top_wires
+      continue
+    }
+    set points [regexp -all -inline {\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)} $rest]
+    if {[llength $points] != 6} {
+      dict lappend layout top_wires [list $net {}]
+      continue
+    }
+    lassign $points - x1 y1 - x2 y2
+    if {$x2 eq "*"} {set x2 $x1}
+    if {$y2 eq "*"} {set y2 $y1}
+    set half [expr {$width / 2}]
+    if {$y1 == $y2} {
+      set rect [list [expr {min($x1, $x2)}] [expr {$y1 - $half}] [expr {max($x1, $x2)}] [expr {$y1 + $half}]]
+    } else {
+      set rect [list [expr {$x1 - $half}] [expr {min($y1, $y2)}] [expr {$x1 + $half}] [expr {max($y1, $y2)}]]
+    }
+    dict lappend layout top_wires [list $net $rect]
+  }
+  close $stream
+  return $layout
+}
+
+proc inside {rect outer} {
+  lassign $rect x1 y1 x2 y2
+  lassign $outer u1 v1 u2 v2
+  expr {$x1 >= $u1 && $y1 >= $v1 && $x2 <= $u2 && $y2 <= $v2}
+}
+
+# whether the rectangles together cover the area, on a grid of their own edges
+proc covers {rects area} {
+  lassign $area x1 y1 x2 y2
+  set xs [list $x1 $x2]
+  set ys [list $y1 $y2]
+  foreach rect $rects {
+    lassign $rect u1 v1 u2 v2
+    if {$u1 > $x1 && $u1 < $x2} {lappend xs $u1}
+    if {$u2 > $x1 && $u2 < $x2} {lappend xs $u2}
+    if {$v1 > $y1 && $v1 < $y2} {lappend ys $v1}
+    if {$v2 > $y1 && $v2 < $y2} {lappend ys $v2}
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set cell [list [lindex $xs [expr {$i - 1}]] [lindex $ys [expr {$j - 1}]] [lindex $xs $i] [lindex $ys $j]]
+      set hit 0
+      foreach rect $rects {
+        if {[inside $cell $rect]} {
+          set hit 1
+          break
+        }
+      }
+      if {!$hit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # abstract
 read_lef $views/$design.lef
 set master [[ord::get_db] findMaster $design]
+set layout {}
+if {![info exists ::env(LAYOUT_DEF)] || ![file readable $::env(LAYOUT_DEF)]} {
+  verdict 0 "LEF: no final DEF to hold the abstract to (LAYOUT_DEF)"
+} else {
+  set layout [read_layout $::env(LAYOUT_DEF)]
+}
 if {$master eq "NULL"} {
   verdict 0 "LEF: no macro $design"
 } else {
   set ports {}
   set supplies {}
+  set lef_shapes {}
+  set scale 1
+  if {$layout ne ""} {
+    set scale [expr {double([dict get $layout units]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  }
   foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          expr {round($value * $scale)}
+        }]]
+      }
+    }
+    dict set lef_shapes [$mterm getName] [lsort $shapes]
     if {[$mterm getSigType] in {POWER GROUND}} {
-      set layers [lsort -unique [lmap box [concat {*}[lmap pin [$mterm getMPins] {$pin getGeometry}]] {
-        [$box getTechLayer] getName
-      }]]
-      dict set supplies [$mterm getName] $layers
+      dict set supplies [$mterm getName] [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
     } else {
       dict set ports [$mterm getName] [string tolower [$mterm getIoType]]
     }
@@ -109,12 +251,94 @@ if {$master eq "NULL"} {
     verdict [expr {[dict exists $supplies $supply] && [dict get $supplies $supply] eq "TopMetal2"}] \
       "LEF: $supply on [expr {[dict exists $supplies $supply] ? [dict get $supplies $supply] : "no layer"}]"
   }
-  set covered [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
-  set open_layers [lmap layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    if {$layer in $covered} continue
-    set layer
-  }]
-  verdict [expr {![llength $open_layers]}] "LEF: obstructions on $covered"
+
+  if {$layout ne ""} {
+    set die [dict get $layout die]
+    set units [dict get $layout units]
+    set size [lmap value [list [$master getWidth] [$master getHeight]] {expr {round($value * $scale)}}]
+    set die_size [list [expr {[lindex $die 2] - [lindex $die 0]}] [expr {[lindex $die 3] - [lindex $die 1]}]]
+    verdict [expr {$size eq $die_size && [lrange $die 0 1] eq {0 0}}] \
+      "LEF: size [join [lmap value $size {format %.2f [expr {double($value) / $units}]}] { by }] um, die area of the DEF [join [lmap value $die {format %.2f [expr {double($value) / $units}]}] { }]"
+
+    # each pin's layers and shapes, placed as the DEF places them
+    set differing {}
+    set signal_pins 0
+    dict for {name shapes} $lef_shapes {
+      if {![dict exists $layout pins $name]} {
+        lappend differing "$name not in the DEF"
+        continue
+      }
+      set placed [lsort [dict get $layout pins $name]]
+      if {$shapes ne $placed} {
+        lappend differing "$name [lsort -unique [lmap shape $shapes {lindex $shape 0}]] in the LEF, [lsort -unique [lmap shape $placed {lindex $shape 0}]] in the DEF"
+      }
+      if {![dict exists $supplies $name]} {
+        incr signal_pins
+      }
+    }
+    verdict [expr {![llength $differing]}] \
+      "LEF: pin layers and shapes of $signal_pins signal and [dict size $supplies] supply pins as in the DEF[expr {[llength $differing] ? ", not for [lrange $differing 0 4]" : ""}]"
+
+    # TopMetal2 is left open, so the DEF may hold nothing there but the supply pins
+    set stray {}
+    foreach wire [dict get $layout top_wires] {
+      lassign $wire net rect
+      if {$rect eq "" || ![dict exists $lef_shapes $net]} {
+        lappend stray "$net $rect"
+        continue
+      }
+      set covered 0
+      foreach shape [dict get $lef_shapes $net] {
+        if {[lindex $shape 0] eq "TopMetal2" && [inside $rect [lindex $shape 1]]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend stray "$net $rect"
+      }
+    }
+    verdict [expr {![llength $stray] && [dict get $layout signal_top_wires] == 0}] \
+      "LEF: [llength [dict get $layout top_wires]] TopMetal2 wires of the DEF lie in supply pins, [dict get $layout signal_top_wires] signal wires there[expr {[llength $stray] ? ", outside: [lrange $stray 0 4]" : ""}]"
+
+    # every layer that the cells, the SRAMs or the wiring use, below TopMetal2
+    set used [dict keys [dict get $layout wired]]
+    foreach instance [$block getInsts] {
+      set cell_master [$instance getMaster]
+      if {[info exists seen([$cell_master getName])]} continue
+      set seen([$cell_master getName]) 1
+      foreach box [$cell_master getObstructions] {
+        lappend used [[$box getTechLayer] getName]
+      }
+      foreach mterm [$cell_master getMTerms] {
+        foreach pin [$mterm getMPins] {
+          foreach box [$pin getGeometry] {
+            lappend used [[$box getTechLayer] getName]
+          }
+        }
+      }
+    }
+    set routing [lmap layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      $layer getName
+    }]
+    set needed [lmap layer $routing {
+      if {$layer eq "TopMetal2" || $layer ni $used} continue
+      set layer
+    }]
+    set obstructions {}
+    foreach box [$master getObstructions] {
+      dict lappend obstructions [[$box getTechLayer] getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {round($value * $scale)}
+      }]
+    }
+    set open_layers [lmap layer $needed {
+      if {[dict exists $obstructions $layer] && [covers [dict get $obstructions $layer] $die]} continue
+      set layer
+    }]
+    verdict [expr {[llength $needed] && ![llength $open_layers]}] \
+      "LEF: obstructions cover the outline on [join $needed {, }][expr {[llength $open_layers] ? ", not on [join $open_layers {, }]" : ""}]"
+  }
 }
 
 # timing models: ports, then the arcs read as text

@@ -2,23 +2,29 @@
 Nushagak-SLD integration
 ===========================
 
-Nushagak-SLD is delivered as one hard block on IHP SG13G2. The web-inspection
-processor carries two instances of it, one for each tap of the line-scan
-camera, and links both into the chip's configuration ring. Function and
-ports are specified in the specification
-(Nushagak-SLD streak and line detector) and the interface specification
-(Nushagak-SLD interface). The layout is derived in the floorplan description
+Nushagak-SLD is delivered as one hard block on IHP SG13G2. The
+web-inspection processor carries two instances of it, one for each tap of
+the line-scan camera, and links both into the chip's configuration ring.
+Function and ports are specified in the specification (Nushagak-SLD streak
+and line detector) and the interface specification (Nushagak-SLD
+interface). The layout is derived in the floorplan description
 (Nushagak-SLD floorplan).
+
+The figures in this document are those of run main at commit f888908,
+whose whole sign-off run passed (run record signoff_pass). The model check
+confirmed that the layout it read is the one that the sign-off run signed.
+``make model-check`` and ``make integration-figures`` print the figures as
+tables, so that they can be taken again from a new layout.
 
 Views
 =====
 
 ``make views`` writes the views of the final layout of a run into
-``build/flow/RUN/views/`` (``RUN`` is ``main`` unless given), and
-``make handoff`` checks them and copies them with the GDS into
-``build/handoff/``. Each Liberty model and SPEF file is written in a session
-of its own, with only that corner's libraries loaded, from the layout's own
-extraction.
+``build/flow/RUN/views/`` (``RUN`` is ``main`` unless given). ``make
+handoff`` checks them, holds the timing models to the routed block, and
+copies the views with the GDS into ``build/handoff/``. Each Liberty model
+and SPEF file is written in a session of its own, with only that corner's
+libraries loaded, from the layout's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +42,7 @@ extraction.
        ``nushagak_sld_typ_1p20V_25C.lib``,
        ``nushagak_sld_fast_1p32V_m40C.lib``
      - Timing model of the block as one cell: setup and hold at the inputs,
-       clock to output, clock tree insertion, pin loads and limits
+       clock to output, clock tree insertion, pin loads and limits, no power
    * - ``nushagak_sld.v``
      - Final netlist without supply connections or filler cells, for
        timing and simulation
@@ -51,32 +57,249 @@ extraction.
      - Constraints of the functional and scan shift modes, written flat,
        with the registers that the port budgets refer to named
 
-The models are written from ``constraints/nushagak_sld_views.sdc``, which is
-the functional constraint set without driving cells on the inputs. A model
-counts the driver of its clock port into every arc, and the chip brings its
-own drivers. The SPEF files hold one extraction with the capacitance unit
-scaled to 1.12 pF at slow and 0.88 pF at fast, as sign-off scales the wires
-of those corners. The models leave out the exceptions given with ``-to``,
-which are the bounds on the crossings between ``clk_core`` and
-``clk_ring``. Their arcs between the two clocks are therefore tighter than
-the block's own constraints.
+The models are written from ``constraints/nushagak_sld_views.sdc``, which
+is the functional constraint set without driving cells on the inputs,
+because a model counts the driver of its clock port into every arc and the
+chip brings its own drivers. The SPEF files hold one extraction with the
+capacitance unit scaled to 1.12 pF at slow and 0.88 pF at fast, as
+sign-off scales the wires of those corners. There is no model of the scan
+shift mode. A chip that times scan shift at the block's ports uses the
+netlist with its SPEF files and ``nushagak_sld_shift.sdc``.
 
-``checks/views.tcl`` reads the views back with OpenROAD and OpenSTA. It
-links the netlist against the kit's cells, reads every SPEF file onto it
-and requires every net with a load to be annotated, reads the abstract with
-the kit's technology LEF, and requires the abstract and each model to carry
-every port of the netlist with its direction. It also requires every setup,
-hold and clock-to-output arc of the slow model to be larger than the same arc
-of the fast model. ``make check-views`` runs it, and ``make
+Abstract against the layout
+---------------------------
+
+``make check-views`` runs ``checks/views.tcl`` in OpenROAD. It links the
+netlist against the kit's cells, reads every SPEF file onto it and requires
+every net with a load to be annotated. It reads the abstract with the kit's
+technology LEF and holds it to the final DEF of the run as follows.
+
+* The abstract carries every port of the netlist with its direction, and
+  ``VDD`` and ``VSS`` on TopMetal2 only.
+* Its size equals the die area of the DEF, with the origin at the
+  south-west corner.
+* Every signal and supply pin has exactly the layers and shapes of the
+  DEF's pin, placed as the DEF places it.
+* Every TopMetal2 wire of the DEF lies inside a supply pin of its own net,
+  and no signal net is wired on TopMetal2, so leaving TopMetal2 open in
+  the abstract hides nothing from the chip.
+* The obstructions cover the whole outline on every layer below TopMetal2
+  that the wiring, the cells or the SRAMs use (Metal1 to Metal5 and
+  TopMetal1).
+
+The check also requires each model to carry every port with its
+direction, and every setup, hold and clock-to-output arc of the slow model
+to be larger than the same arc of the fast model. ``make
 check-views-fault`` runs it on a copy whose slow model lacks ``det_valid``
-and passes only if the check fails.
+and whose abstract has ``det_valid`` on Metal4 and no Metal2 obstruction,
+and passes only if the check fails on all three.
 
-Outline and pins
-================
+The check does not read the GDS. The GDS is streamed from the same DEF by
+``flow/gds.py``, and sign-off's DRC step found every shape of the database
+in it. Not compared are the antenna data of the abstract, the TopMetal2
+metal of the vias under the straps, and the access to each pin from
+outside the outline.
+
+Timing models against the block
+-------------------------------
+
+``make model-check`` (part of ``make handoff``) holds each corner's model
+to sign-off timing of the routed block at the ports. For each corner it
+runs two OpenROAD sessions, each with that corner's libraries alone. One
+reads the model as a cell under a top level with the same ports, together
+with the abstract. The other reads the routed database and the SPEF file
+that sign-off extracted for that corner. By default these come from
+``signoff run --only parasitics`` into ``build/signoff/handoff/``, which
+extracts the layout of run main. ``MODEL_SIGNOFF=build/signoff/full``
+takes them from a whole sign-off run instead. The check fails when the
+sign-off output is not of the run's final DEF.
+
+Both sessions apply the same constraints. Each clock is defined at its
+port with its period and without uncertainty, cells and nets carry the 5%
+derates of sign-off, the ports have the drivers and loads of their budgets
+(below), and every port is timed against its own clock with a delay of 0.
+The figures then read as follows, all measured from the clock edge at the
+block's own clock pin.
+
+* Setup is how long before that edge an input must be stable, and hold
+  how long after it. Recovery is the setup of a reset port at its
+  synchronizer.
+* Latest and earliest output are the clock-to-output delays.
+
+A model figure fails when it is optimistic against the block's by more
+than 0.025 ns, half the hold uncertainty of ``clk_core``. The check also
+fails on a port path that the block has and the model lacks, or the other
+way round, and on a port path that ends in the other clock's domain.
+``make model-check-fault`` makes the slow model's ``det_valid`` arcs
+0.1 ns faster (``tests/cases/faster_liberty_arc.py``) and passes only if
+the check then fails on that port. On this layout it failed with the
+latest output 0.088 ns optimistic.
+
+The table gives the worst figure of each group of ports for the model and
+for the block (``make model-check``, run main, commit f888908, parasitics
+of the whole sign-off run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 18 17 17
+
+   * - Ports
+     - Figure, ns
+     - Slow, model / block
+     - Typical
+     - Fast
+   * - ``pix_*``
+     - setup
+     - 0.742 / 0.710
+     - 0.431 / 0.411
+     - 0.254 / 0.241
+   * - ``pix_*``
+     - hold
+     - 1.903 / 1.898
+     - 1.194 / 1.191
+     - 0.804 / 0.802
+   * - ``rst_core_n``
+     - recovery
+     - -0.957 / -0.962
+     - -0.624 / -0.627
+     - -0.431 / -0.432
+   * - ``scan_in[7:0]``
+     - setup
+     - -0.681 / -0.698
+     - -0.478 / -0.489
+     - -0.370 / -0.378
+   * - ``scan_in[7:0]``
+     - hold
+     - 1.861 / 1.854
+     - 1.166 / 1.161
+     - 0.780 / 0.779
+   * - ``det_*``
+     - latest output
+     - 3.549 / 3.538
+     - 2.213 / 2.207
+     - 1.467 / 1.463
+   * - ``det_*``
+     - earliest output
+     - 3.009 / 2.997
+     - 1.868 / 1.861
+     - 1.226 / 1.223
+   * - ``scan_out[7:0]``
+     - latest output
+     - 4.780 / 4.764
+     - 2.907 / 2.897
+     - 1.851 / 1.846
+   * - ``scan_out[7:0]``
+     - earliest output
+     - 3.029 / 3.023
+     - 1.879 / 1.877
+     - 1.241 / 1.240
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - setup
+     - 5.955 / 5.879
+     - 3.430 / 3.392
+     - 2.013 / 1.991
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - hold
+     - 0.155 / 0.151
+     - 0.136 / 0.131
+     - 0.130 / 0.126
+   * - ``rst_ring_n``
+     - recovery
+     - -0.451 / -0.438
+     - -0.310 / -0.300
+     - -0.224 / -0.218
+   * - ``ring_out``
+     - latest output
+     - 2.638 / 2.614
+     - 1.648 / 1.633
+     - 1.086 / 1.076
+   * - ``ring_out``
+     - earliest output
+     - 2.265 / 2.247
+     - 1.406 / 1.395
+     - 0.940 / 0.933
+
+Port by port, the model was at most 0.018 ns optimistic at slow (earliest
+output of ``ring_out``), 0.012 ns at typical and 0.008 ns at fast (hold of
+``scan_in[2]``). The figures of ``scan_in`` and ``scan_out`` are those of
+the functional mode, in which ``scan_en`` is held low. The agreement at the
+fast corner shows that no slow clock-to-output delay reached the fast
+model, and the agreement at the inputs shows that no clock driver is
+counted into the arcs, since both sessions add the same drivers.
+
+Measured against the block, the setup and hold arcs of the models already
+include the 5% derates, while the clock-to-output arcs do not. The chip
+must therefore time the models with 5% derates on cell delays, as
+sign-off demands at every level. Read without derates, the models'
+outputs were up to 0.231 ns optimistic at slow (earliest output of
+``scan_out[1]``), 0.137 ns at typical and 0.087 ns at fast, and their
+inputs up to 0.020 ns.
+
+The model writer leaves out path exceptions given with ``-through`` or
+``-to``. In the block's constraints these are the bounds on the crossings
+between ``clk_core`` and ``clk_ring``: ``set_max_delay 7.692
+-ignore_clock_latency`` and ``set_false_path -hold`` from each clock to the
+other. They could act on a port only through a port path that ends in the
+other clock's domain. The model would give such a path setup and hold arcs
+against the other clock, which are tighter than the block's bound of one
+core period and add a hold check that the block does not have. The model
+check counts these paths and found none in either direction at any
+corner, so no arc of the models is tighter for the missing exceptions.
+The exceptions given with ``-from`` alone are kept, which is why the reset
+ports have no hold arc. Their setup arc is the recovery at the
+synchronizer against the clock. The block itself bounds each reset path by
+7.692 ns in functional mode, so the chip may treat both resets as
+asynchronous there.
+
+Placement
+=========
 
 The outline is 2,983.20 x 1,867.32 um (5.57 mm2), with its origin at the
-south-west corner. The abstract is drawn for orientation R0, in which the
-pixel inputs face west and the detections face east.
+south-west corner. Every pin centre lies on a multiple of 0.48 um in x
+(north and south pins) or 0.42 um in y (east and west pins) from the
+origin, as do the block's routing tracks on Metal1 to Metal5. The outline
+is 6,215 tracks wide and 4,446 tracks high, so mirrored placements keep
+the pins on the same grid. The chip must place the origin on a multiple of
+0.48 um in x and 0.42 um in y, on a track grid of the same pitches.
+
+The block may be placed in R0, MY, MX or R180. These keep the direction of
+every layer, so the block's wiring and its TopMetal2 straps keep the
+kit's preferred directions. A rotation by 90 degrees would turn them
+against those directions, and was not checked. The pin sides move with
+the mirror as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - ``clk_core``, ``rst_core_n``, ``pix_*``
+     - ``det_*``
+     - ``clk_ring``, ``rst_ring_n``, ``ring_*``
+     - ``scan_*``
+   * - R0
+     - west
+     - east
+     - north
+     - south
+   * - MY
+     - east
+     - west
+     - north
+     - south
+   * - MX
+     - west
+     - east
+     - south
+     - north
+   * - R180
+     - east
+     - west
+     - south
+     - north
+
+In R0 the pins are placed as below (``make integration-figures``, run
+main, commit f888908). MY maps x to 2,983.20 - x and MX maps y to
+1,867.32 - y.
 
 .. list-table::
    :header-rows: 1
@@ -90,64 +313,57 @@ pixel inputs face west and the detections face east.
      - ``clk_core``, ``rst_core_n``, ``pix_valid``, ``pix_line_start``,
        ``pix_data[15:0]``
      - Metal3
-     - y = 714.0 to 1,153.3 um
+     - y = 714.00 to 1,153.32 um
    * - east
      - ``det_valid``, ``det_line_start``, ``det_pixel[15:0]``,
        ``det_hit[1:0]``, ``det_drift[5:0]``, ``det_score[23:0]``
      - Metal3
-     - y = 783.7 to 1,083.6 um
+     - y = 783.72 to 1,083.60 um
    * - north
      - ``clk_ring``, ``rst_ring_n``, ``ring_in``, ``ring_shift``,
        ``ring_capture``, ``ring_update``, ``ring_out``
      - Metal4
-     - x = 2,873.3 to 2,879.0 um
+     - x = 2,873.28 to 2,879.04 um
    * - south
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal4
-     - x = 2,873.3 to 2,952.0 um
+     - x = 2,873.28 to 2,952.00 um
 
 The block routes its signals on Metal2 to Metal5 and its grid on Metal5,
-TopMetal1 and TopMetal2, so the chip must not route over it below
-TopMetal2.
+TopMetal1 and TopMetal2. The abstract covers Metal1 to TopMetal1 over the
+whole outline, so the chip may route over the block on TopMetal2 only,
+between the supply straps.
 
-Supply
+Two instances and the ring
+==========================
+
+Each tap of the camera feeds its own instance, which treats its 1,024
+columns alone. Columns 0 and 1,023 of each instance are tap edges, where
+the CFAR test uses one side only, so a streak that crosses the boundary
+between the taps is judged separately on each side. The two instances are
+identical, and either may take either tap. A chip that places them side
+by side with their pixel inputs facing outwards places one in R0 and the
+other in MY.
+
+Both instances are links of the chip's configuration ring. ``clk_ring``,
+``rst_ring_n``, ``ring_shift``, ``ring_capture`` and ``ring_update`` are
+wired to both in common, and ``ring_out`` of the first instance drives
+``ring_in`` of the second. Each instance adds 144 bits to the chain. A
+configuration is shifted bit 0 first, so the word of the second instance,
+which is farther along the chain, is shifted first, and after 288 shifts
+each register holds its own word. One ``ring_update`` then starts the
+update in both. A captured status word leaves the second instance first,
+bit 0 first, followed by that of the first instance.
+
+The direct link from ``ring_out`` to ``ring_in`` meets setup easily, since
+at slow the latest output and the setup add up to 8.59 ns of the 40 ns
+period. For hold the link has 0.81 ns at fast (earliest output
+0.940 ns less hold 0.130 ns, model figures). The skew of ``clk_ring``
+between the two instances and the chip's hold uncertainty must stay within
+it.
+
+Clocks
 ======
-
-The block has one supply pair. The SRAM supplies ``VDD!`` and ``VDDARRAY!``
-join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Layer
-     - Shapes
-   * - ``VDD``
-     - TopMetal2
-     - 18 straps running east to west from x = 30.24 to 2,952.48 um, 10 um
-       wide, at y = 100.24 + 100 k um (k = 0 to 17)
-   * - ``VSS``
-     - TopMetal2
-     - 18 straps as for ``VDD``, at y = 50.24 + 100 k um
-
-The chip's TopMetal2 straps connect by running over these straps. Any other
-TopMetal2 line of the chip that is wider than 5 um and runs beside a block
-strap for more than 50 um must keep 5 um from it (rule TM2.bR).
-
-Static IR drop adds along the supply path, so the chip's limit is shared
-between the chip's grid and the block. The block holds its own drop within
-3% of the supply on each rail, measured from its TopMetal2 straps. A chip
-with a total limit of 5%, the figure that sign-off applies when no other is
-set, therefore leaves its own grid 2% of the supply (24 mV at 1.2 V) from
-the pads to the block's straps.
-
-Clocks and port budgets
-=======================
-
-The budgets below are the locked limits of the block, as tabulated in the
-interface specification (Nushagak-SLD interface, Timing at the ports). Each
-port delay counts from the mean clock arrival at the block's own registers,
-which the handed-over constraints give as a reference pin.
 
 .. list-table::
    :header-rows: 1
@@ -170,51 +386,129 @@ which the handed-over constraints give as a reference pin.
      - 40 ns
      - setup 1.0 ns, hold 0.05 ns, asynchronous to ``clk_core``
 
+The port budgets count from the mean clock arrival at the block's
+registers. The chip's tree must therefore clock its registers on the
+block's ports later than the block's clock pin by the mean insertion
+below.
+The table gives the insertion from the clock pin without derates, for the
+block's own registers and SRAM clock pins and as the models give it
+(``make model-check``, run main, commit f888908).
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 46 18 18 18
+
+   * - Insertion, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` registers, least / mean / most
+     - 2.45 / 2.53 / 2.68
+     - 1.53 / 1.59 / 1.69
+     - 0.99 / 1.06 / 1.15
+   * - ``clk_core`` SRAM clock pins
+     - 1.79 to 1.95
+     - 1.12 to 1.21
+     - 0.73 to 0.80
+   * - SRAM clock lead against the register mean
+     - 0.58 to 0.74
+     - 0.38 to 0.46
+     - 0.26 to 0.32
+   * - ``clk_ring`` registers, least / mean / most
+     - 0.84 / 1.00 / 1.32
+     - 0.54 / 0.67 / 0.94
+     - 0.38 / 0.49 / 0.71
+   * - ``clk_core`` in the model, least to most
+     - 1.79 to 2.69
+     - 1.12 to 1.69
+     - 0.73 to 1.15
+   * - ``clk_ring`` in the model, least to most
+     - 0.85 to 1.33
+     - 0.55 to 0.95
+     - 0.39 to 0.72
+
+The SRAM clock pins are clocked early on purpose, by a lead that the clock
+tree sizes at the slow corner (``sram_clock_lead`` of 0.65 ns in
+``flow/settings/cts.tcl``, within 0.1 ns), because the SRAM inputs need a
+long hold. The chip has nothing to do for it. Note that the least
+insertion of ``clk_core`` in the models is that of the SRAM clock pins, so
+a chip tree must balance against the register mean, not against the
+model's least insertion. The insertion at the block's registers matches
+the mean clock arrival that sign-off reports (2.53, 1.59 and 1.06 ns for
+``clk_core``).
+
+Port budgets
+============
+
+The budgets are the locked limits of the block, as tabulated in the
+interface specification (Nushagak-SLD interface, Timing at the ports). A
+delay counts from the clock edge at the block's registers, that is the
+mean insertion above after the edge at the clock pin. The handed-over
+constraints name a register as the reference pin for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 38 16 14
 
    * - Ports
      - Mode
-     - Budget outside the block
+     - What the chip must meet
+     - Driver
+     - Load
    * - ``pix_*``
      - both
-     - input delay 3.1 ns after ``clk_core``, driven by ``sg13g2_buf_2``
+     - change from 0 ns to 3.1 ns after the ``clk_core`` edge
+     - ``sg13g2_buf_2``
+     -
    * - ``det_*``
      - both
-     - output delay 3.8 ns before ``clk_core``, 30 fF load
+     - path to the chip's register at most 3.8 ns before the next
+       ``clk_core`` edge, hold requirement at most 0 ns
+     -
+     - 30 fF
    * - ``ring_*``
      - both
-     - 18 ns each way against ``clk_ring``, 20 fF on ``ring_out``
-   * - ``scan_*``
+     - 18 ns each way against ``clk_ring``, minimum 0 ns
+     - ``sg13g2_buf_2``
+     - 20 fF on ``ring_out``
+   * - ``scan_in``, ``scan_out``
      - both
-     - 40% of the ``clk_core`` period each way (16 ns in shift), 20 fF
-   * - ``clk_*``
+     - 40% of the ``clk_core`` period each way (16 ns in shift), minimum
+       0 ns
+     - ``sg13g2_buf_2``
+     - 20 fF
+   * - ``scan_mode``, ``scan_en``
      - both
-     - driven by ``sg13g2_buf_8``
-   * - ``rst_*``
+     - static
+     - ``sg13g2_buf_2``
+     -
+   * - ``rst_core_n``
+     - functional
+     - asynchronous, no timing at the port
+     - ``sg13g2_buf_2``
+     -
+   * - ``rst_core_n``
+     - scan shift
+     - change from 4 ns to 16 ns after the ``clk_core`` edge
+     - ``sg13g2_buf_2``
+     -
+   * - ``rst_ring_n``
      - both
-     - driven by ``sg13g2_buf_2``
+     - asynchronous, no timing at the port
+     - ``sg13g2_buf_2``
+     -
+   * - ``clk_core``, ``clk_ring``
+     - both
+     -
+     - ``sg13g2_buf_8``
+     -
 
-The models carry the insertion delay of each clock as its clock tree path,
-so that the chip's tree can balance its registers on the block's ports
-against it. The models of run main give the figures below at the least
-input slew. The earliest
-``clk_core`` paths are those of the SRAM clocks, which lead the registers
-around them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Slow, min to max
-     - Fast, min to max
-   * - ``clk_core``
-     - 1.65 to 2.91 ns
-     - 0.67 to 1.36 ns
-   * - ``clk_ring``
-     - 0.92 to 1.65 ns
-     - 0.41 to 0.92 ns
+Inside the block each asynchronous reset path is bounded by 7.692 ns from
+its port and has no hold check. ``scan_mode`` and ``scan_en`` are static
+in each mode that is handed over. Both are low in functional operation
+and both are high in scan shift. Neither has a timing arc, so the chip's
+switching of ``scan_en`` between shift and capture is not timed at block
+level.
 
 Resets
 ======
@@ -222,7 +516,7 @@ Resets
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain (Nushagak-SLD streak and line
 detector, Clocks and resets). The chip may assert and release them in any
-order.
+order, alone or together.
 
 .. list-table::
    :header-rows: 1
@@ -230,19 +524,100 @@ order.
    * - Reset
      - Minimum length
      - First edge that takes a transfer
+     - Outputs during reset
    * - ``rst_core_n``
      - 320 ns (8 ``clk_ring`` periods)
      - third rising edge of ``clk_core`` with the port high
+     - every ``det_*`` output 0
    * - ``rst_ring_n``
      - 320 ns (8 ``clk_ring`` periods)
      - third rising edge of ``clk_ring`` with the port high
+     - ``ring_out`` 0
+
+The first edge that takes a transfer is one edge later when the port rises
+within the synchronizer's recovery window. While a domain is in reset its
+ports take no transfer.
+
+A core reset alone returns the active configuration to its defaults and
+restarts priming, so the first well-formed line after it primes the
+memories and hits stay suppressed through the warm-up. The SRAMs keep
+their contents, the ring domain is not affected, and an update that is
+pending in the ring is applied after the reset. A ring reset alone clears
+the ring register and the ring's side of both handshakes. The shadow
+register and the core's active configuration are kept, and an update that
+was pending is applied whole or not at all. Software tells which from the
+applied-update count of the status word, read once ``core_active`` is 1.
+
+Power
+=====
+
+The block has one supply pair. The SRAM supplies ``VDD!`` and
+``VDDARRAY!`` join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``.
+The supply pins are the block's TopMetal2 straps (``make
+integration-figures``, run main, commit f888908).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Shapes
+   * - ``VDD``
+     - TopMetal2
+     - 18 straps running east to west from x = 30.24 to 2,952.96 um,
+       10 um wide, from y = 100.24 + 100 k um (k = 0 to 17)
+   * - ``VSS``
+     - TopMetal2
+     - 18 straps as for ``VDD``, from y = 50.24 + 100 k um
+
+TopMetal1 is covered by the abstract, so the chip connects on TopMetal2,
+with straps of its own over the block's straps or at their ends.
+Any other TopMetal2 line of the chip that is wider than 5 um and runs
+beside a block strap for more than 50 um must keep 5 um from it (rule
+TM2.bR).
+
+Static IR drop adds along the supply path, so the chip's limit is shared
+between the chip's grid and the block. The block's share is 3% of the
+supply on each rail, measured from its TopMetal2 straps, and the chip's
+own grid must hold its drop to the straps within the chip's limit less
+that share. Sign-off computed the block's drop with every strap of a rail
+held at the supply, so the chip must connect all 18 straps of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (whole sign-off run, run main, commit f888908)
+     - Value
+   * - Power of the sustained workload, typical corner, functional mode
+     - 266.9 mW (SRAMs 144.3 mW, clock 24.2 mW), about 222 mA at 1.20 V
+   * - Static IR drop, ``VDD``
+     - 0.27% (3.23 mV)
+   * - Static IR drop, ``VSS``
+     - 0.25% (3.05 mV)
+
+The power comes from the activity of the testbench's workload run, which
+has no cell delays, so glitch power is left out.
+
+Fill and density
+================
+
+The block is delivered without metal or active fill. Its rows are closed
+with filler cells. The chip's fill step must fill over the block together
+with the rest of the chip, on the merged GDS, because the abstract covers
+Metal1 to TopMetal1 and a fill tool that reads it would leave the block
+empty. The kit's density rules were not run on the block alone, and
+neither were the kit's extra DRC rules. The chip's own DRC run, density
+included, must cover the block.
 
 Scan
 ====
 
-Eight chains on ``clk_core`` carry every flip-flop of the core domain, 1,321
-or 1,322 flops each. The 339 flip-flops of the ``clk_ring`` domain stay off
-the chains and are loaded and read through ``ring_in`` and ``ring_out``.
+Eight chains on ``clk_core`` carry every flip-flop of the core domain.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
+1,322 flops and chain 7 holds 1,323, 10,577 in all, and no chain inverts
+(``make integration-figures`` and ``make scan-shift``, run main, commit
+f888908). The flip-flops of the ``clk_ring`` domain stay off the chains
+and are loaded and read through ``ring_in`` and ``ring_out``.
 
 .. list-table::
    :header-rows: 1
@@ -268,26 +643,17 @@ the chains and are loaded and read through ``ring_in`` and ``ring_out``.
      - tester's choice
      - none handed over
 
-``scan_mode`` is static and passes ``rst_core_n`` around its synchronizer,
-opens every clock gate and holds the SRAM enables low. The chip's tester
-holds ``rst_core_n`` high through shift.
+``scan_mode`` passes ``rst_core_n`` around its synchronizer, opens every
+clock gate and holds the SRAM enables low. The tester holds
+``rst_core_n`` high through shift.
 
-Two instances and the ring
-==========================
+Latency
+=======
 
-Each tap of the camera feeds its own instance, which treats its 1,024
-columns alone. Columns 0 and 1,023 of each instance are tap edges, where the
-CFAR test uses one side only, so a streak that crosses the boundary between
-the taps is judged separately on each side.
-
-Both instances are links of the chip's configuration ring. ``clk_ring``,
-``rst_ring_n``, ``ring_shift``, ``ring_capture`` and ``ring_update`` are
-wired to both in common, and ``ring_out`` of the first instance drives ``ring_in`` of
-the second. Each instance adds 144 bits to the chain. A configuration is
-shifted bit 0 first, so the word of the instance farther along the chain is
-shifted first, and 288 shifts later each register holds its own word. A
-captured status word leaves the last instance first, bit 0 first, followed
-by that of the instance before it.
+A beat sampled at the west port appears at the east port exactly 23
+``clk_core`` cycles later on both kits (Nushagak-SLD interface, Latency and
+throughput). The testbench measures 23 cycles on the design and on the
+sky130 reference netlist.
 
 Wrappers and the sky130 reference
 =================================
@@ -314,19 +680,20 @@ The sky130 build is synthesis only. ``make synth-sky130`` writes its
 netlist, and ``make sky130-reference`` checks that every instance is a
 mapped cell or the SRAM and runs the top-level testbench on that netlist.
 
-Latency
-=======
+Not checked at block level
+==========================
 
-A beat sampled at the west port appears at the east port exactly 23
-``clk_core`` cycles later on both kits (Nushagak-SLD interface, Latency and
-throughput). The testbench measures 23 cycles on the design and on the
-sky130 reference netlist.
-
-Status
-======
-
-The block is signed off at commit f888908 (README, Status). The README
-gives the targets against the measured figures, and ``signoff/pending``
-lists what stays open with its figure. The views of a run are only as final
-as its layout: they are rebuilt from the committed scripts by ``make
-handoff``.
+* The kit's density rules and extra DRC rules, and the inside of the
+  SRAMs, which DRC and LVS treat as black boxes.
+* Timing of scan capture, of ``scan_en`` switching and of the ``scan_mode``
+  change, for which no constraints are handed over. No test patterns were
+  generated.
+* A timing model of the scan shift mode.
+* The models at drivers and loads other than those of the budgets, and
+  the models' accuracy at the corners of the lookup tables.
+* Dynamic IR drop, electromigration of the straps, and power with glitches.
+* The abstract against the GDS directly, its antenna data, and pin access
+  from the chip's router.
+* Placement in a rotated orientation.
+* Timing between the two instances, which the chip closes with the models
+  or with the netlists and SPEF files.
