@@ -61,6 +61,8 @@
       "+test=fullscale",
       "+test=resets",
       "+test=handshake_resets",
+      "+test=stopped_clock",
+      "+test=low_noise",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -58,7 +58,9 @@ sampled at that edge is taken.
 Each reset must be held low for at least 8 ``clk_ring`` periods (320 ns),
 which covers both synchronizers and every request and acknowledge of the
 crossings in both domains. The resets may be asserted in any order and
-released in any order, alone or together.
+released in any order, alone or together. Neither clock needs to run while
+a reset is asserted. The block then leaves reset with the same state and
+the same outputs as with its clocks running.
 
 Core reset
 ----------

@@ -37,7 +37,8 @@ and ``clk_ring`` at 40 ns with its first rising edge at 13.371 ns, so the two
 clocks drift against each other. Inputs change on falling edges. Every run
 starts with both resets asserted together for 8 ``clk_ring`` periods, which is
 the minimum length, and outputs are judged from the first falling edge after
-the resets were asserted.
+the resets were asserted. Either clock can be held low after one of its
+falling edges and restarted later on the same grid of edges.
 
 The following checks run on every cycle of every run.
 
@@ -153,6 +154,26 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        new configuration, and lines checked bit-exact show that it is not
        mixed.
      - R5
+   * - ``stopped_clock``
+     - A core reset in mid-line and a ring reset with the ring register full
+       of ones, each with its clock held low from one period before the
+       reset until one period after its release, and status reads around
+       them. Every ``det_*`` output and ``ring_out`` must read 0 just after
+       the reset is asserted. Last, in scan mode, a core reset of the same
+       kind cuts a burst of beats, and from then on only the forwarded beats
+       are judged.
+     - Reset assertion without a clock; forwarded beats after a reset in
+       scan mode
+   * - ``low_noise``
+     - ``noise_init`` 0, ``noise_floor`` 1, ``score_floor`` 1 and
+       ``alpha`` 16 on a scene without pixel noise, with a vertical streak
+       1 grey level high and a line 2 grey levels high at +9/64 column per
+       line from line 10. Columns away from the tracks keep N and A at 0,
+       so their scores are normalized at Ne = 1 (e = 0) and must be exactly
+       0. The run fails unless the model has formed at least 81,920 live
+       lane scores at e = 0 (ten lines of every lane), at least 100 of them
+       above 0 and below 65535.
+     - Normalization at the smallest noise estimate
    * - ``random``
      - Random configurations (slopes beyond the clamp, reserved bits set),
        scenes and malformed lines, with updates in mid-line and status reads.
@@ -171,6 +192,10 @@ Where the documents leave a point open, the model takes the following reading.
   restarted lines included.
 * The age of the status copy is counted while the core is out of reset,
   because the copy keeps its last value through a core reset.
+* A reset is asserted asynchronously, and the specification does not ask
+  for its clock to run through it. With the clock stopped the bench expects
+  the same outputs as with it running, including the first edge that takes
+  a transfer.
 
 The saturation of A' cannot be reached by any input. The residual r3 lies
 between -2040 and 2040 when the memories are consistent, and with k_lane at
@@ -181,33 +206,107 @@ reach the clamp. The score clamp at 65535 is reached in the same run.
 Coverage and mutants
 ====================
 
-The sign-off command's coverage and mutant checks pass on the RTL (run
-``make test``, commit f888908). The mutant draw left eight survivors, below
-the limits of the check but listed here, each with the reason that no port
-test catches it:
+The sign-off command's coverage and mutant checks pass on the RTL. The RTL
+has not changed since commit f888908, so both runs below draw the same
+mutants: 30 over all modules and 20 more in control logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Why it survives
-   * - lost reset of ``s4_near_end`` in a lane, of the forwarded-pixel delay
-       line, and of the ring's status acknowledge
-     - Every reset of legal length (8 ring periods, at least 42 core cycles)
-       clocks zeros through these registers before it ends, so their reset
-       values are never seen.
-   * - bit 0 of the constant fill in the score shift
-     - The bit reaches the score only at e = 0, which needs a noise floor of
-       1 or 0 and a column noise below 2/256 grey levels; no run sets that
-       up.
-   * - SRAM read enable stuck at 1, collision term stuck, collision stuck at
-       0
-     - Only reads of inactive beats ever collide, and their data is never
-       used; a disabled lane's reads are not used either.
-   * - bit 2 of the integrator warm-up decrement stuck at 0
-     - A lane cannot be primed before the integrator, and its own warm-up of
-       8 lines always covers the integrator's, so the integrator warm-up is
-       never the one that suppresses a hit.
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - Whole sign-off, commit f888908
+     - 27 of 30 caught (90%)
+     - 15 of 20 caught (75%)
+     - 8
+   * - Function checks, working tree after commit e4df0e1
+     - 29 of 30 caught (96.7%)
+     - 15 of 20 caught (75%)
+     - 6
 
-These are weaknesses of observability, not of the tests' checks; no design
-change is made to remove them.
+In both runs one more mutant was proved equivalent and replaced. The second
+run added ``stopped_clock`` and ``low_noise`` to the bench and was made with::
+
+   signoff run signoff/nushagak_sld.toml --only design,bench,coverage,mutants -j 4 --out build/mutants/signoff
+
+Its design, bench and coverage checks passed as well (lines 100%, branches
+98.9%), and ``make test`` on the same tree gave the same figures. Each of the
+two new runs was also seen to fail on a copy of the RTL with its mutant
+applied by hand, and to pass on the RTL as it stands. The gate-level check
+(``--only gatesim``) passed both runs on the synthesized and the final
+netlist then in the build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Mutant
+     - f888908
+     - After e4df0e1
+     - Run that catches it, or why none can
+   * - bit 0 of the constant fill in the score shift (lane 4)
+     - survived
+     - caught
+     - ``low_noise``. At e = 0 the bit adds 1 to z. A quiet column has
+       z = 0, so the extra 1 passes a score floor of 1 and a threshold of
+       0, and the lane then wins the drift maximum on every quiet column.
+   * - lost reset of the forwarded-pixel delay line (first stage)
+     - survived
+     - caught
+     - ``stopped_clock``. In functional mode the reset synchronizer holds
+       the core in reset for two edges after the port rises, and the first
+       of them loads the stage with the 0 of the register before it. In
+       scan mode the reset bypasses the synchronizer, so with ``clk_core``
+       stopped through the reset the stage keeps a beat from before it,
+       which then appears on ``det_pixel``.
+   * - lost reset of ``s4_near_end`` in a lane
+     - survived
+     - survived
+     - The flag selects the reference cells of its own slot only, and the
+       same reset clears that slot's live tag, so the slot cannot hit
+       whatever the flag holds. Outside scan mode the flag is also cleared
+       at the first of the two synchronizer edges.
+   * - lost reset of the ring's status acknowledge
+     - survived
+     - survived
+     - The ring's reset synchronizer is never bypassed, and the first of its
+       two edges loads the acknowledge from its synchronizer, which the
+       reset holds at 0. With ``clk_ring`` stopped through the reset (run
+       ``stopped_clock``) a stale acknowledge ends the core's status round
+       early. The core then raises a new request before the ring leaves
+       reset, and the ring acknowledges it without a copy, as it does any
+       request already raised at that point.
+   * - SRAM read enable stuck at 1 (lane 5 accumulator)
+     - survived
+     - survived
+     - The extra reads come only while the lane is disabled, when its
+       registers are not clocked and it writes nothing. A lane that is
+       enabled again is unprimed and reads its accumulator as 0 until its
+       priming line ends, so the data of those reads is never used.
+   * - collision term stuck in the read enable (history memory 3)
+     - survived
+     - survived
+     - The macro is then read at the word being written. Its model returns
+       the old word and keeps the write, the wrapper still returns 0 for
+       that read, and the read on the next cycle replaces the macro output.
+   * - collision stuck at 0 (lane 5 accumulator)
+     - survived
+     - survived
+     - A colliding read then returns the old word in place of 0. Only the
+       beats of an early line that cuts a line of at most four beats
+       collide, and they are not active. The cycle after an active beat
+       reads a word above every pending write, so no active slot takes a
+       colliding word as its next word for d = -1 either.
+   * - bit 2 of the integrator warm-up decrement stuck at 0
+     - survived
+     - survived
+     - The integrator's warm-up then ends after 4 lines in place of 8. A lane
+       primes no earlier than the integrator, because both prime at the end
+       of a well-formed line and the integrator primes at the first one
+       after a core reset. Each lane's own warm-up then spans the same 8
+       line starts, so no lane can hit while the integrator is in warm-up.
+
+The six survivors are limits of what the ports can show, not of the checks,
+and no design change is made to remove them.

@@ -234,6 +234,10 @@ package nushagak_model_pkg;
     int emitted_beat;
     bit emitted_active;
 
+    // live lane scores normalized at e = 0, for runs that aim at it
+    int lowest_exponent_scores;
+    int lowest_exponent_nonzero;
+
     function new();
       for (int word = 0; word < WORDS; word++) begin
         background[word] = $urandom;
@@ -247,6 +251,8 @@ package nushagak_model_pkg;
       update_pending = 0;
       ambiguous = 0;
       copy_watch = 0;
+      lowest_exponent_scores = 0;
+      lowest_exponent_nonzero = 0;
       now = 0;
       slot_number = DEPTH;
       hold_reset(0);
@@ -507,6 +513,11 @@ package nushagak_model_pkg;
           int updated = saturate16(previous - (previous >>> k_lane(active)) + r3);
           lane_result[lane][16*i +: 16] = 16'(updated);
           slot_z[index][lane][i] = normalized_score(updated, q, e);
+          if (e == 0 && lane_line_live[lane]) begin
+            lowest_exponent_scores++;
+            if (slot_z[index][lane][i] > 0 && slot_z[index][lane][i] < 65535)
+              lowest_exponent_nonzero++;
+          end
         end
       end
 

@@ -74,21 +74,33 @@ module nushagak_sld_tb;
       $display("BENCH ERROR %0t: %s", $realtime, message);
   endfunction
 
-  // clocks
+  // clocks, each of which can be held low on its own grid
   real core_period;
+  bit core_clock_stopped;
+  bit ring_clock_stopped;
 
   initial begin
     core_period = 7.692;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_clock_stopped = 0;
     clk_core = 0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_clock_stopped)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin
+    ring_clock_stopped = 0;
     clk_ring = 0;
     #(RING_PHASE);
     clk_ring = 1;
-    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      if (clk_ring || !ring_clock_stopped)
+        clk_ring = ~clk_ring;
+    end
   end
 
   // core side: the model runs on every clk_core edge
@@ -157,6 +169,7 @@ module nushagak_sld_tb;
   always @(negedge rst_core_n) begin
     core_reset_time = $realtime;
     core_out_time = 1.0e9;
+    core_high_edges = 0;
     model.hold_reset(core_edge);
     expected = '0;
     beat_edge.delete();
@@ -318,6 +331,7 @@ module nushagak_sld_tb;
   always @(negedge rst_ring_n) begin
     ring_reset_time = $realtime;
     ring_out_time = 1.0e9;
+    ring_high_edges = 0;
     ring_register = '0;
     ring_known = '1;
     busy_state = FREE;
@@ -639,6 +653,46 @@ module nushagak_sld_tb;
     while ($realtime - start < length)
       @(negedge clk_ring);
     rst_ring_n = 1;
+    ring_cycle(1, 1, 1, 1, out);
+    ring_cycle(1, 1, 1, 1, out);
+  endtask
+
+  // The reset is asserted asynchronously, so it must act with its clock
+  // stopped. The clock is held low from before the reset until after its
+  // release, so no edge clears anything during the reset.
+  task automatic core_reset_stopped(real length);
+    core_clock_stopped = 1;
+    #(core_period);
+    rst_core_n = 0;
+    pix_valid = $urandom_range(1);
+    pix_line_start = $urandom_range(1);
+    pix_data = 16'($urandom);
+    #1;
+    if ({det_valid, det_line_start, det_pixel, det_hit, det_drift, det_score} !== '0)
+      fail("det_* not 0 in a core reset with clk_core stopped");
+    #(length);
+    rst_core_n = 1;
+    #(core_period);
+    core_clock_stopped = 0;
+    drive($urandom_range(1), $urandom_range(1), 16'($urandom));
+  endtask
+
+  task automatic ring_reset_stopped(real length);
+    bit out;
+    ring_clock_stopped = 1;
+    #(RING_PERIOD);
+    rst_ring_n = 0;
+    ring_shift = 1;
+    ring_capture = 1;
+    ring_update = 1;
+    ring_in = 1;
+    #1;
+    if (ring_out !== 1'b0)
+      fail("ring_out not 0 in a ring reset with clk_ring stopped");
+    #(length);
+    rst_ring_n = 1;
+    #(RING_PERIOD);
+    ring_clock_stopped = 0;
     ring_cycle(1, 1, 1, 1, out);
     ring_cycle(1, 1, 1, 1, out);
   endtask
@@ -1332,6 +1386,83 @@ module nushagak_sld_tb;
     check_status_quiet("after the handshake resets");
   endtask
 
+  // a noiseless scene under a noise floor of 1 keeps the quiet columns at
+  // Ne = 1, where scores are normalized at e = 0 and z is 0 exactly
+  task automatic test_low_noise();
+    config_word_t word = default_config();
+    word = set_field(word, 16, 8, 16);
+    word = set_field(word, 24, 16, 1);
+    word = set_field(word, 40, 16, 1);
+    word = set_field(word, 56, 16, 0);
+    configure(word);
+    scene_base = 120;
+    scene_gradient = 30;
+    scene_noise = 0;
+    feature_count = 0;
+    add_track(10, 100000, 400, 0, 1);
+    add_track(10, 100000, 700, 9, 2);
+    hits_required = 20;
+    send_lines(20);
+    $display("live lane scores at e = 0: %0d, %0d of them above 0 and below 65535",
+             model.lowest_exponent_scores, model.lowest_exponent_nonzero);
+    if (model.lowest_exponent_scores < 10 * LANES * COLUMNS || model.lowest_exponent_nonzero < 100)
+      fail("too few live lane scores at e = 0");
+  endtask
+
+  // core and ring resets with their clocks stopped, then a core reset in
+  // scan mode, where no synchronizer edge clears the pipeline before the
+  // first beat is taken
+  task automatic test_stopped_clock();
+    status_word_t word;
+    standard_scene();
+    hits_required = 100;
+    send_lines(10);
+
+    // core reset in mid-line, status read meanwhile
+    fork
+      begin
+        send_line(250, 0);
+        core_reset_stopped(RESET_MINIMUM);
+        send_lines(11);
+      end
+      begin
+        wait (!rst_core_n);
+        ring_align();
+        ring_wait(4);
+        read_status(word);
+      end
+    join
+    check_status_quiet("after a core reset with clk_core stopped");
+
+    // ring reset with the ring register full of ones
+    fork
+      send_lines(4);
+      begin
+        bit out;
+        wait_mid_line();
+        ring_align();
+        repeat (CONFIG_BITS)
+          ring_cycle(1, 0, 0, 1, out);
+        ring_reset_stopped(RESET_MINIMUM);
+        read_status(word);
+        ring_wait(14);
+        read_status(word);
+      end
+    join
+    check_status_quiet("after a ring reset with clk_ring stopped");
+
+    // the memories are held off in scan mode, so only the forwarded beats
+    // are judged from here on
+    idle(LATENCY + 4);
+    forward_only = 1;
+    scan_mode = 1;
+    send_line(64, 0);
+    core_reset_stopped(RESET_MINIMUM);
+    send_line(64, 0);
+    idle(LATENCY + 4);
+    scan_mode = 0;
+  endtask
+
   // random configurations, scenes and malformed lines from +seed
   int unsigned random_state;
 
@@ -1488,6 +1619,8 @@ module nushagak_sld_tb;
       "fullscale": test_fullscale();
       "resets": test_resets();
       "handshake_resets": test_handshake_resets();
+      "stopped_clock": test_stopped_clock();
+      "low_noise": test_low_noise();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
