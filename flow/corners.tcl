@@ -54,3 +54,4 @@ proc read_constraints {} {
   set_max_transition 0.8 [current_design]
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 }
+

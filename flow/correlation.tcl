@@ -13,9 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 corner_wires $platform $rc_factors
 
-# wider hold margin at the SRAM inputs, as in the clock tree stage
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] \
-  [sram_clock_pins]
+# The SRAM inputs get their wider hold margin in the clock tree stage only.
+# Here the flow's hold matches sign-off's within 0.02 ns at the worst
+# endpoints (run record flow_correlation), and a second margin only adds
+# buffers in the crowded region above the integrator's RAMs.
 
 set rules $platform/IHP_rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules

@@ -10,14 +10,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 corner_wires $platform $rc_factors
 
-# wider hold margin at the SRAM inputs, as in the clock tree stage
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] \
-  [get_pins -of_objects [get_cells -filter "is_macro"] -filter "name =~ *_CLK"]
+# The SRAM inputs get their wider hold margin in the clock tree stage only.
+# Here the flow's hold matches sign-off's within 0.02 ns at the worst
+# endpoints (run record flow_correlation), and a second margin only adds
+# buffers in the crowded region above the integrator's RAMs.
 
 # repair on extracted wires, routing again where it changes cells
 set rules $platform/IHP_rcx_patterns.rules
 puts "route: global route, final repair on extracted wires"
-repair_routed_timing -setup_margin $final_setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $final_setup_margin -hold_margin $final_hold_margin \
   -extract_args [list -ext_model_file $rules]
 global_connect
 extract_parasitics -for_timing -ext_model_file $rules

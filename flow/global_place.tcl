@@ -6,7 +6,6 @@ set run $::env(FLOW_RUN)
 read_db $run/power.odb
 source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source $platform/setRC.tcl
 
 global_placement -timing_driven -density $place_density
 

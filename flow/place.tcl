@@ -6,7 +6,6 @@ set run $::env(FLOW_RUN)
 read_db $run/scan_stitch.odb
 source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

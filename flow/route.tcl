@@ -11,9 +11,10 @@ set_propagated_clock [all_clocks]
 corner_wires $platform $rc_factors
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# wider hold margin at the SRAM inputs, as in the clock tree stage
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] \
-  [get_pins -of_objects [get_cells -filter "is_macro"] -filter "name =~ *_CLK"]
+# The SRAM inputs get their wider hold margin in the clock tree stage only.
+# Here the flow's hold matches sign-off's within 0.02 ns at the worst
+# endpoints (run record flow_correlation), and a second margin only adds
+# buffers in the crowded region above the integrator's RAMs.
 
 # No signal crosses the wall of SRAMs through the 5 um gaps between its
 # columns, which the hold and repair buffers overfilled. Crossings go round

@@ -76,6 +76,12 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+modes = ["shift"]
+reason = "the ring stays off the scan chains and its reset synchronizer is never bypassed, so in scan test too rst_ring_n is asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]

@@ -10,9 +10,13 @@ set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set west_passage 60.0
 set east_strip 80.0
 set column_gap 5.0
-# The SRAMs' Metal2 and n-well shapes stop 0.03 um short of their top edge,
-# so the two rows of the wall, which meet top to top, stand apart by this much.
-set wall_gap 2.0
+# The two rows of the wall face each other top to top. Abutted, their Metal2
+# shapes stood 0.06 um apart (M2.b). The north row's n-well stops 0.39 um
+# inside its edge and the south row's at its edge, and NW.b1 asks for 1.8 um
+# of p-well between them, so the south row moves down by 2.5 um. Moved by
+# 5 um, its pin edge left a half-covered row of the 7.2 um global routing
+# grid below it, which overflowed.
+set wall_gap 2.5
 set slot_rows {
   {north R0 {g_lane[0].u_lane.u_accumulator_ram g_lane[1].u_lane.u_accumulator_ram g_lane[2].u_lane.u_accumulator_ram g_lane[3].u_lane.u_accumulator_ram}}
   {wall_north MX {u_integrator.u_background_ram u_integrator.u_boxcar_ram u_noise.u_noise_ram {}}}

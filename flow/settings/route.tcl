@@ -1,7 +1,10 @@
 # Global route capacity kept back by layer. Metal4 keeps back less than
 # Metal5, because it is the upper of the two vertical layers and carries the
-# crossings of the channels round the wall.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.15}
+# crossings of the channels round the wall. Metal3 keeps back 0.4: at 0.5
+# the horizontal tracks of the integrator's region above its RAMs were full
+# after repair (one edge over by one track), while detailed routing there
+# ends clean in a few passes.
+set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.1 Metal5 0.15}
 
 # vertical layers closed in the gaps between the columns of the wall
 set wall_gap_layers {Metal2 Metal4}
@@ -17,3 +20,10 @@ set route_rounds 3
 # nets that cross the wall the two differed by up to 0.8 ns (run record
 # signoff_relayout).
 set final_setup_margin 0.6
+
+# Hold is repaired to its margin before detailed routing. Here the repair
+# only mends misses: at 0 or above it also pads endpoints that meet hold
+# narrowly for coupling, which sign-off does not count, and in a trial of
+# this layout those 112 buffers overflowed the integrator's region on their
+# incremental route. The route stage leaves no endpoint under 0.03 ns.
+set final_hold_margin -0.001
