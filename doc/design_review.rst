@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers with no part in it, who worked concrete cases through it. A second
-reading of the plan later added the cases C1 to C5. Each row gives the
+reading of the plan later added the cases C1 to C5, and a reading of the
+first signed-off layout as a hand-off added L1 to L6. Each row gives the
 failing case, its severity, the fix in the specification or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 plusargs (see the verification plan, Nushagak-SLD verification).
@@ -166,3 +167,50 @@ plusargs (see the verification plan, Nushagak-SLD verification).
        80 um taking the rest; slots, orientations and channels are kept. A
        trial at 58% had shown both regions nearly empty of cells.
      - Floorplan check in CI; run records placement_58 and placement_62.
+   * - L1
+     - The outline was worked out again from each synthesis's area, so a
+       change of synthesis could move the die.
+     - minor
+     - The outline is fixed at 2,983.20 x 1,867.32 um, the RTL-freeze
+       figure, in the floorplan's settings; the floorplan check holds it and
+       the 5,571,000 um2 goal.
+     - ``make check-floorplan``; sign-off goal die_area_um2.
+   * - L2
+     - ``scan_en`` was under case analysis in both modes, so the enable tree
+       of 10,577 scan flops and the switch between shift and capture were
+       timed in neither.
+     - serious
+     - ``scan_en`` is a clocked scan input in the shift mode, and the flow
+       times it, so that its tree is built and repaired.
+     - Run record scan_enable; sign-off slack in the shift mode.
+   * - L3
+     - Global routing left up to 17 gcell edges over capacity in the
+       integrator's region, under the TopMetal1 straps.
+     - minor
+     - Rail via stacks on every other strap, a full global route after
+       repair, Metal3 kept back 0.4, and no coupling padding in the final
+       repair.
+     - ``make check-route``; run record route_overflow.
+   * - L4
+     - The flow's timing was up to 0.68 ns kinder than sign-off's, because
+       the platform's wire script left via cuts at a tenth of the LEF's
+       resistance in the database.
+     - serious
+     - The LEF's cut resistance is put back after the wire script; the
+       0.6 ns final setup margin stays for the capacitance factor on long
+       nets.
+     - ``make correlation``; run record flow_correlation.
+   * - L5
+     - The two rows of the wall met top to top, where the SRAMs' Metal2
+       shapes stood 0.06 um apart (M2.b) and their n-wells closer than
+       NW.b1 allows.
+     - serious
+     - The south row of the wall stands 2.5 um lower.
+     - Sign-off drc; run record full_deck.
+   * - L6
+     - The equivalence proof of the routed netlist against the RTL took 12
+       to 18 minutes, near the CI time limit.
+     - minor
+     - A chain of proofs: RTL to synthesized, synthesized to placed, placed
+       to routed.
+     - ``make equivalence`` and ``make equivalence-fault`` in CI.

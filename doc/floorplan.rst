@@ -13,7 +13,7 @@ instance paths, and stops when the map does not fit. Its settings are in
 Core and outline
 ----------------
 
-The outline is fixed at 2,983.20 x 1,867.32 um (5,570,553 um2), and the
+The outline is fixed at 2,983.20 x 1,867.32 um (5,570,589 um2), and the
 floorplan script takes it as numbers from its settings, so that a change of
 synthesis cannot move the die. It was derived once, from the synthesis of
 the frozen RTL (commit 306ae81), in three steps.

@@ -112,3 +112,39 @@ Runs
      - 0
      - 1.31 mm2 cells, 67.6%
      - f888908
+   * - scan_enable (main, scan_en timed in the shift mode)
+     - whole sign-off
+     - +5.87 shift (sign-off); from ``scan_en`` +20.2
+     - 0
+     - +0.065 shift; from ``scan_en`` +0.239 (sign-off)
+     - see route_overflow
+     - 0
+     - 67.8% of the core
+     - c651043
+   * - route_overflow (main, staggered rail vias, full route after repair)
+     - routed, GDS
+     - +0.61 (flow)
+     - 0
+     - +0.07 (flow)
+     - 0 in every route that detailed routing follows
+     - 0
+     - 67.8% of the core
+     - c651043
+   * - flow_correlation (main, LEF via resistance)
+     - routed, flow against sign-off
+     - flow +0.61, sign-off +0.390
+     - 0
+     - flow +0.07, sign-off +0.065
+     - 0
+     - 0
+     - 67.8% of the core
+     - c651043
+   * - signoff_closure
+     - whole sign-off, SIGNOFF PASS
+     - +0.390 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0
+     - 1.32 mm2 cells, 67.8%
+     - c651043
