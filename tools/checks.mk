@@ -242,3 +242,18 @@ equivalence-fault: $(SYNTH_IHP)/nushagak_sld.v $(SCAN_SHIFT)/placed.v $(EQUIVALE
 	@$(call equivalence_fault,$(call equivalence_routed,$(EQUIVALENCE)/routed_swapped_gate.v,$(EQUIVALENCE)/fault_routed),$(EQUIVALENCE)/fault_routed,a swapped gate in the routed netlist)
 	python3 tests/cases/invert_delay_cell.py $(EQUIVALENCE)/routed.v $(EQUIVALENCE)/routed_inverted_delay.v
 	@$(call equivalence_fault,$(call equivalence_routed,$(EQUIVALENCE)/routed_inverted_delay.v,$(EQUIVALENCE)/fault_routed_delay),$(EQUIVALENCE)/fault_routed_delay,an inverted delay cell in the routed netlist)
+
+# overflow of every global route of the route and final stages, read from
+# the router's messages, and the same check on a log with one overflow
+# message planted after repair
+.PHONY: check-route check-route-fault
+check-route: $(RUN_DIR)/final.def tools/route_overflow.py
+	python3 tools/route_overflow.py $(RUN_DIR)/route.log $(RUN_DIR)/final.log | tee $(RUN_DIR)/check_route.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-route-fault: $(RUN_DIR)/final.def tools/route_overflow.py tools/overflow_log.py
+	python3 tools/overflow_log.py $(RUN_DIR)/route.log $(RUN_DIR)/route_overflow.log
+	@if python3 tools/route_overflow.py $(RUN_DIR)/route_overflow.log > $(RUN_DIR)/check_route_fault.log; then \
+	  echo "check-route passed a log with overflow after repair"; exit 1; \
+	fi
+	@grep 'FAIL .*after repair' $(RUN_DIR)/check_route_fault.log
