@@ -16,7 +16,7 @@ CONSTRAINTS := $(filter-out constraints/nushagak_sld_views.sdc,$(sort $(wildcard
 FLOW_COMMON := flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
 FLOW_CORNERS := flow/corners.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(CONSTRAINTS)
 
-.PHONY: all synth synth-sky130 floorplan place cts route final gds picture routed-picture readme-picture signoff check-grid check-grid-fault check-route check-route-fault check-floorplan check-floorplan-fault early views handoff check-views check-views-fault clean FORCE
+.PHONY: all synth synth-sky130 floorplan place cts route final gds picture routed-picture readme-picture signoff check-grid check-grid-fault check-floorplan check-floorplan-fault early views handoff check-views check-views-fault clean FORCE
 all: place
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes,
@@ -70,7 +70,7 @@ $(RUN_DIR)/placed.odb: $(STAMPS)/place $(RUN_DIR)/scan_stitch.odb
 
 $(eval $(call stamp,$(STAMPS)/cts,$(RUN_DIR)/placed.odb flow/cts.tcl $(FLOW_CORNERS)))
 $(eval $(call stamp,$(STAMPS)/route,$(RUN_DIR)/cts.odb flow/route.tcl flow/settings/route.tcl $(FLOW_CORNERS)))
-$(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/route.odb flow/final.tcl $(FLOW_CORNERS)))
+$(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/route.odb flow/final.tcl tools/extraction.tcl $(FLOW_CORNERS)))
 $(eval $(call stamp,$(STAMPS)/gds,$(RUN_DIR)/final.def flow/gds.py))
 
 $(RUN_DIR)/cts.odb: $(STAMPS)/cts $(RUN_DIR)/placed.odb
@@ -143,19 +143,6 @@ check-grid-fault: $(RUN_DIR)/final.def
 	fi
 	@grep 'FAIL' $(RUN_DIR)/check_grid_fault.log
 
-# overflow of every global route of the route and final stages, and the
-# same check on a log with one overflow planted after repair
-check-route: $(RUN_DIR)/final.def checks/route_overflow.py
-	python3 checks/route_overflow.py $(RUN_DIR)/route.log $(RUN_DIR)/final.log | tee $(RUN_DIR)/check_route.log; \
-	  exit $${PIPESTATUS[0]}
-
-check-route-fault: $(RUN_DIR)/final.def checks/route_overflow.py tests/cases/overflow_log.py
-	python3 tests/cases/overflow_log.py $(RUN_DIR)/route.log $(RUN_DIR)/route_overflow.log
-	@if python3 checks/route_overflow.py $(RUN_DIR)/route_overflow.log > $(RUN_DIR)/check_route_fault.log; then \
-	  echo "check-route passed a log with overflow after repair"; exit 1; \
-	fi
-	@grep 'FAIL .*after repair' $(RUN_DIR)/check_route_fault.log
-
 # the whole sign-off on the final layout; it takes about half an hour
 # the project's own checks come first, then the whole sign-off run
 signoff: $(RUN_DIR)/final.def $(RUN_DIR)/nushagak_sld.gds check-grid check-floorplan check-route checks check-views handoff sky130-signoff
@@ -170,10 +157,14 @@ HANDOFF := build/handoff
 
 $(eval $(call stamp,$(STAMPS)/views,$(RUN_DIR)/final.def flow/views.tcl constraints/nushagak_sld_views.sdc $(CONSTRAINTS)))
 
-$(VIEWS)/nushagak_sld.lef: $(STAMPS)/views $(RUN_DIR)/final.def
+# the views take sign-off's extraction of the same layout
+VIEW_SIGNOFF := build/signoff/handoff
+
+$(VIEWS)/nushagak_sld.lef: $(STAMPS)/views $(RUN_DIR)/final.def $(VIEW_SIGNOFF)/report.json
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  FLOW_RUN=$(RUN_DIR) VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) || exit 1; \
+	  FLOW_RUN=$(RUN_DIR) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_SIGNOFF)/parasitics/$$corner.spef \
+	    $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) || exit 1; \
 	done
 
 views: $(VIEWS)/nushagak_sld.lef

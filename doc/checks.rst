@@ -56,6 +56,26 @@ generators of the faulty copies are kept in ``tests/cases/``.
        into an ``or2`` (``swap_gate.py``), and in the routed netlist also
        one hold delay cell turned into an inverter
        (``invert_delay_cell.py``)
+   * - ``check-route``
+     - the route and final stage logs, section by section between the
+       flow's marks before each global route
+     - any route that detailed routing follows ends with an edge over its
+       capacity, or a section is missing
+     - one overflow message after the route that follows the repairs
+       (``tools/overflow_log.py``)
+   * - ``check-floorplan``
+     - the floorplan and placed DEF against the settings
+     - the outline is not the fixed 2,983.20 x 1,867.32 um or exceeds
+       5,571,000 um2, the starting utilization is more than one point from
+       62%, or a macro, halo, pin or scan target is off
+     - one SRAM moved out of its slot (``move_macro.py``)
+   * - ``model-check``
+     - each corner's timing model against the routed block on sign-off's
+       extraction, one corner and one side a session
+     - a model figure is more than 0.025 ns optimistic, or an arc is on one
+       side only
+     - the slow model's ``det_valid`` arcs made 0.1 ns faster
+       (``faster_liberty_arc.py``)
 
 The commands of the simulator, the synthesis tool and the equivalence
 checker stand in ``tools/checks.mk``, which the top-level Makefile includes.

@@ -54,7 +54,9 @@ outline ratio                   1.598
 The specification's goal for the die area is at most 5,571,000 um2. The
 floorplan check (``make check-floorplan``) holds the outline to these
 figures and the area to that goal, and reports the starting utilization of
-the current synthesis, which must stay within one point of 62%.
+the current synthesis, which must stay within one point of 62%. Run on the
+layout of the 58% trial (run record placement_58), it fails on the outline
+(3,095.04 x 1,935.36 um), its area and the starting utilization.
 
 Slot map
 --------

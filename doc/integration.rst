@@ -10,9 +10,10 @@ and line detector) and the interface specification (Nushagak-SLD
 interface). The layout is derived in the floorplan description
 (Nushagak-SLD floorplan).
 
-The figures in this document are those of run main at commit f888908,
-whose whole sign-off run passed (run record signoff_pass). The model check
-confirmed that the layout it read is the one that the sign-off run signed.
+The figures in this document are those of run main at commit c651043,
+whose whole sign-off run in ``build/signoff/full`` passed (run record
+signoff_closure). The model check and the figure script confirmed that the
+layout they read is the one that this sign-off run signed.
 ``make model-check`` and ``make integration-figures`` print the figures as
 tables, so that they can be taken again from a new layout.
 
@@ -24,7 +25,8 @@ Views
 handoff`` checks them, holds the timing models to the routed block, and
 copies the views with the GDS into ``build/handoff/``. Each Liberty model
 and SPEF file is written in a session of its own, with only that corner's
-libraries loaded, from the layout's own extraction.
+libraries loaded, on sign-off's extraction of that corner
+(``signoff run --only parasitics`` into ``build/signoff/handoff/``).
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +62,9 @@ libraries loaded, from the layout's own extraction.
 The models are written from ``constraints/nushagak_sld_views.sdc``, which
 is the functional constraint set without driving cells on the inputs,
 because a model counts the driver of its clock port into every arc and the
-chip brings its own drivers. The SPEF files hold one extraction with the
-capacitance unit scaled to 1.12 pF at slow and 0.88 pF at fast, as
-sign-off scales the wires of those corners. There is no model of the scan
+chip brings its own drivers. The SPEF files are sign-off's, one
+extraction with the capacitance unit scaled to 1.12 pF at slow and 0.88 pF
+at fast, as sign-off scales the wires of those corners. There is no model of the scan
 shift mode. A chip that times scan shift at the block's ports uses the
 netlist with its SPEF files and ``nushagak_sld_shift.sdc``.
 
@@ -133,106 +135,111 @@ way round, and on a port path that ends in the other clock's domain.
 ``make model-check-fault`` makes the slow model's ``det_valid`` arcs
 0.1 ns faster (``tests/cases/faster_liberty_arc.py``) and passes only if
 the check then fails on that port. On this layout it failed with the
-latest output 0.088 ns optimistic.
+latest output 0.094 ns optimistic.
 
 The table gives the worst figure of each group of ports for the model and
-for the block (``make model-check``, run main, commit f888908, parasitics
+for the block (``make model-check``, run main, commit c651043, parasitics
 of the whole sign-off run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 16 18 17 17
 
    * - Ports
-     - Figure, ns
-     - Slow, model / block
-     - Typical
+     - Figure
+     - Slow
+     - Typ
      - Fast
    * - ``pix_*``
      - setup
-     - 0.742 / 0.710
-     - 0.431 / 0.411
-     - 0.254 / 0.241
+     - 0.516 / 0.498
+     - 0.300 / 0.289
+     - 0.183 / 0.175
    * - ``pix_*``
      - hold
-     - 1.903 / 1.898
-     - 1.194 / 1.191
-     - 0.804 / 0.802
+     - 2.144 / 2.145
+     - 1.332 / 1.331
+     - 0.873 / 0.873
    * - ``rst_core_n``
      - recovery
-     - -0.957 / -0.962
-     - -0.624 / -0.627
-     - -0.431 / -0.432
-   * - ``scan_in[7:0]``
+     - -0.644 / -0.645
+     - -0.420 / -0.421
+     - -0.285 / -0.285
+   * - ``scan_in*``
      - setup
-     - -0.681 / -0.698
-     - -0.478 / -0.489
-     - -0.370 / -0.378
-   * - ``scan_in[7:0]``
+     - -0.531 / -0.539
+     - -0.369 / -0.375
+     - -0.278 / -0.285
+   * - ``scan_in*``
      - hold
-     - 1.861 / 1.854
-     - 1.166 / 1.161
-     - 0.780 / 0.779
+     - 2.180 / 2.180
+     - 1.360 / 1.359
+     - 0.902 / 0.902
    * - ``det_*``
      - latest output
-     - 3.549 / 3.538
-     - 2.213 / 2.207
-     - 1.467 / 1.463
+     - 3.880 / 3.879
+     - 2.418 / 2.416
+     - 1.590 / 1.589
    * - ``det_*``
      - earliest output
-     - 3.009 / 2.997
-     - 1.868 / 1.861
-     - 1.226 / 1.223
-   * - ``scan_out[7:0]``
+     - 3.192 / 3.193
+     - 1.988 / 1.988
+     - 1.314 / 1.314
+   * - ``scan_out*``
      - latest output
-     - 4.780 / 4.764
-     - 2.907 / 2.897
-     - 1.851 / 1.846
-   * - ``scan_out[7:0]``
+     - 4.827 / 4.821
+     - 2.947 / 2.946
+     - 1.912 / 1.912
+   * - ``scan_out*``
      - earliest output
-     - 3.029 / 3.023
-     - 1.879 / 1.877
-     - 1.241 / 1.240
+     - 3.179 / 3.178
+     - 1.969 / 1.969
+     - 1.300 / 1.300
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - setup
-     - 5.955 / 5.879
-     - 3.430 / 3.392
-     - 2.013 / 1.991
+     - 4.519 / 4.521
+     - 2.677 / 2.679
+     - 1.631 / 1.632
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - hold
-     - 0.155 / 0.151
-     - 0.136 / 0.131
-     - 0.130 / 0.126
+     - 0.392 / 0.387
+     - 0.263 / 0.258
+     - 0.190 / 0.188
    * - ``rst_ring_n``
      - recovery
-     - -0.451 / -0.438
-     - -0.310 / -0.300
-     - -0.224 / -0.218
+     - -0.326 / -0.316
+     - -0.240 / -0.231
+     - -0.190 / -0.184
    * - ``ring_out``
      - latest output
-     - 2.638 / 2.614
-     - 1.648 / 1.633
-     - 1.086 / 1.076
+     - 2.601 / 2.588
+     - 1.609 / 1.599
+     - 1.035 / 1.027
    * - ``ring_out``
      - earliest output
-     - 2.265 / 2.247
-     - 1.406 / 1.395
-     - 0.940 / 0.933
+     - 2.206 / 2.196
+     - 1.354 / 1.346
+     - 0.883 / 0.877
 
-Port by port, the model was at most 0.018 ns optimistic at slow (earliest
-output of ``ring_out``), 0.012 ns at typical and 0.008 ns at fast (hold of
-``scan_in[2]``). The figures of ``scan_in`` and ``scan_out`` are those of
-the functional mode, in which ``scan_en`` is held low. The agreement at the
-fast corner shows that no slow clock-to-output delay reached the fast
-model, and the agreement at the inputs shows that no clock driver is
-counted into the arcs, since both sessions add the same drivers.
+Port by port, the model was at most 0.011 ns optimistic at slow (hold of
+``pix_valid``), 0.009 ns at typical and 0.007 ns at fast, within the
+tolerance at every corner. The models and the SPEF view are written from
+sign-off's own extraction of the layout (``build/signoff/handoff``), one
+corner a session. Written from the flow's extraction, whose net
+capacitance was 3% above sign-off's, the slow model's earliest output of
+``ring_out`` had been 0.033 ns late, over the tolerance.
+
+The figures of ``scan_in`` and ``scan_out`` are those of the functional
+mode, in which ``scan_en`` is held low. The agreement at the fast corner
+shows that no slow clock-to-output delay reached the fast model, and the
+agreement at the inputs shows that no clock driver is counted into the
+arcs, since both sessions add the same drivers.
 
 Measured against the block, the setup and hold arcs of the models already
 include the 5% derates, while the clock-to-output arcs do not. The chip
 must therefore time the models with 5% derates on cell delays, as
 sign-off demands at every level. Read without derates, the models'
-outputs were up to 0.231 ns optimistic at slow (earliest output of
-``scan_out[1]``), 0.137 ns at typical and 0.087 ns at fast, and their
+outputs were up to 0.225 ns optimistic at slow (latest output of
+``scan_out[2]``), 0.140 ns at typical and 0.091 ns at fast, and their
 inputs up to 0.020 ns.
 
 The model writer leaves out path exceptions given with ``-through`` or
@@ -298,7 +305,7 @@ the mirror as follows.
      - north
 
 In R0 the pins are placed as below (``make integration-figures``, run
-main, commit f888908). MY maps x to 2,983.20 - x and MX maps y to
+main, commit c651043). MY maps x to 2,983.20 - x and MX maps y to
 1,867.32 - y.
 
 .. list-table::
@@ -313,7 +320,7 @@ main, commit f888908). MY maps x to 2,983.20 - x and MX maps y to
      - ``clk_core``, ``rst_core_n``, ``pix_valid``, ``pix_line_start``,
        ``pix_data[15:0]``
      - Metal3
-     - y = 714.00 to 1,153.32 um
+     - y = 714.84 to 1,153.32 um
    * - east
      - ``det_valid``, ``det_line_start``, ``det_pixel[15:0]``,
        ``det_hit[1:0]``, ``det_drift[5:0]``, ``det_score[23:0]``
@@ -356,9 +363,9 @@ update in both. A captured status word leaves the second instance first,
 bit 0 first, followed by that of the first instance.
 
 The direct link from ``ring_out`` to ``ring_in`` meets setup easily, since
-at slow the latest output and the setup add up to 8.59 ns of the 40 ns
-period. For hold the link has 0.81 ns at fast (earliest output
-0.940 ns less hold 0.130 ns, model figures). The skew of ``clk_ring``
+at slow the latest output and the setup add up to 7.18 ns of the 40 ns
+period. For hold the link has 0.70 ns at fast (earliest output
+0.890 ns less hold 0.193 ns, model figures). The skew of ``clk_ring``
 between the two instances and the chip's hold uncertainty must stay within
 it.
 
@@ -392,7 +399,7 @@ block's ports later than the block's clock pin by the mean insertion
 below.
 The table gives the insertion from the clock pin without derates, for the
 block's own registers and SRAM clock pins and as the models give it
-(``make model-check``, run main, commit f888908).
+(``make model-check``, run main, commit c651043).
 
 .. list-table::
    :header-rows: 1
@@ -403,39 +410,40 @@ block's own registers and SRAM clock pins and as the models give it
      - Typical
      - Fast
    * - ``clk_core`` registers, least / mean / most
-     - 2.45 / 2.53 / 2.68
-     - 1.53 / 1.59 / 1.69
-     - 0.99 / 1.06 / 1.15
+     - 2.56 / 2.68 / 2.80
+     - 1.61 / 1.67 / 1.73
+     - 1.05 / 1.11 / 1.15
    * - ``clk_core`` SRAM clock pins
-     - 1.79 to 1.95
-     - 1.12 to 1.21
-     - 0.73 to 0.80
+     - 1.88 to 2.08
+     - 1.18 to 1.29
+     - 0.79 to 0.85
    * - SRAM clock lead against the register mean
-     - 0.58 to 0.74
-     - 0.38 to 0.46
+     - 0.60 to 0.79
+     - 0.39 to 0.49
      - 0.26 to 0.32
    * - ``clk_ring`` registers, least / mean / most
-     - 0.84 / 1.00 / 1.32
-     - 0.54 / 0.67 / 0.94
-     - 0.38 / 0.49 / 0.71
+     - 0.92 / 0.99 / 1.12
+     - 0.60 / 0.64 / 0.76
+     - 0.41 / 0.45 / 0.55
    * - ``clk_core`` in the model, least to most
-     - 1.79 to 2.69
-     - 1.12 to 1.69
-     - 0.73 to 1.15
+     - 1.88 to 2.81
+     - 1.18 to 1.74
+     - 0.79 to 1.16
    * - ``clk_ring`` in the model, least to most
-     - 0.85 to 1.33
-     - 0.55 to 0.95
-     - 0.39 to 0.72
+     - 0.93 to 1.14
+     - 0.61 to 0.77
+     - 0.42 to 0.56
 
-The SRAM clock pins are clocked early on purpose, by a lead that the clock
-tree sizes at the slow corner (``sram_clock_lead`` of 0.65 ns in
-``flow/settings/cts.tcl``, within 0.1 ns), because the SRAM inputs need a
-long hold. The chip has nothing to do for it. Note that the least
-insertion of ``clk_core`` in the models is that of the SRAM clock pins, so
-a chip tree must balance against the register mean, not against the
-model's least insertion. The insertion at the block's registers matches
-the mean clock arrival that sign-off reports (2.53, 1.59 and 1.06 ns for
-``clk_core``).
+The SRAM clock pins are clocked early on purpose, because the SRAM inputs
+need a long hold. The clock tree aims each SRAM 0.65 ns at the slow corner
+ahead of the registers around it (``sram_clock_lead`` in
+``flow/settings/cts.tcl``), and against the mean of all registers the lead
+comes to 0.60 to 0.79 ns. The chip has nothing to do for it. Note that the
+least insertion of ``clk_core`` in the models is that of the SRAM clock
+pins, so a chip tree must balance against the register mean, not against
+the model's least insertion. The insertion at the block's registers matches
+the mean clock arrival that sign-off reports (2.68, 1.67 and 1.11 ns for
+``clk_core``, 0.99, 0.64 and 0.45 ns for ``clk_ring``).
 
 Port budgets
 ============
@@ -477,7 +485,18 @@ constraints name a register as the reference pin for it.
        0 ns
      - ``sg13g2_buf_2``
      - 20 fF
-   * - ``scan_mode``, ``scan_en``
+   * - ``scan_en``
+     - functional
+     - static, low
+     - ``sg13g2_buf_2``
+     -
+   * - ``scan_en``
+     - scan shift
+     - change from 0 ns to 16 ns after the ``clk_core`` edge (40% of the
+       period)
+     - ``sg13g2_buf_2``
+     -
+   * - ``scan_mode``
      - both
      - static
      - ``sg13g2_buf_2``
@@ -504,11 +523,15 @@ constraints name a register as the reference pin for it.
      -
 
 Inside the block each asynchronous reset path is bounded by 7.692 ns from
-its port and has no hold check. ``scan_mode`` and ``scan_en`` are static
-in each mode that is handed over. Both are low in functional operation
-and both are high in scan shift. Neither has a timing arc, so the chip's
-switching of ``scan_en`` between shift and capture is not timed at block
-level.
+its port and has no hold check. ``scan_mode`` is static, held by case
+analysis low in functional operation and high in scan test. ``scan_en`` is
+held low by case analysis in functional operation. In the scan shift mode
+it is a scan input with the budget of ``scan_in``. The chip must switch it
+between shift and capture within 16 ns of the ``clk_core`` edge, and the
+block's constraints time both the shift paths and the capture paths at
+25 MHz for setup and hold. The timing models are those of the functional
+mode and carry no arc for ``scan_en``. A chip that times it at the block's
+ports uses the netlist with its SPEF files and ``nushagak_sld_shift.sdc``.
 
 Resets
 ======
@@ -554,7 +577,7 @@ Power
 The block has one supply pair. The SRAM supplies ``VDD!`` and
 ``VDDARRAY!`` join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``.
 The supply pins are the block's TopMetal2 straps (``make
-integration-figures``, run main, commit f888908).
+integration-figures``, run main, commit c651043).
 
 .. list-table::
    :header-rows: 1
@@ -586,14 +609,14 @@ held at the supply, so the chip must connect all 18 straps of each rail.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (whole sign-off run, run main, commit f888908)
+   * - Figure (whole sign-off run, run main, commit c651043)
      - Value
    * - Power of the sustained workload, typical corner, functional mode
-     - 266.9 mW (SRAMs 144.3 mW, clock 24.2 mW), about 222 mA at 1.20 V
+     - 267.3 mW (SRAMs 144.3 mW, clock 24.4 mW), about 223 mA at 1.20 V
    * - Static IR drop, ``VDD``
-     - 0.27% (3.23 mV)
+     - 0.52% (6.28 mV)
    * - Static IR drop, ``VSS``
-     - 0.25% (3.05 mV)
+     - 0.46% (5.48 mV)
 
 The power comes from the activity of the testbench's workload run, which
 has no cell delays, so glitch power is left out.
@@ -616,7 +639,7 @@ Eight chains on ``clk_core`` carry every flip-flop of the core domain.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
 1,322 flops and chain 7 holds 1,323, 10,577 in all, and no chain inverts
 (``make integration-figures`` and ``make scan-shift``, run main, commit
-f888908). The flip-flops of the ``clk_ring`` domain stay off the chains
+c651043). The flip-flops of the ``clk_ring`` domain stay off the chains
 and are loaded and read through ``ring_in`` and ``ring_out``.
 
 .. list-table::
@@ -640,12 +663,15 @@ and are loaded and read through ``ring_in`` and ``ring_out``.
    * - scan capture
      - 1
      - 0
-     - tester's choice
-     - none handed over
+     - 25 MHz
+     - ``nushagak_sld_shift.sdc``
 
 ``scan_mode`` passes ``rst_core_n`` around its synchronizer, opens every
 clock gate and holds the SRAM enables low. The tester holds
-``rst_core_n`` high through shift.
+``rst_core_n`` high through shift. One constraint set covers shift and
+capture, because ``scan_en`` is a timed input there and not a constant.
+In the whole sign-off run the scan shift mode had a worst setup slack of
++5.865 ns at slow and a worst hold slack of +0.065 ns at fast.
 
 Latency
 =======
@@ -679,15 +705,17 @@ both kits.
 The sky130 build is synthesis only. ``make synth-sky130`` writes its
 netlist, and ``make sky130-reference`` checks that every instance is a
 mapped cell or the SRAM and runs the top-level testbench on that netlist.
+At commit c651043 the netlist holds 53,198 instances of 193 cells, the 15
+SRAMs among them, and all 12 runs of the testbench pass on it, the
+sustained workload with a latency of 23 cycles.
 
 Not checked at block level
 ==========================
 
 * The kit's density rules and extra DRC rules, and the inside of the
   SRAMs, which DRC and LVS treat as black boxes.
-* Timing of scan capture, of ``scan_en`` switching and of the ``scan_mode``
-  change, for which no constraints are handed over. No test patterns were
-  generated.
+* Scan capture faster than 25 MHz, and a change of ``scan_mode``, which
+  both modes hold static. No test patterns were generated.
 * A timing model of the scan shift mode.
 * The models at drivers and loads other than those of the budgets, and
   the models' accuracy at the corners of the lookup tables.

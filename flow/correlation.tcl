@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source tools/extraction.tcl
 set run $::env(FLOW_RUN)
 
 read_db $run/final.odb
@@ -19,7 +20,7 @@ corner_wires $platform $rc_factors
 # buffers in the crowded region above the integrator's RAMs.
 
 set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 set out $::env(CORRELATION)
 file mkdir $out

@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source tools/extraction.tcl
 set run $::env(FLOW_RUN)
 
 read_db $run/route.odb
@@ -18,10 +19,9 @@ corner_wires $platform $rc_factors
 # repair on extracted wires, routing again where it changes cells
 set rules $platform/IHP_rcx_patterns.rules
 puts "route: global route, final repair on extracted wires"
-repair_routed_timing -setup_margin $final_setup_margin -hold_margin $final_hold_margin \
-  -extract_args [list -ext_model_file $rules]
+repair_on_extracted_wires $final_setup_margin $final_hold_margin $rules
 global_connect
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 set report $run/final_timing.txt
 report_worst_slack -max > $report

@@ -39,5 +39,8 @@ empty = sorted(name for name in placed if layout.cell(name).bbox().empty())
 if empty:
     raise RuntimeError(f"gds: {len(empty)} placed cells have no layout, among them {', '.join(empty[:5])}")
 
-layout.write(os.path.join(run, "nushagak_sld.gds"))
+# no time stamps, so that the same DEF always streams to the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.path.join(run, "nushagak_sld.gds"), options)
 print(f"gds: {layout.cells()} cells written to {run}/nushagak_sld.gds")

@@ -6,14 +6,9 @@ RTL then in the working tree, TopMetal1 straps from 20 um, rail vias across
 the full strap width) closed timing but left 27 router markers, all on VSS
 at one TopMetal1 strap:
 
-.. code-block:: none
-
-   violation type: Cut Short     srcs: net:VSS
-     bbox = (2850.4500, 778.6800) - (2850.8700, 778.8900) on Layer TopVia1
-   violation type: Cut Spacing   srcs: net:VSS
-     bbox = (2850.4500, 718.4100) - (2850.8700, 718.6800) on Layer TopVia1
-   violation type: Metal Spacing (3 on Metal5, x 2849.92 to 2853.08)
-   [WARNING DRT-9910] 27 violations are left after 9 rounds
+The router's report is excerpted in tools/logs/route_offset.txt: a cut
+short, a cut spacing and three Metal5 spacing markers on VSS near x =
+2,850 um, and 27 violations left after nine rounds.
 
 The strap stood from 2847.24 to 2853.24 um, over the east edge of column 4
 (2847.2 um). Under it the rails of the east strip reached TopMetal1 by via

@@ -9,11 +9,7 @@ over. Detailed routing was clean each time, because every edge still had
 free tracks beyond the adjustment. The target is no overflow in any route
 of the flow.
 
-.. code-block:: none
-
-   [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
-   [WARNING GRT-1276] The global routes already in memory overflow their gcell edges by 14 tracks.
-   [INFO GRT-9010] 17 gcell edges exceed the adjusted capacity by 18 tracks; all have free tracks.
+The router's messages are excerpted in tools/logs/route_overflow.txt.
 
 Where and why
 -------------
@@ -78,7 +74,8 @@ Three changes went into the flow (commits 7d3c48f and c651043):
   flow_correlation).
 
 The flow prints a mark before each global route, and ``make check-route``
-(``checks/route_overflow.py``) reads the route and final logs section by
+(``tools/route_overflow.py``, since it reads the router's messages) reads
+the route and final logs section by
 section. It fails on any overflow message or any non-zero overflow in a
 route's final congestion table, except in the incremental update during
 repair, which it reports and does not judge because the full route

@@ -4,13 +4,10 @@ Routing round the wall
 After the two-cut rail vias (record route_offset) the first global route of
 run main had no overflow, but the repair on the global routes (328 hold
 buffers, the port buffers and setup repair) left the incremental route 40
-to 60 gcell edges over their reduced capacity, and a full second route 85:
+to 60 gcell edges over their reduced capacity, and a full second route 85.
 
-.. code-block:: none
-
-   [INFO GRT-9010] 85 gcell edges exceed the adjusted capacity by 88 tracks; all have free tracks.
-   comment: capacity:5 usage:6 congestion:1      (30 edges)
-   bboxes at x = 700 to 800, 1400 to 1500 and 2100 to 2200 um, y = 700 to 1200 um
+The router's report is excerpted in tools/logs/route_wall.txt: 85 gcell
+edges over capacity, every one with free tracks, all vertical.
 
 All of it was vertical, in the 5 um gaps between the SRAM columns of the
 wall, which were the only way across the wall between the two channels.
