@@ -148,3 +148,12 @@ Runs
      - 0
      - 1.32 mm2 cells, 67.8%
      - c651043
+   * - ci_time (clean clone, empty HOME)
+     - CI passed in 752 s
+     - +0.390 (sign-off, routed-layout checks)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0
+     - 67.8% of the core
+     - c96b513

@@ -1,0 +1,31 @@
+CI time on a clean clone
+========================
+
+CI (``.ci/run``) ran on a clean clone of commit c96b513 in
+/var/cache/ci_clone, with an empty ``HOME`` and only ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment. It
+passed in 752 s (12 min 32 s), against 26 min 50 s for commit f888908.
+The machine was not idle: the kit's full DRC deck (one core) and the
+hand-off views (four threads) ran beside it.
+
+The gain is the equivalence step. The routed netlist had been proved
+against the RTL directly, which left six collision registers to a search
+of 743 s in the last clean-clone run (Own checks, Proof time). ``make
+equivalence`` now proves a chain, each netlist against the one before:
+
+==========================  =================  =========  ============
+Proof                       Reference          Mode       Wall time
+==========================  =================  =========  ============
+synthesized                 RTL                replace    11.2 s
+placed                      synthesized        strict     1.0 s
+routed                      placed             strict     1.0 s
+==========================  =================  =========  ============
+
+All three ended EQUIVALENT. The other steps were not timed one by one.
+The routed-layout checks in CI gave the same setup and
+hold slack as the whole sign-off run of c651043 (+0.390 and +0.065 ns),
+since the flow rebuilds the same layout from the same commit.
+
+The lock check is not applicable in a clone outside the project's folder,
+where the shared limits are not present; the whole sign-off runs compare
+it.
