@@ -33,7 +33,8 @@ pdngen
 # the net to the next. The stack of rail vias under a strap takes about three
 # Metal5 tracks of its gcell, and with a stack at every rail the columns under
 # the straps were where global routing overflowed in the integrator's region.
-# A rail piece that would be left without a stack keeps its first one.
+# A rail piece that would be left without a stack keeps its first one, and a
+# stack where two rail pieces meet is judged once.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -63,12 +64,17 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+  set assigned [dict create]
   foreach rail $rails {
     set places {}
     dict for {place boxes} $stacks {
       lassign $place x y
+      if {[dict exists $assigned $place]} {
+        continue
+      }
       if {$y >= [$rail yMin] && $y <= [$rail yMax] && $x >= [$rail xMin] && $x <= [$rail xMax]} {
         lappend places $place
+        dict set assigned $place 1
       }
     }
     set places [lsort -integer -index 0 $places]
