@@ -27,5 +27,5 @@ hold slack as the whole sign-off run of c651043 (+0.390 and +0.065 ns),
 since the flow rebuilds the same layout from the same commit.
 
 The lock check is not applicable in a clone outside the project's folder,
-where the shared limits are not present; the whole sign-off runs compare
+where the originals of the locked limits are not present; the whole sign-off runs compare
 it.

@@ -36,19 +36,19 @@ overflow, so the strap columns of the strip went over.
 
 Trials at global route, each judged on the overflow after repair:
 
-=====================================================  =========================================
-Trial                                                  Edges over after repair
-=====================================================  =========================================
-as built (scan enable timed)                           6
-placement density capped at 50% over the strip        peak moved 200 um north, 95% at placement
-routability-driven global placement                    6 (placement unchanged)
-Metal3 kept back 0.4, 0.35 or 0.3 (was 0.5)            6, 4, 2
-Metal5 tracks offset by half a pitch                   15
-data slew bound lifted from 0.8 to 2 ns                5
-untimed global routing                                 13, and WNS -3.2 ns
-full global route after the repair                     0 (tightest 95%)
-one rail via stack in two (below)                      capacity 21 to 22 at the strap columns
-=====================================================  =========================================
+================================================  =========================================
+Trial                                             Edges over after repair
+================================================  =========================================
+as built (scan enable timed)                      6
+placement density capped at 50% over the strip    peak moved 200 um north, 95% at placement
+routability-driven global placement               6 (placement unchanged)
+Metal3 kept back 0.4, 0.35 or 0.3 (was 0.5)       6, 4, 2
+Metal5 tracks offset by half a pitch              15
+data slew bound lifted from 0.8 to 2 ns           5
+untimed global routing                            13, and WNS -3.2 ns
+full global route after the repair                0 (tightest 95%)
+one rail via stack in two (below)                 capacity 21 to 22 at the strap columns
+================================================  =========================================
 
 Fixes
 -----

@@ -157,3 +157,21 @@ Runs
      - 0
      - 67.8% of the core
      - c96b513
+   * - full_deck (kit's extra DRC rules)
+     - DRC, main and extra rules
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - 0 markers
+     - 67.8% of the core
+     - c651043 layout
+   * - release_1_0
+     - release sign-off, SIGNOFF PASS; make signoff on a clean clone
+     - +0.390 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0
+     - 1.32 mm2 cells, 67.8%
+     - bb5fa75
