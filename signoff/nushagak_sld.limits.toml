@@ -71,3 +71,7 @@ max = 24
 [[goal]]
 figure = "die_area_um2"
 max = 5571000
+
+[[goal]]
+figure = "power_mw"
+max = 250
