@@ -21,8 +21,10 @@ all: place
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes,
 # so that a stage reruns when the content of an input changes, not its date.
+# Inputs that the build makes come first, so that the hash is of their new
+# content.
 define stamp
-$(1): FORCE
+$(1): $(filter build/%,$(2)) FORCE
 	@mkdir -p $$(@D)
 	@{ echo "$(3)"; cat $(2) 2>/dev/null; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
