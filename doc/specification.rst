@@ -379,20 +379,26 @@ gives what each stage's registers hold; it is the contract between the units.
    * - Stage
      - Registers hold
    * - 1
-     - input register: pixels, valid, line start; the read address P issued
-       to every SRAM at E1
+     - input register: pixels, valid, line start; the boxcar word read at
+       E0; the read address P issued to the background, noise and lane
+       memories at E1
    * - 2
      - SRAM read data in the wrapper, with no logic between the macro's
        output and the register; the beat's tags (active, beat index, priming,
-       suppression) and each lane's shift for the line
+       suppression), its S and h, and each lane's shift for the line; the
+       history read issued at E2
    * - 3
-     - r3, ra, S', Ne's leading-one position and mantissa; each lane's word
-       and the word of the previous beat
+     - r3, ra, S + x, B and B >> k_exp, h, Ne's leading-one position and
+       mantissa; each lane's word and the word of the previous beat; the
+       history word in its wrapper; S' = S + x - x8 to the boxcar memory,
+       which writes it at E4
    * - 4
-     - B', N', q and e; history write data; Ap and A' for each lane, the
-       next word for d = -1 being the one then in stage 2
+     - S', B and B >> k_exp, N', q and e; history write data and slot; Ap
+       and A' for each lane, the next word for d = -1 being the one then in
+       stage 2
    * - 5
-     - SRAM writes of stage 4 results issued at E5; a for each lane
+     - SRAM writes issued at E5: B' formed from stage 4 on the way to the
+       memory, N', A' and the history slot; a for each lane
    * - 6
      - product a q
    * - 7
@@ -415,8 +421,9 @@ gives what each stage's registers hold; it is the contract between the units.
      - column maximum into the output register; the full M of the slot's
        odd column is kept for the next slot's comparison
 
-Reads lead writes by four cycles, so a word of line n-1 is always read
-before line n overwrites it, including the shifted reads at words 0 and 511.
+Every memory reads a word before the same beat writes it, so a word of line
+n-1 is always read before line n overwrites it, including the shifted reads
+at words 0 and 511.
 
 Memories
 ========
@@ -438,11 +445,12 @@ both kits.
      - [31:16] odd column, [15:0] even column
    * - boxcar sum S
      - 1
-     - [26:16] odd column, [10:0] even column, other bits 0
+     - [26:16] odd column, [10:0] even column, [31:29] the oldest history
+       slot h, other bits 0
    * - history
      - 4
-     - [7:0] and [15:8] even and odd pixel of the newer line,
-       [23:16] and [31:24] of the older line
+     - [7:0] and [15:8] even and odd pixel of slot 2k, [23:16] and
+       [31:24] of slot 2k+1, in memory k
    * - noise N
      - 1
      - [31:16] odd column, [15:0] even column
@@ -450,18 +458,64 @@ both kits.
      - ``LANES``
      - [31:16] odd column, [15:0] even column, two's complement
 
-History memory k (0 to 3) holds, at a line, the two writing lines 2k+1 and
-2k+2 before it, newer first. Each active beat writes memory 0 with the new
-pixels as the newer line and its old newer line as the older one, and
-memory k with memory k-1's old older line as the newer line and its own old
-newer line as the older one. x8 is the older line of memory 3.
+The history holds, for each word, the pixels of the last eight lines that
+wrote it, in eight slots of 16 bits, two in each history memory. The slot h
+stored with the word's boxcar sums points at the oldest of them. An active
+beat that is not priming reads only the history memory that holds slot h,
+takes x8 from that slot, writes its own pixels into slot h alone (one
+memory, half its bit mask) and writes h + 1 modulo 8 back with S'. A priming
+beat reads no history and writes its pixels into all eight slots, which
+makes the value of h irrelevant. Because h is kept per word, a line that
+reaches only some words leaves every word's order intact, and x8 is always
+the pixel of that word's eighth writing line back.
+
+The edges at which each memory is read and written are given in the table,
+for a beat sampled at E1 with P = p. The boxcar memory is read one edge
+ahead, at the count that E0 gives P, so that h is known at E1 and selects
+the one history memory to read at E2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Read
+     - Write
+   * - boxcar
+     - E0, at the new value of P, when E0 changes P
+     - E4, S' and h + 1
+   * - history
+     - E2, word p of memory h / 2, for an active beat that is not priming
+     - E5, slot h, or every slot for a priming beat
+   * - background, noise, lanes
+     - E1, at word p, when the edge before E1 changed P
+     - E5
+
+Reads follow the beat count. While P stands still (blanking at 0, a gap in
+a line) no memory is read, and each wrapper's read data register holds the
+last word read. Line blanking therefore costs one read of word 0 for each
+memory that is read at E1 and none for the boxcar, and a gap costs no read
+at all. Lane memories are read only while their lane is enabled. The held
+word is always current. A write to word p lands three (boxcar) or four
+(others) edges after the beat that made it, and P returns within that time
+to a word just written only when a line start cuts a line of at most four
+beats. Such a start is an early line, whose read data is not used. A
+restarted line follows at least three quiet cycles, so its reads of word 1
+come after the interrupted line's writes have landed. A lane that becomes
+enabled starts with a priming line, and the first line after a core reset
+is a priming line, and neither uses read data.
 
 On IHP the wrapper instantiates ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Port A
 writes and port B reads, the BIST inputs are held inactive, A_DLY and B_DLY
-are tied to 1 and the bit masks enable all bits. On sky130 it instantiates
+are tied to 1 and each byte of the write mask drives eight bits of A_BM. On sky130 it instantiates
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` with port 0 writing and port 1 reading.
 Its read data comes after the falling edge and is caught by the same
-register at the next rising edge.
+register at the next rising edge, and the write mask drives ``wmask0``.
+The IHP macro holds its output while no read is issued, so its wrapper's
+register keeps the last word by loading it again. The sky130 model drives
+its output unknown after every edge, so the sky130 wrapper clocks the
+register through a clock gate only after a read. On IHP the write enable
+A_WEN and the read enable B_REN are tied high, and A_MEN and B_MEN alone
+start an access.
 
 A well-formed stream never reads and writes one word in the same cycle:
 within a line every pending write lies below P. A malformed one can, when
@@ -472,7 +526,8 @@ conflict handling, so the wrapper does not issue a read of the word being
 written, and returns 0 for it, which keeps unknown values out of the
 pipeline and leaves the write undisturbed. The selection follows the read
 data register, so the macro output still drives only that register. In scan
-test (``scan_mode`` high) the memory enables are held low.
+test (``scan_mode`` high) and during a core reset the memory enables are
+held low.
 
 Configuration ring
 ==================
@@ -547,7 +602,11 @@ domain stays off the chains; the tester loads and reads it through
 Clock gates come from the wrapper ``clock_gate`` (IHP ``sg13g2_slgcp_1``,
 sky130 ``sky130_fd_sc_hd__sdlclkp_1``). They gate the active configuration
 registers, enabled at the copying edge, and each lane's registers, enabled
-while the configuration enables the lane.
+while the configuration enables the lane. The sky130 SRAM wrapper also
+gates its read data register, enabled after a read. Every other register
+runs on the free clock. The score z of stage 7, the CFAR, the maxima, the
+forwarded pixels and every tag must see every edge in any case, since idle
+slots carry z = 0 and the ports show them in every cycle.
 
 Clock-domain crossings
 ======================

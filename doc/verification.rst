@@ -203,6 +203,38 @@ most 4 the accumulator stays within -32640 to 32640. The ``fullscale`` run
 holds the largest residual long enough to approach that bound but does not
 reach the clamp. The score clamp at 65535 is reached in the same run.
 
+Assertions in the RTL
+=====================
+
+Three immediate assertions in the RTL check the memory enables that carry
+no value to a port, so that an enable held on, which would only cost power,
+fails a bench run. A failed assertion fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Assertion
+   * - SRAM wrapper, both kits
+     - A read never repeats the word of the last read unless that word was
+       written since. The wrapper forgets its last read while its test
+       input is high, which includes a core reset.
+   * - column integrator
+     - A beat reads at most one history memory.
+   * - column integrator
+     - An active beat that is not priming writes exactly one history
+       memory.
+
+Each was seen to fail on a copy of the RTL with a fault planted by hand,
+in all twelve runs: the first with the line control's read enable held at 1
+and with the boxcar memory's read-ahead enable held at 1, the second with
+the history read enable stripped of its slot term, and the third with the
+history write enable stripped of its slot term. Each run stops at the first
+failed assertion, so these runs report no data mismatch. With the read
+enable held at 0, or with the slot not advanced on a write, every run failed
+by data. The sign-off command's mutant check reads the RTL without
+assertions, so these checks do not count for it.
+
 Coverage and mutants
 ====================
 

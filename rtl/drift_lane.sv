@@ -5,6 +5,7 @@ module drift_lane #(
     input  logic             reset_n,
     input  logic             test_mode,
     input  logic             lane_enable,
+    input  logic             read_enable,
     input  logic [8:0]       read_address,
     input  logic             s2_active,
     input  logic [8:0]       s2_beat,
@@ -88,7 +89,8 @@ module drift_lane #(
       .write_enable  (write_enable),
       .write_address (s4_beat),
       .write_data    (s4_accumulator),
-      .read_enable   (lane_enable),
+      .write_mask    (4'hf),
+      .read_enable   (read_enable & lane_enable),
       .read_address  (read_address),
       .read_data     (s2_word)
   );

@@ -9,6 +9,12 @@ module line_control #(
     input  logic [LANES-1:0]      lane_enable,
     input  logic [LANES-1:0][7:0] slope,
     output logic [8:0]            read_address,
+    output logic                  read_enable,
+    output logic [8:0]            ahead_address,
+    output logic                  ahead_enable,
+    output logic                  s1_active,
+    output logic [8:0]            s1_beat,
+    output logic                  s1_prime,
     output logic                  s2_valid,
     output logic                  s2_line_start,
     output logic [15:0]           s2_pixels,
@@ -41,6 +47,7 @@ module line_control #(
   localparam logic signed [7:0] SLOPE_MAX = 8'sd64;
 
   logic [8:0]  beat_count;
+  logic [8:0]  count_next;
   logic        line_active;
   logic        line_restarted;
   logic        line_priming;
@@ -68,10 +75,7 @@ module line_control #(
   logic        s1_valid;
   logic        s1_line_start;
   logic [15:0] s1_pixels;
-  logic        s1_active;
-  logic [8:0]  s1_beat;
   logic        s1_left_edge;
-  logic        s1_prime;
   logic        s1_report_ok;
   logic        s1_line_begin;
   logic        s1_line_end;
@@ -97,6 +101,33 @@ module line_control #(
 
   assign read_address = beat_count;
 
+  always_comb begin
+    if (start_beat) begin
+      count_next = 9'd1;
+    end else if (next_beat) begin
+      count_next = beat_count + 9'd1;
+    end else if (timeout) begin
+      count_next = '0;
+    end else begin
+      count_next = beat_count;
+    end
+  end
+
+  // the boxcar memory reads one edge ahead, at the count being taken
+  assign ahead_address = count_next;
+  assign ahead_enable = count_next != beat_count;
+
+  // A word is read only when the count moves to it. While the count stands
+  // still (blanking at 0, a gap) each SRAM's read data register holds the
+  // word, and no write can reach that word before the beat that uses it.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= count_next != beat_count;
+    end
+  end
+
   // beat count and line state
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -107,13 +138,7 @@ module line_control #(
       line_warm <= 1'b0;
       line_fault <= 1'b0;
     end else begin
-      if (start_beat) begin
-        beat_count <= 9'd1;
-      end else if (next_beat) begin
-        beat_count <= beat_count + 9'd1;
-      end else if (timeout) begin
-        beat_count <= '0;
-      end
+      beat_count <= count_next;
 
       if (new_line) begin
         line_active <= 1'b1;

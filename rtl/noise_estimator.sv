@@ -2,6 +2,7 @@ module noise_estimator (
     input  logic             clk,
     input  logic             reset_n,
     input  logic             test_mode,
+    input  logic             read_enable,
     input  logic [8:0]       read_address,
     input  logic             s2_active,
     input  logic [8:0]       s2_beat,
@@ -44,7 +45,8 @@ module noise_estimator (
       .write_enable  (s4_active),
       .write_address (s4_beat),
       .write_data    ({s4_noise[1], s4_noise[0]}),
-      .read_enable   (1'b1),
+      .write_mask    (4'hf),
+      .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (noise_word)
   );

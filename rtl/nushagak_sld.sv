@@ -42,6 +42,12 @@ module nushagak_sld #(
   logic                        core_active;
 
   logic [8:0]                  read_address;
+  logic                        read_enable;
+  logic [8:0]                  ahead_address;
+  logic                        ahead_enable;
+  logic                        s1_active;
+  logic [8:0]                  s1_beat;
+  logic                        s1_prime;
   logic                        copy_allowed;
   logic                        primed;
   logic                        line_start_event;
@@ -105,6 +111,12 @@ module nushagak_sld #(
       .lane_enable        (active_config.lane_enable[LANES-1:0]),
       .slope              (active_config.slope[LANES-1:0]),
       .read_address       (read_address),
+      .read_enable        (read_enable),
+      .ahead_address      (ahead_address),
+      .ahead_enable       (ahead_enable),
+      .s1_active          (s1_active),
+      .s1_beat            (s1_beat),
+      .s1_prime           (s1_prime),
       .s2_valid           (s2_valid),
       .s2_line_start      (s2_line_start),
       .s2_pixels          (s2_pixels),
@@ -130,8 +142,14 @@ module nushagak_sld #(
   column_integrator u_integrator (
       .clk             (clk_core),
       .reset_n         (core_reset_n),
-      .test_mode       (scan_mode),
+      .test_mode       (gates_open),
+      .read_enable     (read_enable),
       .read_address    (read_address),
+      .ahead_enable    (ahead_enable),
+      .ahead_address   (ahead_address),
+      .s1_active       (s1_active),
+      .s1_beat         (s1_beat),
+      .s1_prime        (s1_prime),
       .s2_active       (s2_active),
       .s2_beat         (s2_beat),
       .s2_prime        (s2_prime),
@@ -145,7 +163,8 @@ module nushagak_sld #(
   noise_estimator u_noise (
       .clk             (clk_core),
       .reset_n         (core_reset_n),
-      .test_mode       (scan_mode),
+      .test_mode       (gates_open),
+      .read_enable     (read_enable),
       .read_address    (read_address),
       .s2_active       (s2_active),
       .s2_beat         (s2_beat),
@@ -167,6 +186,7 @@ module nushagak_sld #(
         .reset_n       (core_reset_n),
         .test_mode     (gates_open),
         .lane_enable   (active_config.lane_enable[lane]),
+        .read_enable   (read_enable),
         .read_address  (read_address),
         .s2_active     (s2_active),
         .s2_beat       (s2_beat),

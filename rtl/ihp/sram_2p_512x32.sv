@@ -4,6 +4,7 @@ module sram_2p_512x32 (
     input  logic        write_enable,
     input  logic [8:0]  write_address,
     input  logic [31:0] write_data,
+    input  logic [3:0]  write_mask,
     input  logic        read_enable,
     input  logic [8:0]  read_address,
     output logic [31:0] read_data
@@ -12,10 +13,14 @@ module sram_2p_512x32 (
   logic        write_active;
   logic        read_active;
   logic        collision;
+  logic [31:0] bit_mask;
   logic [31:0] macro_dout;
   logic [31:0] dout_q;
   logic        collision_q;
   logic        collision_late_q;
+  logic [8:0]  last_read_address;
+  logic        last_read_known;
+  logic        last_read_written;
 
   // memory enables held low through scan test
   // A read of the word being written is not issued, since the macro has no
@@ -24,17 +29,22 @@ module sram_2p_512x32 (
   assign collision = write_active & read_enable & (write_address == read_address);
   assign read_active = read_enable & ~test_mode & ~collision;
 
+  // one mask bit a byte
+  for (genvar index = 0; index < 32; index++) begin : g_mask
+    assign bit_mask[index] = write_mask[index / 8];
+  end
+
   // port A writes, port B reads; BIST inputs inactive, delay select at 1
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
       .A_CLK       (clk),
       .A_MEN       (write_active),
-      .A_WEN       (write_active),
+      .A_WEN       (1'b1),
       .A_REN       (1'b0),
       .A_ADDR      (write_address),
       .A_DIN       (write_data),
       .A_DLY       (1'b1),
       .A_DOUT      (),
-      .A_BM        ({32{1'b1}}),
+      .A_BM        (bit_mask),
       .A_BIST_CLK  (1'b0),
       .A_BIST_EN   (1'b0),
       .A_BIST_MEN  (1'b0),
@@ -46,7 +56,7 @@ module sram_2p_512x32 (
       .B_CLK       (clk),
       .B_MEN       (read_active),
       .B_WEN       (1'b0),
-      .B_REN       (read_active),
+      .B_REN       (1'b1),
       .B_ADDR      (read_address),
       .B_DIN       (32'd0),
       .B_DLY       (1'b1),
@@ -62,7 +72,8 @@ module sram_2p_512x32 (
       .B_BIST_BM   (32'd0)
   );
 
-  // read data register, fed by the macro alone
+  // The macro holds its output while no read is issued, so the register
+  // keeps the last word read.
   always_ff @(posedge clk) begin
     dout_q <= macro_dout;
     collision_q <= collision;
@@ -70,5 +81,23 @@ module sram_2p_512x32 (
   end
 
   assign read_data = collision_late_q ? 32'd0 : dout_q;
+
+  // checks
+  // A read never repeats the word of the last read unless that word was
+  // written since, because the read data register still holds it.
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      last_read_known <= 1'b0;
+    end else if (read_active) begin
+      if (last_read_known === 1'b1) begin
+        assert ((read_address != last_read_address) | last_read_written);
+      end
+      last_read_address <= read_address;
+      last_read_known <= 1'b1;
+      last_read_written <= 1'b0;
+    end else if (write_active & (write_address == last_read_address)) begin
+      last_read_written <= 1'b1;
+    end
+  end
 
 endmodule
