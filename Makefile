@@ -288,3 +288,12 @@ correlation: $(RUN_DIR)/final.odb $(SIGNOFF_OUT)/report.json $(SIGNOFF_SPEF)/slo
 	FLOW_RUN=$(RUN_DIR) CORRELATION=$(CORRELATION) OTHER=signoff $(call layout,flow/correlation.tcl,$(CORRELATION)/flow_paths.log)
 	python3 checks/correlation_table.py $(CORRELATION) --report $(SIGNOFF_OUT)/report.json \
 	  --def $(RUN_DIR)/final.def --output $(CORRELATION)/correlation.rst
+
+# power by group, unit and SRAM from a sign-off run's power report; it reads
+# only files that exist and remakes none of them
+POWER_BREAKDOWN := build/power
+
+.PHONY: power-breakdown
+power-breakdown: checks/power_breakdown.py
+	@mkdir -p $(POWER_BREAKDOWN)
+	set -o pipefail; python3 checks/power_breakdown.py $(SIGNOFF_OUT) | tee $(POWER_BREAKDOWN)/breakdown.rst
