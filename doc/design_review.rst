@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers with no part in it, who worked concrete cases through it. A second
 reading of the plan later added the cases C1 to C5, and a reading of the
-first signed-off layout as a hand-off added L1 to L6. Each row gives the
+first signed-off layout as a hand-off added L1 to L6. The power recovery of
+release 1.1 was read the same way before its RTL was written, which added
+P1 to P5, and P6 to P9 came from working its cases through the RTL. Each row gives the
 failing case, its severity, the fix in the specification or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 plusargs (see the verification plan, Nushagak-SLD verification).
@@ -214,3 +216,91 @@ plusargs (see the verification plan, Nushagak-SLD verification).
      - A chain of proofs: RTL to synthesized, synthesized to placed, placed
        to routed.
      - ``make equivalence`` and ``make equivalence-fault`` in CI.
+   * - P1
+     - A history slot kept for each line, not each word, gives the wrong
+       x8 after a malformed line: after a time-out at beat 200, words 200
+       to 511 are one line behind words 0 to 199, so one pointer subtracts
+       line n-7 where line n-8 is due, and every later score differs.
+     - serious
+     - The slot of the oldest line is kept per word, in three spare bits of
+       the boxcar word, and written back with S'. It costs no register
+       and no area.
+     - ``test=malformed``, ``test=priming`` and every other run, bit for
+       bit; the history write assertion.
+   * - P2
+     - A read enable taken from the beat skips a lane's read-ahead: at
+       slope -64 the lane takes column 2p+1 from the read at p+1 on the
+       next cycle, beat or not, so a line that stops one beat early writes
+       a wrong A'. An enable from the ports would also have to reach 15
+       read enables in its arrival cycle.
+     - serious
+     - The read enable is a register, set when the beat count moves; the
+       count moves to p+1 with beat p, so the read-ahead is kept. The IHP
+       macro holds its output and the sky130 wrapper gates its read data
+       register, so a skipped read leaves the last word in place.
+     - ``test=malformed``; sign-off timing of B_MEN at slow; the wrapper's
+       repeated-read assertion.
+   * - P3
+     - Gating a stage on invalid beats holds ``det_pixel`` and the z and M
+       stages through blanking, where the ports show the forwarded pixel
+       and z = M = 0.
+     - serious
+     - Only registers read by active slots alone were candidates. Gating
+       the integrator, noise and lane data registers by their stages'
+       active tags saved 0.44 mW of registers and cost 3.63 mW of clock
+       tree, so no such gate is built (run record power_recovery).
+     - Every bench run compares the ports on every cycle.
+   * - P4
+     - x8 from any history memory crosses up to about 2 mm of the wall to
+       the boxcar update, in the cycle that carries the worst path of
+       release 1.0 (+0.390 ns).
+     - serious
+     - x8 comes from the one history memory read at E2, and its cycle
+       holds only the slot selection and one 11-bit subtraction to the
+       boxcar's write pins and a register. The background arithmetic
+       follows in the next cycle.
+     - Sign-off setup at slow; run record power_recovery.
+   * - P5
+     - An enable held on only costs power, so no port-level run sees it.
+     - serious
+     - Assertions: no repeated read of an unwritten word, at most one
+       history read and exactly one history write for each beat. Each
+       fails on a planted fault.
+     - Every bench run; the verification plan, Assertions in the RTL.
+   * - P6
+     - The boxcar is read one edge ahead. Written at E5, its word 1 would
+       still be in flight when a restarted line, after exactly three quiet
+       cycles behind a line that reached word 1, reads it ahead at its
+       start, and the wrapper returns 0 for a read that meets a write.
+     - serious
+     - The boxcar is written at E4, with S' from stage 3. A restarted line
+       starts at least four edges after the interrupted line's last beat.
+     - ``test=malformed`` (restarted lines); the specification, Memories.
+   * - P7
+     - The power check counts an SRAM access by the product of its enable
+       pins' probabilities, taken as independent. With A_MEN and A_WEN on
+       one signal, the four history memories, each written a quarter of
+       the beats, would be counted at a sixteenth.
+     - serious
+     - A_WEN and B_REN are tied high, so each memory enable alone carries
+       the access rate, and sign-off counts every access. Release 1.0's
+       figure counted its writes at 0.88 of their rate, about 4.9 mW low.
+     - Run record power_recovery (energy per access against the accesses
+       of the workload).
+   * - P8
+     - The wrapper's repeated-read check keeps its last read through a
+       core reset, after which a legal read of the same word would fail
+       it.
+     - minor
+     - The check forgets its last read while the wrapper's test input is
+       high, and the integrator and noise wrappers now take the input
+       that is high during a core reset, as the lanes' already did. The
+       memory enables are low during a reset in any case.
+     - ``test=resets``, ``test=handshake_resets``, ``test=stopped_clock``.
+   * - P9
+     - The read enable's lost reset keeps its last value for one cycle
+       after a core reset, which can add one read of word 0.
+     - minor
+     - None needed: the first line after a core reset is a priming line,
+       which uses no read data. The mutant survives for that reason.
+     - Verification plan, Coverage and mutants.

@@ -238,9 +238,9 @@ assertions, so these checks do not count for it.
 Coverage and mutants
 ====================
 
-The sign-off command's coverage and mutant checks pass on the RTL. The RTL
-has not changed since commit f888908, so both runs below draw the same
-mutants: 30 over all modules and 20 more in control logic.
+The sign-off command's coverage and mutant checks pass on the RTL. The
+mutant draw follows the text of each expression, so the RTL of release 1.1
+draws a new set: 30 mutants over all modules and 20 more in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -253,56 +253,38 @@ mutants: 30 over all modules and 20 more in control logic.
      - 27 of 30 caught (90%)
      - 15 of 20 caught (75%)
      - 8
-   * - Function checks, working tree after commit e4df0e1
+   * - Function checks, working tree after commit e4df0e1 (release 1.0)
      - 29 of 30 caught (96.7%)
      - 15 of 20 caught (75%)
      - 6
+   * - ``make test``, RTL of commit 8b2383c (release 1.1)
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4
 
-In both runs one more mutant was proved equivalent and replaced. The second
-run added ``stopped_clock`` and ``low_noise`` to the bench and was made with::
-
-   signoff run signoff/nushagak_sld.toml --only design,bench,coverage,mutants -j 4 --out build/mutants/signoff
-
-Its design, bench and coverage checks passed as well (lines 100%, branches
-98.9%), and ``make test`` on the same tree gave the same figures. Each of the
-two new runs was also seen to fail on a copy of the RTL with its mutant
-applied by hand, and to pass on the RTL as it stands. The gate-level check
-(``--only gatesim``) passed both runs on the synthesized and the final
-netlist then in the build folder.
+The run of release 1.1 also passed design, bench and coverage (lines 100%,
+branches 99.0%). Three of its mutants were proved equivalent and replaced.
+One of them, ``s4_prime`` stuck at 0 in the history write enable, is not
+equivalent: applied by hand it fails eleven of the twelve runs, because a
+priming line then fills only one history memory. The proof cuts the SRAMs
+out of the design, so it cannot see a mutant that changes only what is
+written into them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 12 50
+   :widths: 30 12 58
 
-   * - Mutant
-     - f888908
-     - After e4df0e1
-     - Run that catches it, or why none can
-   * - bit 0 of the constant fill in the score shift (lane 4)
-     - survived
-     - caught
-     - ``low_noise``. At e = 0 the bit adds 1 to z. A quiet column has
-       z = 0, so the extra 1 passes a score floor of 1 and a threshold of
-       0, and the lane then wins the drift maximum on every quiet column.
-   * - lost reset of the forwarded-pixel delay line (first stage)
-     - survived
-     - caught
-     - ``stopped_clock``. In functional mode the reset synchronizer holds
-       the core in reset for two edges after the port rises, and the first
-       of them loads the stage with the 0 of the register before it. In
-       scan mode the reset bypasses the synchronizer, so with ``clk_core``
-       stopped through the reset the stage keeps a beat from before it,
-       which then appears on ``det_pixel``.
+   * - Survivor of release 1.1
+     - Also in 1.0
+     - Why no run can catch it
    * - lost reset of ``s4_near_end`` in a lane
-     - survived
-     - survived
+     - yes
      - The flag selects the reference cells of its own slot only, and the
        same reset clears that slot's live tag, so the slot cannot hit
        whatever the flag holds. Outside scan mode the flag is also cleared
        at the first of the two synchronizer edges.
    * - lost reset of the ring's status acknowledge
-     - survived
-     - survived
+     - yes
      - The ring's reset synchronizer is never bypassed, and the first of its
        two edges loads the acknowledge from its synchronizer, which the
        reset holds at 0. With ``clk_ring`` stopped through the reset (run
@@ -311,34 +293,19 @@ netlist then in the build folder.
        reset, and the ring acknowledges it without a copy, as it does any
        request already raised at that point.
    * - SRAM read enable stuck at 1 (lane 5 accumulator)
-     - survived
-     - survived
-     - The extra reads come only while the lane is disabled, when its
-       registers are not clocked and it writes nothing. A lane that is
-       enabled again is unprimed and reads its accumulator as 0 until its
-       priming line ends, so the data of those reads is never used.
-   * - collision term stuck in the read enable (history memory 3)
-     - survived
-     - survived
-     - The macro is then read at the word being written. Its model returns
-       the old word and keeps the write, the wrapper still returns 0 for
-       that read, and the read on the next cycle replaces the macro output.
-   * - collision stuck at 0 (lane 5 accumulator)
-     - survived
-     - survived
-     - A colliding read then returns the old word in place of 0. Only the
-       beats of an early line that cuts a line of at most four beats
-       collide, and they are not active. The cycle after an active beat
-       reads a word above every pending write, so no active slot takes a
-       colliding word as its next word for d = -1 either.
-   * - bit 2 of the integrator warm-up decrement stuck at 0
-     - survived
-     - survived
-     - The integrator's warm-up then ends after 4 lines in place of 8. A lane
-       primes no earlier than the integrator, because both prime at the end
-       of a well-formed line and the integrator primes at the first one
-       after a core reset. Each lane's own warm-up then spans the same 8
-       line starts, so no lane can hit while the integrator is in warm-up.
+     - yes
+     - The lane then reads in every cycle, which only refreshes the word
+       that its read data register already holds, and while the lane is
+       disabled nothing uses the data. A lane that is enabled again is
+       unprimed and reads its accumulator as 0 until its priming line
+       ends. The repeated-read assertion fails on this fault, but the
+       mutant check runs without assertions.
+   * - lost reset of the line control's read enable
+     - no
+     - The enable keeps its value for one edge after a core reset, which
+       can add one read of word 0. The first line after a core reset is a
+       priming line, which uses no read data.
 
-The six survivors are limits of what the ports can show, not of the checks,
-and no design change is made to remove them.
+Release 1.0's survivors in the collision logic and the warm-up decrement
+are not in the new draw. The four survivors are limits of what the ports
+can show, not of the checks, and no design change is made to remove them.
