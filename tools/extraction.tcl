@@ -1,9 +1,15 @@
 # repair on extracted wires and extraction for timing, in the place and
 # route tool's own commands; the final stage and the correlation source it
 
-proc repair_on_extracted_wires {setup_margin hold_margin rules} {
+# With recovery on, the first round also gives slack above the margin to
+# smaller cells, once the worst slack is over 1% of the period above it.
+proc repair_on_extracted_wires {setup_margin hold_margin rules {recovery 0}} {
+  set options {}
+  if {$recovery} {
+    lappend options -recover
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$options
 }
 
 proc extract_for_timing {rules} {
