@@ -246,13 +246,14 @@ def main():
                 values = [part.get(endpoint, (None,))[0] for part in parts.values()]
                 if gap is None or None in values:
                     continue
-                split.append((values[0] - flow_slack, values[1] - values[0], signoff_slack - values[1]))
+                split.append((values[1] - flow_slack, signoff_slack - values[1], values[1] - values[0]))
             if split:
                 means = [statistics.mean(column) for column in zip(*split)]
+                # the flow times each corner with its RC factor too, so the factor is no part of the difference
                 lines += table(["Cause of the difference", "Mean (ns)"], [
                     ["timer (sign-off timer on the flow's wires)", f"{means[0]:+.3f}"],
-                    ["RC factor on capacitance", f"{means[1]:+.3f}"],
-                    ["extraction (sign-off's wires)", f"{means[2]:+.3f}"],
+                    ["extraction (sign-off's wires)", f"{means[1]:+.3f}"],
+                    ["RC factor on capacitance, on both sides", f"{means[2]:+.3f}"],
                 ])
                 lines.append("")
 

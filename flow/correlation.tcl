@@ -2,7 +2,6 @@ source flow/corners.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
-source tools/extraction.tcl
 set run $::env(FLOW_RUN)
 
 read_db $run/final.odb
@@ -19,33 +18,13 @@ corner_wires $platform $rc_factors
 # endpoints (run record flow_correlation), and a second margin only adds
 # buffers in the crowded region above the integrator's RAMs.
 
-set rules $platform/IHP_rcx_patterns.rules
-extract_for_timing $rules
-
 set out $::env(CORRELATION)
 file mkdir $out
 
 # The same wires for the sign-off timer, nominal and with capacitance scaled
 # by each corner's RC factor, as sign-off scales its own extraction.
-write_spef $out/flow_nominal.spef
-dict for {name factor} $rc_factors {
-  set source [open $out/flow_nominal.spef]
-  set target [open $out/flow_$name.spef w]
-  set scaled 0
-  while {!$scaled && [gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-      set line "*C_UNIT $factor PF"
-      set scaled 1
-    }
-    puts $target $line
-  }
-  fcopy $source $target
-  close $source
-  close $target
-  if {!$scaled} {
-    error "no capacitance unit of 1 PF in $out/flow_nominal.spef"
-  }
-}
+set rules $platform/IHP_rcx_patterns.rules
+extract_corners $rules $rc_factors $out/flow
 
 # endpoints of one check with their worst path, worst first
 proc endpoint_slacks {path_delay corner} {

@@ -73,6 +73,25 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Each output gets a buffer of its own unless a buffer alone drives it. The
+# scan chains also take the outputs' register pins, and hold buffers had
+# covered that by chance only.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set terms [$net getITerms]
+  if {[llength $terms] == 1 && [string match sg13g2_buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$port getName]]
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports [$port getName]] \
+    -buffer_name ${name}_output -net_name ${name}_output_in]
+  set_dont_touch $buffer
+  puts "cts: buffer added on output [$port getName]"
+}
+
 # SRAM clock pins come off the net now and hang on the tree once it stands
 set clock_net [[$block findBTerm clk_core] getNet]
 set sram_clock_pins {}

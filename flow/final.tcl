@@ -16,12 +16,16 @@ corner_wires $platform $rc_factors
 # endpoints (run record flow_correlation), and a second margin only adds
 # buffers in the crowded region above the integrator's RAMs.
 
-# repair on extracted wires, routing again where it changes cells
+# The repair extracts with one set of rules for both corners. It takes the
+# slow corner's capacitance, which decides setup, so at the fast corner it
+# sees heavier wires than sign-off does.
 set rules $platform/IHP_rcx_patterns.rules
+set slow_rules $run/slow_wires.rules
+corner_rules $rules [dict get $rc_factors slow] $slow_rules
 puts "route: global route, final repair on extracted wires"
-repair_on_extracted_wires $final_setup_margin $final_hold_margin $rules
+repair_on_extracted_wires $final_setup_margin $final_hold_margin $slow_rules $final_power_recovery
 global_connect
-extract_for_timing $rules
+extract_corners $rules $rc_factors $run/final
 
 set report $run/final_timing.txt
 report_worst_slack -max > $report

@@ -30,5 +30,5 @@ set tap_pad_cell sg13g2_buf_2
 set tap_pad_step 0.08
 set tap_pad_limit 16
 
-# inputs that reach logic without a buffer get one
+# ports that meet logic without a buffer get one
 set port_buffer_cell sg13g2_buf_2

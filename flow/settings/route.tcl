@@ -15,11 +15,16 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_rounds 3
 
-# Final repair works to a setup margin, because its extraction is nominal
-# while sign-off scales capacitance by 1.12 at the slow corner; on the long
-# nets that cross the wall the two differed by up to 0.8 ns (run record
-# signoff_relayout).
-set final_setup_margin 0.6
+# The final repair extracts with the slow corner's capacitance, as sign-off
+# does, so its setup margin covers only what is left between the two
+# timers. On two layouts of the release 1.0 netlist the 40 worst setup
+# endpoints differed from sign-off by 0.089 ns at most, and at no endpoint
+# was the flow kinder than sign-off by more than 0.091 ns (run record
+# flow_correlation).
+set final_setup_margin 0.1
+
+# power recovery in the final repair, on extracted wires
+set final_power_recovery 1
 
 # Hold is repaired to its margin before detailed routing. Here the repair
 # only mends misses: at 0 or above it also pads endpoints that meet hold
