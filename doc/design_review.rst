@@ -7,7 +7,8 @@ reviewers with no part in it, who worked concrete cases through it. A second
 reading of the plan later added the cases C1 to C5, and a reading of the
 first signed-off layout as a hand-off added L1 to L6. The power recovery of
 release 1.1 was read the same way before its RTL was written, which added
-P1 to P5, and P6 to P9 came from working its cases through the RTL. Each row gives the
+P1 to P5. P6 to P9 came from working its cases through the RTL, and P10
+and P11 from the flow's timing against sign-off's. Each row gives the
 failing case, its severity, the fix in the specification or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 plusargs (see the verification plan, Nushagak-SLD verification).
@@ -200,7 +201,7 @@ plusargs (see the verification plan, Nushagak-SLD verification).
      - serious
      - The LEF's cut resistance is put back after the wire script; the
        0.6 ns final setup margin stays for the capacitance factor on long
-       nets.
+       nets, until row P10 brings it to 0.1 ns.
      - ``make correlation``; run record flow_correlation.
    * - L5
      - The two rows of the wall met top to top, where the SRAMs' Metal2
@@ -304,3 +305,22 @@ plusargs (see the verification plan, Nushagak-SLD verification).
      - None needed: the first line after a core reset is a priming line,
        which uses no read data. The mutant survives for that reason.
      - Verification plan, Coverage and mutants.
+   * - P10
+     - The flow's extraction left out the slow corner's capacitance factor
+       of 1.12, which sign-off applies, so the flow's setup slack was up to
+       0.51 ns kinder on long SRAM control nets and a 0.6 ns final margin
+       had to cover it.
+     - minor
+     - The flow scales capacitance alone by each corner's factor, in its
+       estimates, in the final repair's extraction and in its reports. The
+       final margin is 0.1 ns, from a largest difference of 0.089 ns.
+     - ``make correlation``; run record flow_correlation.
+   * - P11
+     - With the scan chains on the output registers' pins, ``det_pixel[6]``
+       and ``[7]`` were driven by a register pin that also fed logic, which
+       sign-off's port buffer check fails. Hold buffers had covered the
+       other outputs by chance.
+     - minor
+     - Every output gets a buffer of its own in the clock tree stage,
+       unless a buffer alone drives it already.
+     - Sign-off electrical.

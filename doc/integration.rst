@@ -10,10 +10,10 @@ and line detector) and the interface specification (Nushagak-SLD
 interface). The layout is derived in the floorplan description
 (Nushagak-SLD floorplan).
 
-The figures in this document are those of run main at commit c651043,
-whose whole sign-off run in ``build/signoff/full`` passed (run record
-signoff_closure). The model check and the figure script confirmed that the
-layout they read is the one that this sign-off run signed.
+The figures in this document are those of run main at commit 97b0321,
+whose whole sign-off run in ``build/signoff/full`` passed. The model check
+and the figure script confirmed that the layout they read is the one that
+this sign-off run signed.
 ``make model-check`` and ``make integration-figures`` print the figures as
 tables, so that they can be taken again from a new layout.
 
@@ -135,10 +135,10 @@ way round, and on a port path that ends in the other clock's domain.
 ``make model-check-fault`` makes the slow model's ``det_valid`` arcs
 0.1 ns faster (``tests/cases/faster_liberty_arc.py``) and passes only if
 the check then fails on that port. On this layout it failed with the
-latest output 0.094 ns optimistic.
+latest output 0.104 ns optimistic.
 
 The table gives the worst figure of each group of ports for the model and
-for the block (``make model-check``, run main, commit c651043, parasitics
+for the block (``make model-check``, run main, commit 97b0321, parasitics
 of the whole sign-off run).
 
 .. list-table::
@@ -151,82 +151,83 @@ of the whole sign-off run).
      - Fast
    * - ``pix_*``
      - setup
-     - 0.516 / 0.498
-     - 0.300 / 0.289
-     - 0.183 / 0.175
+     - 1.588 / 1.588
+     - 1.001 / 1.001
+     - 0.679 / 0.679
    * - ``pix_*``
      - hold
-     - 2.144 / 2.145
-     - 1.332 / 1.331
-     - 0.873 / 0.873
+     - 1.774 / 1.774
+     - 1.097 / 1.097
+     - 0.717 / 0.717
    * - ``rst_core_n``
      - recovery
-     - -0.644 / -0.645
-     - -0.420 / -0.421
-     - -0.285 / -0.285
+     - 0.849 / 0.848
+     - 0.487 / 0.487
+     - 0.301 / 0.301
    * - ``scan_in*``
      - setup
-     - -0.531 / -0.539
-     - -0.369 / -0.375
-     - -0.278 / -0.285
+     - -0.409 / -0.418
+     - -0.291 / -0.299
+     - -0.217 / -0.224
    * - ``scan_in*``
      - hold
-     - 2.180 / 2.180
-     - 1.360 / 1.359
-     - 0.902 / 0.902
+     - 1.734 / 1.734
+     - 1.087 / 1.086
+     - 0.726 / 0.726
    * - ``det_*``
      - latest output
-     - 3.880 / 3.879
-     - 2.418 / 2.416
-     - 1.590 / 1.589
+     - 5.112 / 5.107
+     - 3.082 / 3.082
+     - 1.967 / 1.966
    * - ``det_*``
      - earliest output
-     - 3.192 / 3.193
-     - 1.988 / 1.988
-     - 1.314 / 1.314
+     - 2.639 / 2.639
+     - 1.645 / 1.644
+     - 1.086 / 1.086
    * - ``scan_out*``
      - latest output
-     - 4.827 / 4.821
-     - 2.947 / 2.946
-     - 1.912 / 1.912
+     - 4.714 / 4.713
+     - 2.898 / 2.897
+     - 1.876 / 1.875
    * - ``scan_out*``
      - earliest output
-     - 3.179 / 3.178
-     - 1.969 / 1.969
-     - 1.300 / 1.300
+     - 2.863 / 2.862
+     - 1.756 / 1.756
+     - 1.146 / 1.146
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - setup
-     - 4.519 / 4.521
-     - 2.677 / 2.679
-     - 1.631 / 1.632
+     - 4.056 / 4.065
+     - 2.448 / 2.449
+     - 1.503 / 1.502
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - hold
-     - 0.392 / 0.387
-     - 0.263 / 0.258
-     - 0.190 / 0.188
+     - 0.476 / 0.471
+     - 0.311 / 0.308
+     - 0.220 / 0.218
    * - ``rst_ring_n``
      - recovery
-     - -0.326 / -0.316
-     - -0.240 / -0.231
-     - -0.190 / -0.184
+     - -0.330 / -0.322
+     - -0.256 / -0.250
+     - -0.204 / -0.199
    * - ``ring_out``
      - latest output
-     - 2.601 / 2.588
-     - 1.609 / 1.599
-     - 1.035 / 1.027
+     - 2.406 / 2.396
+     - 1.490 / 1.482
+     - 0.962 / 0.956
    * - ``ring_out``
      - earliest output
-     - 2.206 / 2.196
-     - 1.354 / 1.346
-     - 0.883 / 0.877
+     - 2.070 / 2.062
+     - 1.273 / 1.267
+     - 0.832 / 0.828
 
-Port by port, the model was at most 0.011 ns optimistic at slow (hold of
-``pix_valid``), 0.009 ns at typical and 0.007 ns at fast, within the
+Port by port, the model was at most 0.010 ns optimistic at slow (setup of
+``ring_capture``), 0.008 ns at typical and 0.007 ns at fast, within the
 tolerance at every corner. The models and the SPEF view are written from
 sign-off's own extraction of the layout (``build/signoff/handoff``), one
-corner a session. Written from the flow's extraction, whose net
-capacitance was 3% above sign-off's, the slow model's earliest output of
-``ring_out`` had been 0.033 ns late, over the tolerance.
+corner a session. On the layout of release 1.0, models written from the
+flow's extraction, whose net capacitance was 3% above sign-off's, had
+given a slow earliest output of ``ring_out`` 0.033 ns late, over the
+tolerance.
 
 The figures of ``scan_in`` and ``scan_out`` are those of the functional
 mode, in which ``scan_en`` is held low. The agreement at the fast corner
@@ -238,9 +239,9 @@ Measured against the block, the setup and hold arcs of the models already
 include the 5% derates, while the clock-to-output arcs do not. The chip
 must therefore time the models with 5% derates on cell delays, as
 sign-off demands at every level. Read without derates, the models'
-outputs were up to 0.225 ns optimistic at slow (latest output of
-``scan_out[2]``), 0.140 ns at typical and 0.091 ns at fast, and their
-inputs up to 0.020 ns.
+outputs were up to 0.238 ns optimistic at slow (latest output of
+``det_pixel[0]``), 0.146 ns at typical and 0.093 ns at fast, and their
+inputs up to 0.016 ns.
 
 The model writer leaves out path exceptions given with ``-through`` or
 ``-to``. In the block's constraints these are the bounds on the crossings
@@ -305,7 +306,7 @@ the mirror as follows.
      - north
 
 In R0 the pins are placed as below (``make integration-figures``, run
-main, commit c651043). MY maps x to 2,983.20 - x and MX maps y to
+main, commit 97b0321). MY maps x to 2,983.20 - x and MX maps y to
 1,867.32 - y.
 
 .. list-table::
@@ -320,7 +321,7 @@ main, commit c651043). MY maps x to 2,983.20 - x and MX maps y to
      - ``clk_core``, ``rst_core_n``, ``pix_valid``, ``pix_line_start``,
        ``pix_data[15:0]``
      - Metal3
-     - y = 714.84 to 1,153.32 um
+     - y = 711.48 to 1,153.32 um
    * - east
      - ``det_valid``, ``det_line_start``, ``det_pixel[15:0]``,
        ``det_hit[1:0]``, ``det_drift[5:0]``, ``det_score[23:0]``
@@ -363,9 +364,9 @@ update in both. A captured status word leaves the second instance first,
 bit 0 first, followed by that of the first instance.
 
 The direct link from ``ring_out`` to ``ring_in`` meets setup easily, since
-at slow the latest output and the setup add up to 7.18 ns of the 40 ns
-period. For hold the link has 0.70 ns at fast (earliest output
-0.890 ns less hold 0.193 ns, model figures). The skew of ``clk_ring``
+at slow the latest output and the setup add up to 6.46 ns of the 40 ns
+period. For hold the link has 0.61 ns at fast (earliest output
+0.832 ns less hold 0.220 ns, model figures). The skew of ``clk_ring``
 between the two instances and the chip's hold uncertainty must stay within
 it.
 
@@ -399,7 +400,7 @@ block's ports later than the block's clock pin by the mean insertion
 below.
 The table gives the insertion from the clock pin without derates, for the
 block's own registers and SRAM clock pins and as the models give it
-(``make model-check``, run main, commit c651043).
+(``make model-check``, run main, commit 97b0321).
 
 .. list-table::
    :header-rows: 1
@@ -410,40 +411,40 @@ block's own registers and SRAM clock pins and as the models give it
      - Typical
      - Fast
    * - ``clk_core`` registers, least / mean / most
-     - 2.56 / 2.68 / 2.80
-     - 1.61 / 1.67 / 1.73
-     - 1.05 / 1.11 / 1.15
+     - 2.13 / 2.24 / 2.77
+     - 1.33 / 1.40 / 1.83
+     - 0.87 / 0.92 / 1.27
    * - ``clk_core`` SRAM clock pins
-     - 1.88 to 2.08
-     - 1.18 to 1.29
-     - 0.79 to 0.85
+     - 1.55 to 1.63
+     - 0.95 to 1.02
+     - 0.62 to 0.67
    * - SRAM clock lead against the register mean
-     - 0.60 to 0.79
-     - 0.39 to 0.49
-     - 0.26 to 0.32
+     - 0.60 to 0.69
+     - 0.38 to 0.44
+     - 0.26 to 0.30
    * - ``clk_ring`` registers, least / mean / most
-     - 0.92 / 0.99 / 1.12
-     - 0.60 / 0.64 / 0.76
-     - 0.41 / 0.45 / 0.55
+     - 0.92 / 1.02 / 1.20
+     - 0.61 / 0.67 / 0.82
+     - 0.42 / 0.47 / 0.60
    * - ``clk_core`` in the model, least to most
-     - 1.88 to 2.81
-     - 1.18 to 1.74
-     - 0.79 to 1.16
+     - 1.55 to 2.77
+     - 0.96 to 1.83
+     - 0.62 to 1.27
    * - ``clk_ring`` in the model, least to most
-     - 0.93 to 1.14
-     - 0.61 to 0.77
-     - 0.42 to 0.56
+     - 0.93 to 1.21
+     - 0.62 to 0.83
+     - 0.42 to 0.61
 
 The SRAM clock pins are clocked early on purpose, because the SRAM inputs
 need a long hold. The clock tree aims each SRAM 0.65 ns at the slow corner
 ahead of the registers around it (``sram_clock_lead`` in
 ``flow/settings/cts.tcl``), and against the mean of all registers the lead
-comes to 0.60 to 0.79 ns. The chip has nothing to do for it. Note that the
+comes to 0.60 to 0.69 ns. The chip has nothing to do for it. Note that the
 least insertion of ``clk_core`` in the models is that of the SRAM clock
 pins, so a chip tree must balance against the register mean, not against
 the model's least insertion. The insertion at the block's registers matches
-the mean clock arrival that sign-off reports (2.68, 1.67 and 1.11 ns for
-``clk_core``, 0.99, 0.64 and 0.45 ns for ``clk_ring``).
+the mean clock arrival that sign-off reports (2.24, 1.40 and 0.92 ns for
+``clk_core``, 1.02, 0.67 and 0.47 ns for ``clk_ring``).
 
 Port budgets
 ============
@@ -577,7 +578,7 @@ Power
 The block has one supply pair. The SRAM supplies ``VDD!`` and
 ``VDDARRAY!`` join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``.
 The supply pins are the block's TopMetal2 straps (``make
-integration-figures``, run main, commit c651043).
+integration-figures``, run main, commit 97b0321).
 
 .. list-table::
    :header-rows: 1
@@ -609,14 +610,14 @@ held at the supply, so the chip must connect all 18 straps of each rail.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (whole sign-off run, run main, commit c651043)
+   * - Figure (whole sign-off run, run main, commit 97b0321)
      - Value
    * - Power of the sustained workload, typical corner, functional mode
-     - 267.3 mW (SRAMs 144.3 mW, clock 24.4 mW), about 223 mA at 1.20 V
+     - 237.2 mW (SRAMs 116.9 mW, clock 23.5 mW), about 198 mA at 1.20 V
    * - Static IR drop, ``VDD``
-     - 0.52% (6.28 mV)
+     - 0.44% (5.33 mV)
    * - Static IR drop, ``VSS``
-     - 0.46% (5.48 mV)
+     - 0.42% (5.02 mV)
 
 The power comes from the activity of the testbench's workload run, which
 has no cell delays, so glitch power is left out.
@@ -636,11 +637,11 @@ Scan
 ====
 
 Eight chains on ``clk_core`` carry every flip-flop of the core domain.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
-1,322 flops and chain 7 holds 1,323, 10,577 in all, and no chain inverts
-(``make integration-figures`` and ``make scan-shift``, run main, commit
-c651043). The flip-flops of the ``clk_ring`` domain stay off the chains
-and are loaded and read through ``ring_in`` and ``ring_out``.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0, 2, 4 and 6
+hold 1,298 flops and chains 1, 3, 5 and 7 hold 1,299, 10,388 in all, and no
+chain inverts (``make integration-figures`` and ``make scan-shift``, run
+main, commit 97b0321). The flip-flops of the ``clk_ring`` domain stay off
+the chains and are loaded and read through ``ring_in`` and ``ring_out``.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +672,7 @@ clock gate and holds the SRAM enables low. The tester holds
 ``rst_core_n`` high through shift. One constraint set covers shift and
 capture, because ``scan_en`` is a timed input there and not a constant.
 In the whole sign-off run the scan shift mode had a worst setup slack of
-+5.865 ns at slow and a worst hold slack of +0.065 ns at fast.
++5.831 ns at slow and a worst hold slack of +0.070 ns at fast.
 
 Latency
 =======
@@ -705,7 +706,7 @@ both kits.
 The sky130 build is synthesis only. ``make synth-sky130`` writes its
 netlist, and ``make sky130-reference`` checks that every instance is a
 mapped cell or the SRAM and runs the top-level testbench on that netlist.
-At commit c651043 the netlist holds 53,198 instances of 193 cells, the 15
+At commit 97b0321 the netlist holds 53,432 instances of 190 cells, the 15
 SRAMs among them, and all 12 runs of the testbench pass on it, the
 sustained workload with a latency of 23 cycles.
 

@@ -1,6 +1,83 @@
-=======================
-Nushagak-SLD release 1.0
-=======================
+==========================
+Nushagak-SLD release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 is the block of release 1.0 with its power recovered: 237.16 mW
+on the sustained workload at the typical corner, against 267.35 mW, with
+function, latency, timing targets, outline and pins unchanged. The chip
+carries two instances, so the chip saves about 60 mW. The release is the
+commit that the README names; no tag marks it.
+
+What changed
+------------
+
+* The boxcar history of eight lines is a ring of eight slots a word in the
+  same four SRAMs. The slot of the oldest line is kept per word in spare
+  bits of the boxcar word, which is read one edge ahead, so that each beat
+  reads and writes one history SRAM instead of all four.
+* Every SRAM reads only when the beat count moves, so line blanking and
+  gaps cost no reads. The IHP macro holds its output between reads.
+* The IHP SRAMs' A_WEN and B_REN are tied high, so that the memory enables
+  alone start an access.
+* Three assertions in the RTL check the new enables.
+* The flow's extraction scales capacitance by each corner's factor, as
+  sign-off does, so its final setup margin is 0.1 ns instead of 0.6 ns.
+  The final repair recovers power on paths with slack, and every output
+  port gets a buffer of its own.
+
+Power
+-----
+
+Sign-off's power check on the workload run (run record power_recovery):
+
+=======================  ==========  ==========
+Group                    1.0 (mW)    1.1 (mW)
+=======================  ==========  ==========
+SRAM macros              144.30      116.92
+Sequential               77.36       75.77
+Clock network            24.35       23.52
+Combinational            21.34       20.95
+Total                    267.35      237.16
+=======================  ==========  ==========
+
+Release 1.0's figure counted its SRAM writes at 0.88 of their rate, about
+4.9 mW low, because its write enable pins carried one signal that the
+power check takes as two independent ones. Release 1.1 is counted in full,
+so its saving is understated by that amount.
+
+Layout and sign-off
+-------------------
+
+The layout is that of commit 97b0321, in the outline of release 1.0
+(2,983.20 x 1,867.32 um) with every pin where it was: 60,097 synthesized
+cells and the fifteen SRAMs, 61.7% starting and 67.4% routed utilization.
+Its whole sign-off run ended in SIGNOFF PASS with setup slack +0.226 ns at
+the slow corner, hold slack +0.060 ns and 0.44% static drop (run record
+release_1_1). The integration notes give the figures of this layout.
+
+For the chip
+------------
+
+The views, their names and ``make handoff`` are as in release 1.0, and the
+footprint is the same, so the chip's floorplan takes release 1.1 in place
+of 1.0. The timing models are new, with the insertion delays of the new
+clock tree (Nushagak-SLD integration). Functional port skew is 0.09 ns.
+In shift mode it is 0.53 ns against 0.12 ns in 1.0, within its 1.2 ns
+limit, because the configuration registers' clock reaches some of them
+across the SRAM wall. Every port budget is met at every corner.
+
+Open items of release 1.1
+-------------------------
+
+* As for release 1.0, below, except that four mutants survive, and that
+  the flow's setup timing now lies within about 0.09 ns of sign-off's.
+* The kit's extra DRC rules were run on the layout of release 1.0 only.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of the Nushagak-SLD streak and
 oblique-line detector as a hard block on IHP SG13G2 at 130 MHz, with a
@@ -8,7 +85,7 @@ sky130 synthesis of the same RTL as the reference. The release is the
 commit that the README names; no tag marks it.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +117,7 @@ Contents
      - ``runs/``, with the run table and ``runs/signoff.csv``
 
 Layout and sign-off
-===================
+-------------------
 
 The layout is that of commit c651043: 2,983.20 x 1,867.32 um, 60,395
 synthesized cells and fifteen two-port 512x32 SRAMs, 61.9% starting and
@@ -52,7 +129,7 @@ and ``make signoff`` from a clean checkout are recorded in run record
 release_1_0.
 
 Hand-off views
-==============
+--------------
 
 ``make handoff`` builds the following into ``build/handoff/`` from a clean
 checkout, checks the views against the layout and holds the timing models
@@ -83,7 +160,7 @@ the figures of this layout. The sky130 reference is built by ``make
 synth-sky130`` and checked by ``make sky130-reference``.
 
 Known open items and limitations
-================================
+--------------------------------
 
 * The block is delivered without metal fill, and the kit's density rules
   were not run on it; the chip's fill step covers it.

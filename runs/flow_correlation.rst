@@ -337,11 +337,61 @@ Endpoint                                                   Check        Flow (ns
 ``det_pixel[7]``                                           output hold  +0.102     +0.209         +0.108         
 =========================================================  ===========  =========  =============  ===============
 
+Capacitance in the flow's extraction (release 1.1)
+--------------------------------------------------
+
+Sign-off extracts once, with the technology LEF's cut resistances, and
+writes each corner's parasitics with the capacitance unit scaled: 1.12 at
+slow, 1 at typical, 0.88 at fast, resistance nominal. The flow scaled both
+resistance and capacitance of its estimates, and applied no factor at all
+to its extraction of routed wires, which is where the last gap came from.
+The flow now scales capacitance alone, in its estimates, in the rules that
+its final repair extracts with (the slow corner's capacitance) and in the
+SPEF that its reports and this comparison read for each corner. In the
+cause tables below the RC factor therefore sits on both sides, and the
+difference splits between the timer and the extraction.
+
+On layouts of the release 1.0 netlist the 40 worst setup endpoints then
+differed from sign-off by +0.036 to +0.089 ns and -0.044 to +0.069 ns (two
+builds), and at no endpoint was the flow kinder by more than 0.091 ns, at
+an SRAM write enable with 2.4 ns or more of slack. The final setup margin
+is set from that: 0.1 ns, down from 0.6 ns.
+
+``make correlation SIGNOFF_OUT=build/signoff/full THREADS=4`` on the layout
+of commit 97b0321 (release 1.1) and its whole sign-off run:
+
+.. code-block:: none
+
+   PASS setup slow_1p08V_125C: worst 0.225935 ns here, 0.225935 ns in build/signoff/full/report.json
+   PASS hold fast_1p32V_m40C: worst 0.061398 ns here, 0.061398 ns in build/signoff/full/report.json
+
+=========================================================  ============  ============
+Figure (difference is sign-off minus flow)                 Setup, slow   Hold, fast
+=========================================================  ============  ============
+worst slack, flow                                          +0.145 ns     +0.064 ns
+worst slack, sign-off                                      +0.226 ns     +0.061 ns
+endpoints among the 20 worst of either side                22            23
+mean difference over these                                 +0.064 ns     +0.005 ns
+most negative difference over these                        -0.004 ns     -0.004 ns
+endpoints timed by both                                    32,125        31,978
+difference over all, from                                  -0.035 ns     -0.024 ns
+difference over all, to                                    +0.248 ns     +0.071 ns
+mean part from the timer                                   -0.002 ns     +0.006 ns
+mean part from the extraction                              +0.066 ns     -0.001 ns
+=========================================================  ============  ============
+
+Both worst endpoints are the same on both sides, ``u_integrator.s4_boxcar[19]``
+for setup and an input of lane 0's accumulator SRAM for hold. Against
+release 1.0, where the flow was kinder by 0.20 ns on average and 0.43 ns
+at most over the worst endpoints, it is now a little harsher than sign-off
+at almost every one, and kinder by at most 0.035 ns anywhere. The 0.1 ns
+margin covers that.
+
 Not checked
 -----------
 
 The typical corner, setup at the fast corner, hold at the slow corner and
-the shift mode were not compared. Neither timer models crosstalk, since
+the shift mode were not compared, for release 1.0 or 1.1. Neither timer models crosstalk, since
 both take coupling capacitance as capacitance to ground. Endpoints outside
 the two lists were compared by slack alone, except the wall path, whose
 stages were compared by hand. The runs with the LEF's cut resistance were

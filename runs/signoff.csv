@@ -1,16 +1,16 @@
 name,figure,value
 nushagak_sld,bench_latency_cycles,23
 nushagak_sld,bench_line_cycles,544
-nushagak_sld,cell_area_um2,1.31997e+06
+nushagak_sld,cell_area_um2,1.29879e+06
 nushagak_sld,core_area_um2,5.28089e+06
 nushagak_sld,die_area_um2,5.57059e+06
 nushagak_sld,excepted_endpoints,914
 nushagak_sld,exceptions,11
-nushagak_sld,hold_slack_ns,0.064933
+nushagak_sld,hold_slack_ns,0.059984
 nushagak_sld,max_delays_ns,7.692
 nushagak_sld,period_ns,7.692
-nushagak_sld,power_mw,267.349
-nushagak_sld,setup_slack_ns,0.390082
-nushagak_sld,synth_cells,60395
-nushagak_sld,timed_endpoints,74940
-nushagak_sld,wire_length_um,4.32606e+06
+nushagak_sld,power_mw,237.159
+nushagak_sld,setup_slack_ns,0.225935
+nushagak_sld,synth_cells,60097
+nushagak_sld,timed_endpoints,73712
+nushagak_sld,wire_length_um,4.27878e+06

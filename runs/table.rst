@@ -175,3 +175,39 @@ Runs
      - 0
      - 1.32 mm2 cells, 67.8%
      - bb5fa75
+   * - power_recovery, layout 1
+     - sign-off power only, 244.57 mW
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - 61.7% starting
+     - working tree after fc95dee
+   * - power_recovery, layout 2
+     - sign-off power and slack, 237.70 mW
+     - +0.255 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - not run
+     - 61.7% starting
+     - 8b2383c RTL, old flow
+   * - power_recovery, layout 3
+     - sign-off power only, 241.07 mW
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - 61.7% starting
+     - working tree after 8b2383c
+   * - release_1_1
+     - whole sign-off, SIGNOFF PASS, 237.16 mW
+     - +0.226 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 1.30 mm2 cells, 67.4%
+     - 97b0321
