@@ -211,3 +211,12 @@ Runs
      - 0
      - 1.30 mm2 cells, 67.4%
      - 97b0321
+   * - release_1_1, release run
+     - release sign-off, SIGNOFF PASS; make signoff on a clean clone
+     - +0.226 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 1.30 mm2 cells, 67.4%
+     - fde02f1
