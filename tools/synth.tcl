@@ -1,8 +1,7 @@
-# usage: gatesyn tools/synth.tcl KIT OUTPUT_FOLDER [LANES]
-lassign $argv kit output lanes
-if {$lanes eq ""} {
-  set lanes 8
-}
+# usage: gatesyn tools/synth.tcl KIT OUTPUT_FOLDER, with the design's top,
+# files and defines in DESIGN_TOP, DESIGN_FILES and DESIGN_DEFINES
+lassign $argv kit output
+set top $::env(DESIGN_TOP)
 set platforms $::env(FLOW_HOME)/platforms
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
@@ -36,13 +35,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the design's own files, package first and the rest in name order
 set sources [list rtl/nushagak_pkg.sv]
-foreach file [lsort [glob rtl/*.sv rtl/$kit/*.sv]] {
+foreach file [lsort $::env(DESIGN_FILES)] {
   if {$file ni $sources} {
     lappend sources $file
   }
 }
-read_rtl -top nushagak_sld -parameter LANES=$lanes {*}$sources
+set defines {}
+foreach define $::env(DESIGN_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/nushagak_sld_func.sdc
 
@@ -52,4 +56,4 @@ report_results > $output/results.txt
 report_cell_usage > $output/cells.txt
 report_design_area > $output/area.txt
 report_checks -path_count 20 > $output/paths.txt
-write_netlist $output/nushagak_sld.v
+write_netlist $output/$top.v

@@ -7,8 +7,9 @@ EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-# $(call synthesize,KIT,FOLDER)
-synthesize = THREADS=$(THREADS) $(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(LANES) > $(2)/synth.log 2>&1
+# $(call synthesize,KIT,FOLDER,DESIGN JSON)
+synthesize = THREADS=$(THREADS) DESIGN_TOP="$(call design_field,$(3),top)" \
+  DESIGN_FILES="$(call design_field,$(3),files)" DESIGN_DEFINES="$(call design_field,$(3),defines)" $(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1
 
 # $(call layout,SCRIPT,LOG): a flow stage in the place-and-route tool
 layout = $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1
