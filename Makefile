@@ -1,20 +1,38 @@
 include tools/tools.mk
 SHELL := /bin/bash
 
-LANES ?= 8
+# the level being built: the eight-lane block or the four-lane derivative
+LEVEL ?= nushagak_sld
+LEVELS := nushagak_sld nushagak_sld_l4
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+export FLOW_LEVEL := $(LEVEL)
+
 RUN ?= main
+ifeq ($(LEVEL),nushagak_sld)
 BUILD := build/flow
+else
+BUILD := build/flow/$(LEVEL)
+endif
 SYNTH_IHP := $(BUILD)/synth_ihp
-SYNTH_SKY130 := $(BUILD)/synth_sky130
+SYNTH_SKY130 := build/flow/synth_sky130
+NETLIST := $(SYNTH_IHP)/$(LEVEL).v
 RUN_DIR := $(BUILD)/$(RUN)
 STAMPS := $(RUN_DIR)/stamps
-SIGNOFF_CONFIG := signoff/nushagak_sld.toml
+DESIGN := designs/$(LEVEL).json
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 KLAYOUT ?= klayout
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# $(call design_field,DESIGN JSON,KEY): a string, or a list joined by spaces
+design_field = $(shell python3 -c "import json; value = json.load(open('$(1)')).get('$(2)') or []; \
+  print(value if isinstance(value, str) else ' '.join(value))")
+RTL := $(call design_field,$(DESIGN),files)
+SKY130_RTL := $(call design_field,designs/nushagak_sld_sky130.json,files)
 CONSTRAINTS := $(filter-out constraints/nushagak_sld_views.sdc,$(sort $(wildcard constraints/*.sdc)))
-FLOW_COMMON := flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
-FLOW_CORNERS := flow/corners.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(CONSTRAINTS)
+LEVEL_SETTINGS := $(sort $(wildcard flow/settings/$(LEVEL)/*.tcl))
+FLOW_COMMON := flow/libraries.tcl flow/level.tcl flow/timing.tcl $(CONSTRAINTS) $(LEVEL_SETTINGS)
+FLOW_CORNERS := flow/corners.tcl flow/level.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(CONSTRAINTS) $(LEVEL_SETTINGS)
 
 .PHONY: all synth synth-sky130 floorplan place cts route final gds picture routed-picture readme-picture signoff check-grid check-grid-fault check-floorplan check-floorplan-fault early views handoff check-views check-views-fault clean FORCE
 all: place
@@ -31,28 +49,28 @@ $(1): $(filter build/%,$(2)) FORCE
 endef
 
 # synthesis
-$(eval $(call stamp,$(SYNTH_IHP)/inputs.hash,$(RTL) $(wildcard rtl/ihp/*.sv) $(CONSTRAINTS) tools/synth.tcl,lanes=$(LANES)))
-$(eval $(call stamp,$(SYNTH_SKY130)/inputs.hash,$(RTL) $(wildcard rtl/sky130/*.sv) $(CONSTRAINTS) tools/synth.tcl,lanes=$(LANES)))
+$(eval $(call stamp,$(SYNTH_IHP)/inputs.hash,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl,))
+$(eval $(call stamp,$(SYNTH_SKY130)/inputs.hash,designs/nushagak_sld_sky130.json $(SKY130_RTL) $(CONSTRAINTS) tools/synth.tcl,))
 
-$(SYNTH_IHP)/nushagak_sld.v: $(SYNTH_IHP)/inputs.hash
-	$(call synthesize,ihp,$(SYNTH_IHP))
+$(NETLIST): $(SYNTH_IHP)/inputs.hash
+	$(call synthesize,ihp,$(SYNTH_IHP),$(DESIGN))
 
 $(SYNTH_SKY130)/nushagak_sld.v: $(SYNTH_SKY130)/inputs.hash
-	KIT=sky130 $(call synthesize,sky130,$(SYNTH_SKY130))
+	KIT=sky130 $(call synthesize,sky130,$(SYNTH_SKY130),designs/nushagak_sld_sky130.json)
 
-synth: $(SYNTH_IHP)/nushagak_sld.v
+synth: $(NETLIST)
 synth-sky130: $(SYNTH_SKY130)/nushagak_sld.v
 
 # layout stages, each from the database of the one before
-$(eval $(call stamp,$(STAMPS)/floorplan,$(SYNTH_IHP)/nushagak_sld.v flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(STAMPS)/floorplan,$(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_swap,$(RUN_DIR)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/power,$(RUN_DIR)/scan_swap.odb flow/power.tcl flow/settings/power.tcl flow/libraries.tcl))
 $(eval $(call stamp,$(STAMPS)/global_place,$(RUN_DIR)/power.odb flow/global_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_stitch,$(RUN_DIR)/global_place.odb flow/scan_stitch.tcl flow/settings/scan.tcl flow/libraries.tcl))
 $(eval $(call stamp,$(STAMPS)/place,$(RUN_DIR)/scan_stitch.odb flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 
-$(RUN_DIR)/floorplan.odb: $(STAMPS)/floorplan $(SYNTH_IHP)/nushagak_sld.v
-	FLOW_RUN=$(RUN_DIR) NETLIST=$(SYNTH_IHP)/nushagak_sld.v \
+$(RUN_DIR)/floorplan.odb: $(STAMPS)/floorplan $(NETLIST)
+	FLOW_RUN=$(RUN_DIR) NETLIST=$(NETLIST) \
 	  $(call layout,flow/floorplan.tcl,$(RUN_DIR)/floorplan.log)
 
 $(RUN_DIR)/scan_swap.odb: $(STAMPS)/scan_swap $(RUN_DIR)/floorplan.odb
@@ -86,7 +104,7 @@ $(RUN_DIR)/final.def: $(STAMPS)/final $(RUN_DIR)/route.odb
 	FLOW_RUN=$(RUN_DIR) $(call layout,flow/final.tcl,$(RUN_DIR)/final.log)
 
 # the routed DEF with the cells' and the SRAMs' own layouts
-$(RUN_DIR)/nushagak_sld.gds: $(STAMPS)/gds $(RUN_DIR)/final.def
+$(RUN_DIR)/$(LEVEL).gds: $(STAMPS)/gds $(RUN_DIR)/final.def
 	FLOW_RUN=$(RUN_DIR) $(KLAYOUT) -b -r flow/gds.py > $(RUN_DIR)/gds.log 2>&1
 
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -94,7 +112,7 @@ place: $(RUN_DIR)/placed.odb
 cts: $(RUN_DIR)/cts.odb
 route: $(RUN_DIR)/route.odb
 final: $(RUN_DIR)/final.def
-gds: $(RUN_DIR)/nushagak_sld.gds
+gds: $(RUN_DIR)/$(LEVEL).gds
 
 # picture and density by region
 $(RUN_DIR)/placed.png: $(RUN_DIR)/placed.odb flow/picture.tcl flow/density.tcl
@@ -131,7 +149,7 @@ check-floorplan-fault: $(RUN_DIR)/placed.odb
 
 # constraints and taps on the placed design
 early: $(RUN_DIR)/placed.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/placed.def --out build/signoff/nushagak_sld.early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/placed.def --out build/signoff/$(LEVEL).early
 
 # TopMetal2 wide-line spacing (TM2.bR) on the final layout, and on a copy with one strap moved
 check-grid: $(RUN_DIR)/final.def
@@ -147,7 +165,7 @@ check-grid-fault: $(RUN_DIR)/final.def
 
 # the whole sign-off on the final layout; it takes about half an hour
 # the project's own checks come first, then the whole sign-off run
-signoff: $(RUN_DIR)/final.def $(RUN_DIR)/nushagak_sld.gds check-grid check-floorplan check-route checks check-views handoff sky130-signoff
+signoff: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-floorplan check-route checks check-views handoff sky130-signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # hand-off views of the final layout, one corner a session; the slow corner
@@ -247,9 +265,9 @@ integration-figures: $(VIEWS)/nushagak_sld.lef checks/integration_figures.py
 	  --chains $(RUN_DIR)/scan_chains.txt --report build/signoff/full/report.json --run "run $(RUN)"
 
 # GDS and checked views for the chip
-handoff: $(RUN_DIR)/nushagak_sld.gds check-views model-check
+handoff: $(RUN_DIR)/$(LEVEL).gds check-views model-check
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RUN_DIR)/nushagak_sld.gds $(HANDOFF)/
+	cp $(RUN_DIR)/$(LEVEL).gds $(HANDOFF)/
 	cp $(addprefix $(VIEWS)/nushagak_sld,.lef .v _power.v _func.sdc _shift.sdc) $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nushagak_sld_$(corner).lib $(VIEWS)/nushagak_sld_$(corner).spef) $(HANDOFF)/
 

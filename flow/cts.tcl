@@ -1,6 +1,6 @@
 source flow/corners.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/cts.tcl
+source [settings floorplan]
+source [settings cts]
 set run $::env(FLOW_RUN)
 
 read_db $run/placed.odb

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-source flow/settings/floorplan.tcl
+source [settings floorplan]
 set run $::env(FLOW_RUN)
 
 read_db $run/placed.odb

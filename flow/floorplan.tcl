@@ -1,12 +1,12 @@
 source flow/libraries.tcl
-source flow/settings/floorplan.tcl
+source [settings floorplan]
 set run $::env(FLOW_RUN)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_folder/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_verilog $::env(NETLIST)
-link_design nushagak_sld
+link_design $design
 source flow/timing.tcl
 
 set block [ord::get_db_block]

@@ -29,8 +29,9 @@ lefdef.produce_regions = False
 layout = db.Layout()
 layout.read(os.path.join(run, "final.def"), options)
 top = layout.top_cell()
-if top.name != "nushagak_sld":
-    raise RuntimeError(f"gds: top cell is {top.name}, not nushagak_sld")
+design = os.environ.get("FLOW_LEVEL", "nushagak_sld")
+if top.name != design:
+    raise RuntimeError(f"gds: top cell is {top.name}, not {design}")
 
 # every cell that the DEF places must have come with drawn shapes; the SRAM's
 # own layout holds some empty cells of its bit array, which are not checked
@@ -42,5 +43,5 @@ if empty:
 # no time stamps, so that the same DEF always streams to the same file
 options = db.SaveLayoutOptions()
 options.gds2_write_timestamps = False
-layout.write(os.path.join(run, "nushagak_sld.gds"), options)
-print(f"gds: {layout.cells()} cells written to {run}/nushagak_sld.gds")
+layout.write(os.path.join(run, design + ".gds"), options)
+print(f"gds: {layout.cells()} cells written to {run}/{design}.gds")

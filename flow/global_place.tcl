@@ -1,6 +1,6 @@
 source flow/libraries.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/place.tcl
+source [settings floorplan]
+source [settings place]
 set run $::env(FLOW_RUN)
 
 read_db $run/power.odb

@@ -1,4 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/level.tcl
 set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner slow_1p08V_125C
 

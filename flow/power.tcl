@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-source flow/settings/power.tcl
+source [settings power]
 set run $::env(FLOW_RUN)
 
 read_db $run/scan_swap.odb

@@ -1,7 +1,7 @@
 source flow/corners.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
+source [settings floorplan]
+source [settings cts]
+source [settings route]
 set run $::env(FLOW_RUN)
 
 read_db $run/cts.odb

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-source flow/settings/scan.tcl
+source [settings scan]
 set run $::env(FLOW_RUN)
 
 read_db $run/floorplan.odb

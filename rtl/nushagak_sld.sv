@@ -248,7 +248,9 @@ module nushagak_sld #(
   );
 
   // configuration ring and status
-  ring_interface u_ring (
+  ring_interface #(
+      .LANES (LANES)
+  ) u_ring (
       .clk                 (clk_ring),
       .reset_n             (ring_reset_n),
       .ring_in             (ring_in),

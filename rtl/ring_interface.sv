@@ -1,4 +1,6 @@
-module ring_interface (
+module ring_interface #(
+    parameter int LANES = 8
+) (
     input  logic                  clk,
     input  logic                  reset_n,
     input  logic                  ring_in,
@@ -30,6 +32,7 @@ module ring_interface (
   logic                   busy;
   logic                   update_accept;
   logic                   status_take;
+  logic [2:0]             absent_lanes;
 
   // crossings from the core
   synchronizer u_update_acknowledge_sync (
@@ -58,7 +61,7 @@ module ring_interface (
     if (!reset_n) begin
       ring <= '0;
     end else if (ring_capture) begin
-      ring <= RING_BITS'(status_word);
+      ring <= RING_BITS'({absent_lanes, status_word});
     end else if (ring_shift) begin
       ring <= {ring_in, ring[RING_BITS-1:1]};
     end
@@ -135,7 +138,8 @@ module ring_interface (
     end
   end
 
-  // status word
+  // status word; a build with all eight lanes reads 0 above bit 47
+  assign absent_lanes = 3'(MAX_LANES - LANES);
   assign status_word = {status_copy, core_active_seen & status_current, busy};
 
 endmodule
