@@ -11,6 +11,7 @@ module drift_maximum #(
   import nushagak_pkg::MAX_LANES;
 
   localparam int PAIRS = MAX_LANES / 2;
+  localparam int LIVE_PAIRS = (LANES + 1) / 2;
   localparam int PADDED_BITS = MAX_LANES * 2 * 16;
 
   // missing lanes read as 0 and never win, because ties go to the lower lane
@@ -19,8 +20,11 @@ module drift_maximum #(
   logic [1:0][15:0]                maximum;
   logic [1:0][2:0]                 lane;
 
-  logic [PAIRS-1:0][1:0][15:0]     s20_maximum;
-  logic [PAIRS-1:0][1:0]           s20_upper;
+  // only pairs with a lane are registered; the rest read 0
+  logic [LIVE_PAIRS-1:0][1:0][15:0] s20_maximum;
+  logic [LIVE_PAIRS-1:0][1:0]       s20_upper;
+  logic [PAIRS-1:0][1:0][15:0]      s20_padded_maximum;
+  logic [PAIRS-1:0][1:0]            s20_padded_upper;
 
   assign candidate = PADDED_BITS'(s19_candidate);
 
@@ -36,14 +40,17 @@ module drift_maximum #(
       s20_maximum <= '0;
       s20_upper <= '0;
     end else begin
-      s20_upper <= upper_wins;
-      for (int pair = 0; pair < PAIRS; pair++) begin
+      s20_upper <= upper_wins[LIVE_PAIRS-1:0];
+      for (int pair = 0; pair < LIVE_PAIRS; pair++) begin
         for (int column = 0; column < 2; column++) begin
           s20_maximum[pair][column] <= upper_wins[pair][column] ? candidate[2*pair+1][column] : candidate[2*pair][column];
         end
       end
     end
   end
+
+  assign s20_padded_maximum = (PAIRS * 2 * 16)'(s20_maximum);
+  assign s20_padded_upper = (PAIRS * 2)'(s20_upper);
 
   // second and third rounds
   for (genvar column = 0; column < 2; column++) begin : g_column
@@ -55,13 +62,13 @@ module drift_maximum #(
     logic [1:0]  low_lane;
     logic [1:0]  high_lane;
 
-    assign low_upper = s20_maximum[1][column] > s20_maximum[0][column];
-    assign low_maximum = low_upper ? s20_maximum[1][column] : s20_maximum[0][column];
-    assign low_lane = low_upper ? {1'b1, s20_upper[1][column]} : {1'b0, s20_upper[0][column]};
+    assign low_upper = s20_padded_maximum[1][column] > s20_padded_maximum[0][column];
+    assign low_maximum = low_upper ? s20_padded_maximum[1][column] : s20_padded_maximum[0][column];
+    assign low_lane = low_upper ? {1'b1, s20_padded_upper[1][column]} : {1'b0, s20_padded_upper[0][column]};
 
-    assign high_upper = s20_maximum[3][column] > s20_maximum[2][column];
-    assign high_maximum = high_upper ? s20_maximum[3][column] : s20_maximum[2][column];
-    assign high_lane = high_upper ? {1'b1, s20_upper[3][column]} : {1'b0, s20_upper[2][column]};
+    assign high_upper = s20_padded_maximum[3][column] > s20_padded_maximum[2][column];
+    assign high_maximum = high_upper ? s20_padded_maximum[3][column] : s20_padded_maximum[2][column];
+    assign high_lane = high_upper ? {1'b1, s20_padded_upper[3][column]} : {1'b0, s20_padded_upper[2][column]};
 
     assign high_wins = high_maximum > low_maximum;
     assign maximum[column] = high_wins ? high_maximum : low_maximum;
