@@ -2,13 +2,13 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-source flow/settings/floorplan.tcl
+source flow/level.tcl
+source [settings floorplan]
 set die_width_target $die_width
 set die_height_target $die_height
-source flow/settings/scan.tcl
+source [settings scan]
 set utilization_tolerance 0.01
 set aspect_tolerance 0.01
-set outline_limit_um2 5.571e6
 set outline_tolerance 0.005
 set position_tolerance 0.01
 
@@ -57,8 +57,8 @@ check [expr {abs($ratio - $outline_aspect) <= $aspect_tolerance * $outline_aspec
   [format "outline %.2f x %.2f um, ratio %.3f, target %.2f" $die_width $die_height $ratio $outline_aspect]
 check [expr {abs($die_width - $die_width_target) <= $outline_tolerance && abs($die_height - $die_height_target) <= $outline_tolerance}] \
   [format "outline %.2f x %.2f um, fixed at %.2f x %.2f um" $die_width $die_height $die_width_target $die_height_target]
-check [expr {$die_width * $die_height <= $outline_limit_um2}] \
-  [format "outline area %.0f um2, limit %.0f" [expr {$die_width * $die_height}] $outline_limit_um2]
+check [expr {$die_width * $die_height <= $die_area_limit}] \
+  [format "outline area %.0f um2, limit %.0f" [expr {$die_width * $die_height}] $die_area_limit]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
   [um [expr {[$core yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 check [expr {[tcl::mathfunc::max {*}$margins] - [tcl::mathfunc::min {*}$margins] <= $position_tolerance}] \
@@ -77,14 +77,15 @@ set wall_west [expr {$core_llx + $west_passage}]
 set wall_middle [expr {$core_lly + round(($core_ury - $core_lly) / 2.0 / $row_height) * $row_height}]
 set north_bottom [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly) / $row_height) * $row_height}]
 set bottoms [list $north_bottom $wall_middle [expr {$wall_middle - $wall_gap - $macro_height}] $core_lly]
-set columns_east [expr {$wall_west + 4 * $macro_width + 3 * $column_gap}]
+set column_count [tcl::mathfunc::max {*}[lmap row $slot_rows {llength [lindex $row 2]}]]
+set columns_east [expr {$wall_west + $column_count * $macro_width + ($column_count - 1) * $column_gap}]
 check [expr {$core_urx - $columns_east >= $east_strip - $position_tolerance}] \
   [format "east strip %.2f um wide, at least %.2f" [expr {$core_urx - $columns_east}] $east_strip]
 
 set expected [dict create]
 foreach row $slot_rows bottom $bottoms {
   lassign $row row_name orientation paths
-  for {set column 0} {$column < 4} {incr column} {
+  for {set column 0} {$column < $column_count} {incr column} {
     set path [lindex $paths $column]
     if {$path ne ""} {
       set x [expr {$core_llx + round(($wall_west + $column * ($macro_width + $column_gap) - $core_llx) / 0.48) * 0.48}]
@@ -124,7 +125,7 @@ foreach inst $macros {
   check [expr {$faces_down == ($orientation eq "R0")}] "macro $name pins face its channel"
 }
 foreach path [dict keys $expected] {
-  if {$path ni $seen && ![string match g_lane* $path]} {
+  if {$path ni $seen && ![regexp {(^|\.)g_lane\[} $path]} {
     check 0 "slot for $path is filled"
   }
 }
@@ -198,6 +199,46 @@ dict for {side patterns} $pin_sides {
   }
 }
 check [expr {$port_count == [llength [$block getBTerms]] - 2}] "pins of $port_count ports checked by edge, of [llength [$block getBTerms]] with the two supplies"
+
+# the configuration region holds every cell of its units
+if {[info exists config_region_paths]} {
+  set region [$block findRegion config_region]
+  if {$region eq "NULL"} {
+    check 0 "region config_region exists"
+  } else {
+    set boxes [$region getBoundaries]
+    set members 0
+    set outside 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      set member 0
+      foreach path $config_region_paths {
+        if {[string first "$path." $name] == 0 || [string first "$path/" $name] == 0} {
+          set member 1
+        }
+      }
+      if {!$member} {
+        continue
+      }
+      incr members
+      set box [$inst getBBox]
+      set inside 0
+      foreach boundary $boxes {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
+            [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+        if {$outside <= 5} {
+          puts "  [$inst getName] lies outside config_region"
+        }
+      }
+    }
+    check [expr {$members > 0 && $outside == 0}] "cells of $config_region_paths in config_region: $members, $outside outside"
+  }
+}
 
 # routing layers
 set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]

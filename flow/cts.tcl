@@ -45,9 +45,10 @@ set channel_y [dict create \
   a [expr {($wall_top + $north_bottom) / 2.0}] \
   b [expr {($south_top + $wall_bottom) / 2.0}]]
 set middle_y [expr {($wall_bottom + $wall_top) / 2.0}]
-set columns [lsort -real [lmap entry [dict get $rows [lindex $bottoms 3]] {
-  expr {([lindex $entry 0] + [lindex $entry 1]) / 2.0}
+set columns [lsort -unique -real [lmap inst $macros {
+  expr {([um [[$inst getBBox] xMin]] + [um [[$inst getBBox] xMax]]) / 2.0}
 }]]
+set column_count [llength $columns]
 set strip_west [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] xMax]}]]
 set strip_x [expr {($strip_west + $core_urx) / 2.0}]
 
@@ -155,14 +156,23 @@ set root_y [um [$pin_box yMin]]
 set root [add_buffer clock_root $trunk_cell $root_x $root_y $clock_net]
 
 # one spine for each channel: a chain to the middle of the channel, then two
-# halves that each feed the taps of two columns
+# halves that each feed the taps of half the columns
 set taps {}
 foreach channel {a b} {
   set y [dict get $channel_y $channel]
-  set middle_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2.0}]
+  set middle_x [expr {([lindex $columns [expr {$column_count / 2}]] + [lindex $columns [expr {($column_count - 1) / 2}]]) / 2.0}]
   set spine [chain clock_spine_$channel $trunk_cell [list $root_x $root_y $root_x $y $middle_x $y] $trunk_segment $root]
-  foreach half {west east} pair {{0 1} {2 3}} {
-    set half_x [expr {([lindex $columns [lindex $pair 0]] + [lindex $columns [lindex $pair 1]]) / 2.0}]
+  set west_half {}
+  set east_half {}
+  for {set column 0} {$column < $column_count} {incr column} {
+    if {$column < ($column_count + 1) / 2} {
+      lappend west_half $column
+    } else {
+      lappend east_half $column
+    }
+  }
+  foreach half {west east} pair [list $west_half $east_half] {
+    set half_x [expr {([lindex $columns [lindex $pair 0]] + [lindex $columns [lindex $pair end]]) / 2.0}]
     set half_net [add_buffer clock_spine_${channel}_$half $trunk_cell $half_x $y $spine]
     foreach column $pair {
       set x [lindex $columns $column]

@@ -70,7 +70,8 @@ set master [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 set wall_west [expr {$core_llx + $west_passage}]
-set columns_width [expr {4 * $macro_width + 3 * $column_gap}]
+set column_count [tcl::mathfunc::max {*}[lmap row $slot_rows {llength [lindex $row 2]}]]
+set columns_width [expr {$column_count * $macro_width + ($column_count - 1) * $column_gap}]
 set map_width [expr {$west_passage + $columns_width + $east_strip}]
 set channel [expr {($core_height - 4 * $macro_height) / 2.0}]
 puts [format "floorplan: slot map needs %.2f um of width, core has %.2f; channels %.2f um high" \
@@ -103,7 +104,7 @@ set slot_table {}
 set empty_lanes {}
 foreach row $slot_rows bottom $row_bottoms {
   lassign $row row_name orientation paths
-  for {set column 0} {$column < 4} {incr column} {
+  for {set column 0} {$column < $column_count} {incr column} {
     set path [lindex $paths $column]
     if {$path eq ""} {
       continue
@@ -119,7 +120,7 @@ foreach row $slot_rows bottom $row_bottoms {
       error "floorplan: slot $row_name/$column ($path) matches [llength $found] macros"
     }
     if {![llength $found]} {
-      if {[regexp {^g_lane\[(\d+)\]} $path -> lane]} {
+      if {[regexp {(?:^|\.)g_lane\[(\d+)\]} $path -> lane]} {
         lappend empty_lanes $lane
         puts "floorplan: slot $row_name/$column ($path) stays empty"
         continue
@@ -140,7 +141,7 @@ foreach inst $macros {
   }
 }
 
-# lanes empty from column 4 westwards
+# lanes empty from the east column westwards
 set count [expr {8 - [llength $empty_lanes]}]
 foreach lane $empty_lanes {
   if {$lane < $count / 2 || ($lane >= 4 && $lane < 4 + $count / 2)} {
@@ -180,6 +181,39 @@ dict for {side names} $pin_sides {
   set_io_pin_constraint -pin_names [get_ports $names] -region [dict get $regions $side]
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# one region for the cells of the listed units, at the north end of the east strip
+if {[info exists config_region_paths]} {
+  set members {}
+  set member_area 0.0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach path $config_region_paths {
+      if {[string first "$path." $name] == 0 || [string first "$path/" $name] == 0} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+    }
+  }
+  if {![llength $members]} {
+    error "floorplan: no cells under $config_region_paths"
+  }
+  set region_west [snap [expr {$wall_west + $columns_width + 2.0 * $macro_halo}] $site_width $core_llx]
+  set region_height [expr {ceil($member_area / $config_region_density / ($core_urx - $region_west) / $row_height) * $row_height}]
+  set region_box [list $region_west [expr {$core_ury - $region_height}] $core_urx $core_ury]
+  set region [odb::dbRegion_create $block config_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region config_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells (%.0f um2) of %s in a region of %.2f x %.2f um at (%.2f %.2f)" \
+    [llength $members] $member_area $config_region_paths [expr {$core_urx - $region_west}] $region_height \
+    $region_west [lindex $region_box 1]]
+}
 
 write_db $run/floorplan.odb
 write_def $run/floorplan.def

@@ -4,6 +4,7 @@ set die_height 1867.32
 set core_margin 30.24
 set outline_aspect 1.6
 set utilization 0.62
+set die_area_limit 5571000
 
 # slot map, rows north to south; each slot names the wrapper instance path
 set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
