@@ -324,3 +324,136 @@ plusargs (see the verification plan, Nushagak-SLD verification).
      - Every output gets a buffer of its own in the clock tree stage,
        unless a buffer alone drives it already.
      - Sign-off electrical.
+
+Four-lane level
+===============
+
+The plan of the four-lane derivative, ``nushagak_sld_l4``, was read in the
+same way against the requirements, the released specification, interface,
+floorplan, RTL and testbench, and the level's locked limits, which gave D1
+to D6. Working the level's cases through the RTL, the testbench and the
+flow gave D7 to D10. Where no run covers a row yet, the last column names
+the run that will.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan freed the testbench from the lock, but the lock still held
+       ``tb/``. Restoring the lock would bring back the eight-lane
+       testbench, and any change to the model's lane count would fail the
+       lock check at every level.
+     - serious
+     - ``tb/`` and its pending list leave the lock before the testbench is
+       changed.
+     - The lock check of every sign-off configuration.
+   * - D2
+     - The views were to be named ``nushagak_sld_l4``, but every testbench
+       instantiates ``nushagak_sld`` and no unit may be copied. A netlist
+       of that name would not elaborate in gate simulation, and a design
+       file naming that top would find no such module.
+     - serious
+     - A thin top ``nushagak_sld_l4`` contains ``nushagak_sld`` with four
+       lanes, and the testbenches take the module name of the device from
+       the define that sets the lane count.
+     - Sign-off's design, bench and gate-simulation groups on the four-lane
+       trial netlist.
+   * - D3
+     - With the four history memories and the boxcar on one channel, only
+       one lane fits there. Three lanes of about 0.137 mm2 each then start
+       the other channel near 73%, against about 30% on this one, and the
+       integrator's route fill already reached 103% on the eight-lane
+       block.
+     - serious
+     - Two lanes face each channel. One history memory or the noise memory
+       moves to an outer row, and the longest x8 route is held to no more
+       than the eight-lane block's.
+     - Trial placement at four lanes, with density by region, x8 slack and
+       the tightest global-route figure.
+   * - D4
+     - The level's locked die-area goal is the requirements' 7 mm2
+       ceiling. A derivative placed on too large an outline by mistake
+       would start near 42% and still pass every locked goal.
+     - serious
+     - The job stops after the first full pass, and the area of the
+       derived outline joins the level's limits as a goal before the
+       release job.
+     - Goals check of the level's whole sign-off run and of its release
+       run.
+   * - D5
+     - ``test=edges`` expects the slope +1 lines from lane 7, which is
+       absent at four lanes. ``test=priming`` writes ``lane_enable`` 8'hef
+       and 8'h7f, which leave all four present lanes enabled, so R9's
+       re-enabled lane is never exercised at four lanes.
+     - minor
+     - Lanes picked by number become ``LANES``/2 and ``LANES`` - 1, which
+       are 4 and 7 at eight lanes as before, and 2 and 3 at four.
+     - ``test=edges`` and ``test=priming`` at both lane counts; the
+       four-lane mutant report.
+   * - D6
+     - The configuration cannot be read back and the status word's upper
+       bits read 0 on both parts, so one ring driver cannot tell them
+       apart. Sent the eight-lane default slopes, a four-lane part gets
+       -64, -46, -28 and -10 and follows no positive drift.
+     - minor
+     - The status word carries ``absent_lanes`` in bits 50:48, 0 on the
+       eight-lane block, so that block's netlist does not change. The
+       interface specification gives the driver's rule.
+     - ``test=config`` at both lane counts. The eight-lane synthesis is
+       byte-identical to release 1.1's netlist.
+   * - D7
+     - The drift maximum takes eight candidates at four lanes, and
+       ``det_drift`` keeps three bits a column. If the absent lanes'
+       candidates were not held at 0, or a tie went to the upper lane, a
+       column with M = 0 would report a lane from 4 to 7, which does not
+       exist.
+     - minor
+     - The absent lanes' candidates are 0 and a tie goes to the lower
+       lane, so D stays within 0 to 3 and is 0 when M is 0. The
+       specification states the range.
+     - Every run at four lanes, which compares ``det_drift`` with the
+       model on every cycle.
+   * - D8
+     - Had ``absent_lanes`` come through the status copy, a capture after
+       a ring reset and before the first copy would read 0 and present a
+       four-lane part as an eight-lane one, and a driver would then write
+       the eight-lane slopes (D6).
+     - minor
+     - The field is a constant of the build, loaded by the capture itself,
+       so it is correct on every capture that the ring takes.
+     - The status check on every capture at both lane counts, including
+       the captures around the resets of ``test=resets`` and
+       ``test=stopped_clock``.
+   * - D9
+     - The four-lane level's sources contain ``nushagak_sld`` as well as
+       ``nushagak_sld_l4``. A testbench that still named ``nushagak_sld``,
+       with a model left at eight lanes, would build an eight-lane device
+       at that level and pass there, so the four-lane RTL would go
+       untested while the level's bench group passes.
+     - serious
+     - The testbenches and the model take the device's module name and
+       the lane count from the one define. The device reports its own lane
+       count in ``absent_lanes``, which the testbench checks against
+       8 - ``LANES`` at every capture.
+     - ``test=config`` at both levels; gate simulation of the four-lane
+       netlist, whose only module is ``nushagak_sld_l4``.
+   * - D10
+     - The floorplan's slot map names each SRAM by its wrapper path from
+       the top (``g_lane[0].u_lane.u_accumulator_ram``) and the query is
+       anchored there. Under the thin top every path begins with
+       ``u_core``, so no slot finds its macro. Lane slots are then taken as
+       empty, as for absent lanes, and the script stops only at the
+       integrator's rows or at its check for macros without a slot.
+     - minor
+     - The four-lane level's own floorplan settings name the wrapper paths
+       under ``u_core``. The level's sign-off crossing lists name their
+       registers under ``u_core`` as well.
+     - Trial floorplan at four lanes, which stops on any macro without a
+       slot; the floorplan check in CI; sign-off's crossing check on the
+       four-lane level.

@@ -6,6 +6,10 @@ This document gives what is seen at the block's ports and registers. The
 function behind it is in the specification (Nushagak-SLD streak and line
 detector).
 
+Both IHP levels have this interface: the eight-lane block ``nushagak_sld``
+and the four-lane derivative ``nushagak_sld_l4``. Their ports are the same,
+bit for bit. Where the lane count matters, it is written ``LANES`` (8 or 4).
+
 Ports
 =====
 
@@ -77,7 +81,8 @@ Ports
      - out
      - 6
      - ``clk_core``
-     - Lane of the best score, [2:0] even column, [5:3] odd column
+     - Lane of the best score, 0 to ``LANES`` - 1, [2:0] even column,
+       [5:3] odd column
    * - east
      - ``det_score``
      - out
@@ -183,8 +188,8 @@ Latency and throughput
 
 A beat sampled at a rising edge of ``clk_core`` appears on ``det_*`` after
 the 23rd rising edge that follows it, so a receiver samples it exactly 23
-cycles after the block did, on both kits. The block takes a well-formed line
-every 544 cycles indefinitely.
+cycles after the block did, on both kits and at both lane counts. The block
+takes a well-formed line every 544 cycles indefinitely.
 
 Resets
 ------
@@ -216,8 +221,7 @@ Configuration register
 The ring register is 144 bits. Software shifts a configuration word in bit 0
 first, so that after 144 shifts bit 0 of the word lies in bit 0 of the
 register, then pulses ``ring_update``. A captured status word comes out of
-``ring_out`` bit 0 first. Fields that
-a build with fewer than 8 lanes lacks are ignored.
+``ring_out`` bit 0 first.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +270,7 @@ a build with fewer than 8 lanes lacks are ignored.
    * - 79:72
      - ``lane_enable``
      - all ones
-     - One bit per lane
+     - Bit 72 + l enables lane l
    * - 80+8l+7:80+8l
      - ``slope`` of lane l
      - see below
@@ -274,13 +278,68 @@ a build with fewer than 8 lanes lacks are ignored.
 
 The default slope of lane l is ``(128 l) / (LANES - 1) - 64`` with the
 division truncated, which spreads the lanes from -1 to +1 column per line.
-At 8 lanes the defaults are -64, -46, -28, -10, 9, 27, 45 and 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+     - Lane 4
+     - Lane 5
+     - Lane 6
+     - Lane 7
+   * - 8
+     - -64
+     - -46
+     - -28
+     - -10
+     - 9
+     - 27
+     - 45
+     - 64
+   * - 4
+     - -64
+     - -22
+     - 21
+     - 64
+     - absent
+     - absent
+     - absent
+     - absent
+
+Four lanes
+----------
+
+At four lanes the ring register keeps its 144 bits and the map above. An
+update ignores the fields of lanes 4 to 7, which are ``lane_enable`` bits
+79:76 and the slope bytes in bits 143:112, because the active
+configuration has no register for them. Their values have no effect on the
+detector or on the status word. A capture returns the status word below,
+with ``absent_lanes`` set and every bit above it 0.
+
+Ring driver
+-----------
+
+One ring driver serves both parts. The configuration cannot be read back,
+and every update replaces all of it, the slopes included. Before it writes
+a configuration to a part, the driver must:
+
+#. capture the status word and shift it out,
+#. read ``absent_lanes`` and take ``LANES`` = 8 - ``absent_lanes``,
+#. write the slopes for that count in every configuration word, which are
+   the defaults above unless it sets its own.
+
+A four-lane part that is sent the eight-lane defaults gives lanes 0 to 3
+the first four of them, which are all negative, so it follows no positive
+drift.
 
 Status word
 ===========
 
-``ring_capture`` loads the status word into the ring register. Bits 143:48
-load as 0.
+``ring_capture`` loads the status word into the ring register.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +381,19 @@ load as 0.
    * - 47:32
      - ``hit_count``
      - Hit columns reported on ``det_hit``, modulo 65536
+   * - 50:48
+     - ``absent_lanes``
+     - Lanes that the build lacks, 8 - ``LANES``: 0 on ``nushagak_sld``,
+       4 on ``nushagak_sld_l4``
+   * - 143:51
+     - reserved
+     - 0
 
 Bits 2 to 47 come from the core through the status copy, which is at most 12
 ``clk_ring`` periods old with the clocks at their stated frequencies. Bits 0
-and 1 are live, as they stood before the capturing edge. While
+and 1 are live, as they stood before the capturing edge. Bits 50:48 are a
+constant of the build, so they read correctly on every capture, during a
+core reset and before ``core_active`` is 1. While
 ``rst_ring_n`` is low, and until the ring has left reset, ``ring_update`` is
 ignored.
 

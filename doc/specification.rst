@@ -15,7 +15,9 @@ the results, exactly 23 ``clk_core`` cycles after they arrived.
 One RTL source builds on IHP SG13G2, where the block is laid out to GDS, and
 on sky130, where it is synthesized only as a reference. SRAMs, clock gates
 and synchronizers are reached through wrappers, and only the SRAM and clock
-gate wrappers differ between the kits.
+gate wrappers differ between the kits. On IHP the same source is also built
+with four lanes, as the derivative ``nushagak_sld_l4`` (see `Four-lane
+level`_).
 
 The ports, registers and the meeting cases are tabulated in the interface
 specification (Nushagak-SLD interface, all sections). The floorplan is
@@ -31,13 +33,13 @@ Parameters
      - Value
      - Meaning
    * - ``LANES``
-     - 8 (allowed 4 to 8)
-     - Number of drift lanes, each with its own SRAM. The SRAM count is
-       7 + ``LANES``.
+     - 8, or 4 on the four-lane level (allowed 4 to 8)
+     - Number of drift lanes, each with its own SRAM, fixed when the block
+       is built. The SRAM count is 7 + ``LANES``.
    * - L
      - 23
      - Latency in ``clk_core`` cycles from the west port to the east port,
-       the same on both kits.
+       the same on both kits and at both lane counts.
 
 Clocks and resets
 =================
@@ -413,8 +415,12 @@ gives what each stage's registers hold; it is the contract between the units.
      - threshold products
    * - 19
      - CFAR test and cand
-   * - 20, 21
-     - drift maximum over the lanes
+   * - 20
+     - first round of the drift maximum: for each pair of neighbouring
+       lanes (0 and 1, 2 and 3, 4 and 5, 6 and 7), the larger cand of each
+       column and whether the upper lane gave it
+   * - 21
+     - M and D of each column, from the second and third rounds
    * - 22
      - M and D of the slot, waiting for the next slot's M
    * - 23
@@ -583,7 +589,9 @@ request, and the core takes a fresh snapshot once the acknowledge has been
 withdrawn. The round repeats without pause, so the ring's copy is never more
 than 12 ``clk_ring`` periods older than the core's state. ``ring_capture``
 loads that copy in the same cycle, with the live busy bit and the ring's view
-of the core reset. The bound of 12 periods holds with ``clk_core`` at least
+of the core reset. It also loads the build's count of absent lanes, a
+constant, which therefore reads correctly on every capture, during a core
+reset as well. The bound of 12 periods holds with ``clk_core`` at least
 twice as fast as ``clk_ring``, as it is at the stated frequencies. During a core reset the copy keeps its last value and the
 core-active bit reads 0; after the reset the copy shows the reset status
 within 12 ``clk_ring`` periods of the core leaving reset.
@@ -644,3 +652,102 @@ Clock-domain crossings
      - both
      - ``rst_core_n``, ``rst_ring_n``
      - reset synchronizer in each domain
+
+Four-lane level
+===============
+
+The lane count is fixed when the block is built. Each level's design
+settings pass it to the RTL and to the testbenches as the define
+``NUSHAGAK_LANES``, because sign-off's testbench does not override
+parameters. A build without the define has eight lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Top module
+     - ``NUSHAGAK_LANES``
+     - ``LANES``
+     - SRAMs
+   * - eight-lane block
+     - ``nushagak_sld``
+     - not defined
+     - 8
+     - 15
+   * - four-lane derivative
+     - ``nushagak_sld_l4``
+     - 4
+     - 4
+     - 11
+
+``nushagak_sld_l4`` has the ports of ``nushagak_sld``, bit for bit, and
+contains one instance of it, ``u_core``, with ``LANES`` taken from the
+define. Every instance path of the four-lane level therefore begins with
+``u_core``. The cell is named ``nushagak_sld_l4`` in every view (GDS, LEF,
+Liberty, netlists, SPEF and SDC), so that one chip library can hold both
+blocks. The testbenches take the module name of the device under test from
+the same define. The sky130 reference is built with eight lanes only.
+
+Operation at four lanes
+-----------------------
+
+A four-lane block works as described in the sections above with ``LANES``
+set to 4. Lanes 0 to 3 are present, and their default slopes spread them
+from -1 to +1 column per line (Nushagak-SLD interface, Configuration
+register). Latency and throughput are those of the eight-lane block, so the
+downstream reject and marker timing, which is calibrated in cycles, serves
+either part.
+
+The 11 SRAMs are the background, boxcar and noise memories, the four
+history memories and the four lane accumulators. The history holds the same
+eight lines at any lane count.
+
+The lanes work side by side on every slot and meet only in the drift
+maximum, so only its depth could depend on their number. Its compare tree
+keeps the three rounds of eight lanes at every count. The
+candidates of the absent lanes 4 to 7 enter it as 0, and a tie goes to the
+lower lane, so an absent lane never wins. At four lanes the stages of the
+pipeline hold the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers hold, at four lanes
+   * - 1 to 19
+     - as at eight lanes, with the registers of lanes 0 to 3 only
+   * - 20
+     - the larger cand of lanes 0 and 1 and of lanes 2 and 3, each with
+       its winner; the pairs of lanes 4 to 7 have no registers and enter
+       the second round as 0
+   * - 21
+     - M and D, from lanes 0 to 3 and then from the empty upper half, which
+       never wins
+   * - 22, 23
+     - as at eight lanes
+
+The two register stages of the drift maximum keep their places, and the
+tags and forwarded pixels that travel beside the lanes pass through delay
+lines whose length does not depend on the lane count. L is therefore 23 at
+both counts, and fewer lanes only simplify the compare logic ahead of stage
+21. D stays within 0 to 3 and is 0 when M is 0, so ``det_drift`` keeps its
+width and its bits 2 and 5 read 0. The registers of that bit in stages 21
+to 23 (six in all) stay in the four-lane netlist and hold 0, so that the
+eight-lane netlist keeps its register names.
+
+Configuration and status at four lanes
+--------------------------------------
+
+The ring register keeps its 144 bits and its map, so the chip's daisy chain
+has the same length with either part. The fields of lanes 4 to 7 have no
+register in the active configuration and are ignored when an update is
+applied. A core
+reset sets the four lanes' own defaults.
+
+The configuration cannot be read back, so ring software must tell the two
+parts apart before it writes slopes. A status capture therefore loads the
+number of absent lanes, 8 - ``LANES``, above the status bits of the core
+(Nushagak-SLD interface, Status word), and the interface gives the rule that
+a driver follows (Nushagak-SLD interface, Ring driver). The field reads 0 on
+the eight-lane block, as those bits did before, so the eight-lane
+synthesis is identical to that of release 1.1.
