@@ -1,13 +1,18 @@
-include tools/tools.mk
 SHELL := /bin/bash
 
-# the level being built: the eight-lane block or the four-lane derivative
+# the level being built: the eight-lane block or the four-lane derivative;
+# each level's layout repeats exactly at its own thread count
 LEVEL ?= nushagak_sld
 LEVELS := nushagak_sld nushagak_sld_l4
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
+ifeq ($(LEVEL),nushagak_sld_l4)
+THREADS ?= 6
+endif
 export FLOW_LEVEL := $(LEVEL)
+
+include tools/tools.mk
 
 RUN ?= main
 ifeq ($(LEVEL),nushagak_sld)
@@ -163,10 +168,28 @@ check-grid-fault: $(RUN_DIR)/final.def
 	fi
 	@grep 'FAIL' $(RUN_DIR)/check_grid_fault.log
 
-# the whole sign-off on the final layout; it takes about half an hour
-# the project's own checks come first, then the whole sign-off run
-signoff: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-floorplan check-route checks check-views handoff sky130-signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
+# The whole sign-off of every level on its final layout, about half an hour
+# each. At a level the project's own checks come first, then the whole
+# sign-off run; the eight-lane block also builds its hand-off views and
+# judges the sky130 reference. Both levels run even when the first fails.
+ifeq ($(LEVEL),nushagak_sld)
+SIGNOFF_FULL := build/signoff/full
+LEVEL_RELEASE := check-views handoff sky130-signoff
+else
+SIGNOFF_FULL := build/signoff/$(LEVEL)_full
+LEVEL_RELEASE :=
+endif
+
+.PHONY: signoff-level
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-floorplan check-route checks $(LEVEL_RELEASE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
 
 # hand-off views of the final layout, one corner a session; the slow corner
 # comes last, since its session also writes the LEF that make follows
@@ -276,15 +299,22 @@ clean:
 
 include tools/checks.mk
 
-# function: the README's test command
-.PHONY: test
+# function at every level: the README's test command
+.PHONY: test test-level
 test:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) test-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+test-level:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test_$(LEVEL)
 
 # flow slack against sign-off slack at the worst endpoints of the functional
 # mode, for a finished run and the sign-off run of its layout; it reads only
 # files that exist and remakes none of them
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= $(SIGNOFF_FULL)
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 CORRELATION := build/correlation/$(RUN)
 

@@ -351,7 +351,7 @@ def read_instances(path):
 
 
 def design_period():
-    path = "designs/nushagak_sld.json"
+    path = "designs/" + os.environ.get("FLOW_LEVEL", "nushagak_sld") + ".json"
     try:
         clocks = json.loads(read_text(path))["clocks"]
         return float(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk_core"))
@@ -374,11 +374,15 @@ def read_figures(path):
     return figures
 
 
-# classification
+# classification; the four-lane level holds the block as u_core
+
+def unit_path(instance):
+    return re.sub(r"^u_core\.", "", instance)
+
 
 def sram_role(instance):
     for pattern, role, logic in SRAM_ROLES:
-        found = re.fullmatch(pattern, instance)
+        found = re.fullmatch(pattern, unit_path(instance))
         if found:
             return role.format(*found.groups()), logic.format(*found.groups())
     return None
@@ -386,7 +390,7 @@ def sram_role(instance):
 
 def named_unit(instance):
     for pattern, unit in UNIT_PREFIXES:
-        found = re.match(pattern + r"\.", instance)
+        found = re.match(pattern + r"\.", unit_path(instance))
         if found:
             return unit.format(*found.groups())
     return None

@@ -182,7 +182,8 @@ dict for {side names} $pin_sides {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-# one region for the cells of the listed units, at the north end of the east strip
+# one region for the cells of the listed units, in the east half of the east
+# strip beside channel A
 if {[info exists config_region_paths]} {
   set members {}
   set member_area 0.0
@@ -200,9 +201,11 @@ if {[info exists config_region_paths]} {
   if {![llength $members]} {
     error "floorplan: no cells under $config_region_paths"
   }
-  set region_west [snap [expr {$wall_west + $columns_width + 2.0 * $macro_halo}] $site_width $core_llx]
+  set region_west [snap [expr {($wall_west + $columns_width + $core_urx) / 2.0}] $site_width $core_llx]
   set region_height [expr {ceil($member_area / $config_region_density / ($core_urx - $region_west) / $row_height) * $row_height}]
-  set region_box [list $region_west [expr {$core_ury - $region_height}] $core_urx $core_ury]
+  set channel_a_middle [expr {([lindex $row_bottoms 1] + $macro_height + [lindex $row_bottoms 0]) / 2.0}]
+  set region_bottom [snap [expr {$channel_a_middle - $region_height / 2.0}] $row_height $core_lly]
+  set region_box [list $region_west $region_bottom $core_urx [expr {$region_bottom + $region_height}]]
   set region [odb::dbRegion_create $block config_region]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $dbu)}}]

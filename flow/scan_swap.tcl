@@ -48,6 +48,10 @@ foreach cell $core_flops {
   set db_name [$old getName]
   $old rename "${db_name}__plain"
   set new [odb::dbInst_create $block $twin $db_name]
+  set group [$old getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $new
+  }
   foreach term [$old getITerms] {
     set net [$term getNet]
     if {$net ne "NULL"} {

@@ -1,6 +1,6 @@
 # fixed outline: the four-lane trial synthesis at 62% starting utilization
-set die_width 2473.92
-set die_height 1549.80
+set die_width 2470.56
+set die_height 1546.02
 set core_margin 30.24
 set outline_aspect 1.6
 set utilization 0.62
@@ -29,9 +29,13 @@ set pin_band_depth 15.0
 set pin_band_density 70
 set min_channel 150.0
 
-# The configuration registers and their clock gate share one region at the
-# north end of the east strip, sized for their cells at half density, so
-# that the gate's tree stays out of the channels.
+# The configuration registers and their clock gate share one region in the
+# east half of the east strip beside channel A, sized for their cells at
+# half density, so that the gate's tree stays on one side of the wall. In
+# the north-east corner every configuration output left the region by its
+# south edge, and global routing overflowed there on seven edges. Across
+# the whole strip the region crowded the routes that pass the east end of
+# the wall, and one edge overflowed there.
 set config_region_paths {u_core.u_config}
 set config_region_density 0.5
 
