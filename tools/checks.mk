@@ -1,6 +1,8 @@
-CHECKS := build/checks
+CHECKS := $(patsubst build/flow%,build/checks%,$(BUILD))
 
-IHP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nushagak_sld.json'))['files']))")
+# the level's files and defines, for simulation and the equivalence reference
+IHP_RTL = $(RTL)
+LEVEL_DEFINES = $(addprefix -D,$(call design_field,$(DESIGN),defines))
 IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 IHP_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 IHP_MODELS := $(IHP_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -13,7 +15,7 @@ IHP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
   sky130-reference-fault sky130-signoff equivalence equivalence-synthesized equivalence-placed \
   equivalence-routed equivalence-fault tools-present
 
-checks: four-state scan-shift sky130-reference equivalence
+checks: four-state scan-shift equivalence $(if $(filter nushagak_sld,$(LEVEL)),sky130-reference)
 checks-fault: four-state-fault scan-shift-fault sky130-reference-fault equivalence-fault
 
 # synthesis, layout, simulation and equivalence tools on the path
@@ -31,16 +33,16 @@ FOUR_STATE := $(CHECKS)/four_state
 # $(call four_state,NAME,DESIGN FILES)
 four_state = mkdir -p $(FOUR_STATE) && \
   printf '%s\n' $(2) $(IHP_MODELS) tb/four_state_tb.sv > $(FOUR_STATE)/$(1).f && \
-  $(POPPY) sim -f $(FOUR_STATE)/$(1).f -DFUNCTIONAL -nospecify --top four_state_tb --seed 1 \
+  $(POPPY) sim -f $(FOUR_STATE)/$(1).f -DFUNCTIONAL $(LEVEL_DEFINES) -nospecify --top four_state_tb --seed 1 \
     > $(FOUR_STATE)/$(1).log 2>&1
 
-four-state: $(SYNTH_IHP)/nushagak_sld.v tb/four_state_tb.sv
+four-state: $(NETLIST) tb/four_state_tb.sv
 	$(call four_state,rtl,$(IHP_RTL)) || { tail -20 $(FOUR_STATE)/rtl.log; exit 1; }
 	grep 'FOUR-STATE PASS' $(FOUR_STATE)/rtl.log
-	$(call four_state,netlist,$(SYNTH_IHP)/nushagak_sld.v) || { tail -20 $(FOUR_STATE)/netlist.log; exit 1; }
+	$(call four_state,netlist,$(NETLIST)) || { tail -20 $(FOUR_STATE)/netlist.log; exit 1; }
 	grep 'FOUR-STATE PASS' $(FOUR_STATE)/netlist.log
 
-four-state-fault: $(SYNTH_IHP)/nushagak_sld.v tb/four_state_tb.sv
+four-state-fault: $(NETLIST) tb/four_state_tb.sv
 	@mkdir -p $(FOUR_STATE)
 	python3 tests/cases/unreset_output.py $< det_valid $(FOUR_STATE)/unreset_det_valid.v
 	@if $(call four_state,fault,$(FOUR_STATE)/unreset_det_valid.v); then \
@@ -60,7 +62,7 @@ $(SCAN_SHIFT)/placed.v: $(RUN_DIR)/placed.odb checks/def_to_verilog.tcl
 scan_shift = python3 checks/scan_chains.py $(2) --arguments $(SCAN_SHIFT)/$(1).args > $(SCAN_SHIFT)/$(1)_chains.txt; \
   status=$$?; cat $(SCAN_SHIFT)/$(1)_chains.txt; [ $$status -eq 0 ] && \
   printf '%s\n' $(2) $(IHP_MODELS) tb/scan_shift_tb.sv > $(SCAN_SHIFT)/$(1).f && \
-  $(POPPY) sim -f $(SCAN_SHIFT)/$(1).f -f $(SCAN_SHIFT)/$(1).args -DFUNCTIONAL -nospecify \
+  $(POPPY) sim -f $(SCAN_SHIFT)/$(1).f -f $(SCAN_SHIFT)/$(1).args -DFUNCTIONAL $(LEVEL_DEFINES) -nospecify \
     --top scan_shift_tb --seed 1 > $(SCAN_SHIFT)/$(1).log 2>&1
 
 scan-shift: $(SCAN_SHIFT)/placed.v tb/scan_shift_tb.sv checks/scan_chains.py
@@ -144,8 +146,8 @@ space := $(empty) $(empty)
 comma := ,
 
 define equivalence_common
-verilog_design1_top: 'nushagak_sld'
-verilog_design2_top: 'nushagak_sld'
+verilog_design1_top: '$(LEVEL)'
+verilog_design2_top: '$(LEVEL)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(IHP_LIBERTY))]
 clock: ['clk_core', 'clk_ring']
 control_rule: off
@@ -188,7 +190,7 @@ equivalence_run = printf '%s\n' "$$$(2)" $(3) > $(1)/job.yaml && \
 
 # $(call equivalence_synthesized,NETLIST,FOLDER)
 equivalence_synthesized = rm -rf $(2) && mkdir -p $(2)/in && \
-  $(GATESYN) ref --top nushagak_sld $(addprefix --lib ,$(IHP_LIBERTY)) --remove-port scan_out \
+  $(GATESYN) ref --top $(LEVEL) $(LEVEL_DEFINES) $(addprefix --lib ,$(IHP_LIBERTY)) --remove-port scan_out \
     --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(IHP_RTL) > $(2)/ref.log 2>&1 && \
   python3 checks/remove_output.py $(1) scan_out $(2)/in/netlist.v && \
   cp -r $(SYNTH_IHP)/stages $(2)/in/stages && \
@@ -198,7 +200,7 @@ equivalence_synthesized = rm -rf $(2) && mkdir -p $(2)/in && \
 # netlists and scan_en is held low.
 # $(call equivalence_placed,NETLIST,FOLDER)
 equivalence_placed = rm -rf $(2) && mkdir -p $(2)/in && \
-  python3 checks/remove_output.py $(SYNTH_IHP)/nushagak_sld.v scan_out $(2)/in/golden.v && \
+  python3 checks/remove_output.py $(NETLIST) scan_out $(2)/in/golden.v && \
   python3 checks/remove_output.py $(1) scan_out $(2)/in/netlist.v && \
   $(call equivalence_run,$(2),equivalence_netlist_job,'constants: {scan_en: 0}')
 
@@ -214,11 +216,11 @@ equivalence_fault = $(1); status=$$?; tail -3 $(2)/eqcheck.out; \
 
 equivalence: equivalence-synthesized equivalence-placed equivalence-routed
 
-equivalence-synthesized: $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
+equivalence-synthesized: $(NETLIST) checks/remove_output.py
 	$(call equivalence_synthesized,$<,$(EQUIVALENCE)/synthesized) || { tail -5 $(EQUIVALENCE)/synthesized/eqcheck.out; exit 1; }
 	grep 'Verdict' $(EQUIVALENCE)/synthesized/eqcheck.out
 
-equivalence-placed: $(SCAN_SHIFT)/placed.v $(SYNTH_IHP)/nushagak_sld.v checks/remove_output.py
+equivalence-placed: $(SCAN_SHIFT)/placed.v $(NETLIST) checks/remove_output.py
 	$(call equivalence_placed,$<,$(EQUIVALENCE)/placed) || { tail -5 $(EQUIVALENCE)/placed/eqcheck.out; exit 1; }
 	grep 'Verdict' $(EQUIVALENCE)/placed/eqcheck.out
 
@@ -232,9 +234,9 @@ equivalence-routed: $(EQUIVALENCE)/routed.v $(SCAN_SHIFT)/placed.v
 	grep 'Verdict' $(EQUIVALENCE)/routed/eqcheck.out
 
 # one planted fault for each link, and for the routed link also a hold cell
-equivalence-fault: $(SYNTH_IHP)/nushagak_sld.v $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/routed.v checks/remove_output.py \
+equivalence-fault: $(NETLIST) $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/routed.v checks/remove_output.py \
   tests/cases/swap_gate.py tests/cases/invert_delay_cell.py
-	python3 tests/cases/swap_gate.py $(SYNTH_IHP)/nushagak_sld.v $(EQUIVALENCE)/synthesized_swapped_gate.v
+	python3 tests/cases/swap_gate.py $(NETLIST) $(EQUIVALENCE)/synthesized_swapped_gate.v
 	@$(call equivalence_fault,$(call equivalence_synthesized,$(EQUIVALENCE)/synthesized_swapped_gate.v,$(EQUIVALENCE)/fault_synthesized),$(EQUIVALENCE)/fault_synthesized,a swapped gate in the synthesized netlist)
 	python3 tests/cases/swap_gate.py $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/placed_swapped_gate.v
 	@$(call equivalence_fault,$(call equivalence_placed,$(EQUIVALENCE)/placed_swapped_gate.v,$(EQUIVALENCE)/fault_placed),$(EQUIVALENCE)/fault_placed,a swapped gate in the placed netlist)
