@@ -151,6 +151,15 @@ check-floorplan-fault: $(RUN_DIR)/placed.odb
 	fi
 	grep -q 'FAIL macro' $(RUN_DIR)/check_fault.log
 	@grep 'FAIL' $(RUN_DIR)/check_fault.log
+ifeq ($(LEVEL),nushagak_sld_l4)
+	python3 tests/cases/move_pin_and_cell.py $(RUN_DIR)/placed.def $(RUN_DIR)/moved_pin.def det_valid u_core.u_config
+	@if FLOORPLAN_DEF=$(RUN_DIR)/floorplan.def PLACED_DEF=$(RUN_DIR)/moved_pin.def \
+	    $(OPENROAD) -exit checks/floorplan.tcl > $(RUN_DIR)/check_pin_fault.log 2>&1; then \
+	  echo "check-floorplan passed a moved pin and a cell outside its region"; exit 1; \
+	fi
+	grep 'FAIL pins at the offsets of the eight-lane block.s order, 1 off' $(RUN_DIR)/check_pin_fault.log
+	grep 'FAIL cells of u_core.u_config in config_region: 200, 1 outside' $(RUN_DIR)/check_pin_fault.log
+endif
 
 # constraints and taps on the placed design
 early: $(RUN_DIR)/placed.odb

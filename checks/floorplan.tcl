@@ -11,6 +11,9 @@ set utilization_tolerance 0.01
 set aspect_tolerance 0.01
 set outline_tolerance 0.005
 set position_tolerance 0.01
+# A pin centre may stand half a track beyond its range, since a level's
+# reference lines need not lie on the track grid.
+set pin_tolerance 0.24
 
 set failures 0
 proc check {ok what} {
@@ -191,12 +194,43 @@ dict for {side patterns} $pin_sides {
         set on_edge [expr {abs($y - $edge) < 1.0}]
         set along $x
       }
-      set ok [expr {$on_edge && $along >= $low && $along <= $high}]
+      set ok [expr {$on_edge && $along >= $low - $pin_tolerance && $along <= $high + $pin_tolerance}]
       if {!$ok} {
         check 0 [format "pin %s on the %s edge within %.1f to %.1f, found (%.1f %.1f)" [$port getName] $side $low $high $x $y]
       }
     }
   }
+}
+if {[info exists pin_offsets]} {
+  set references [dict create west $wall_bottom east $middle north $core_urx south $core_urx]
+  set pitches [dict create Metal3 0.42 Metal4 0.48]
+  set moved 0
+  dict for {side pins} $pin_offsets {
+    foreach pin $pins {
+      lassign $pin name layer pin_width pin_height offset
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        incr moved
+        puts "  no port $name"
+        continue
+      }
+      set box [$port getBBox]
+      if {$side in {west east}} {
+        set along [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        set along [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+      set pitch [dict get $pitches $layer]
+      set expected [expr {floor([dict get $references $side] / $pitch + 1e-6) * $pitch + $offset}]
+      if {abs($along - $expected) > 0.005} {
+        incr moved
+        if {$moved <= 5} {
+          puts [format "  pin %s at %.2f, expected %.2f" $name $along $expected]
+        }
+      }
+    }
+  }
+  check [expr {$moved == 0}] "pins at the offsets of the eight-lane block's order, $moved off"
 }
 check [expr {$port_count == [llength [$block getBTerms]] - 2}] "pins of $port_count ports checked by edge, of [llength [$block getBTerms]] with the two supplies"
 

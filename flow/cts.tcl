@@ -52,19 +52,17 @@ set column_count [llength $columns]
 set strip_west [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] xMax]}]]
 set strip_x [expr {($strip_west + $core_urx) / 2.0}]
 
-# A buffer goes on each input that meets logic directly, clocks aside. It is
-# kept out of later repairs, which would take it out again.
+# A buffer goes on each input that meets logic directly, clocks aside,
+# unless a buffer alone takes the input. It is kept out of later repairs,
+# which would take it out again. A repair buffer among other loads had
+# passed for one once (ring_capture at four lanes).
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in {clk_core clk_ring}} {
     continue
   }
-  set buffered 0
-  foreach term [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
-      set buffered 1
-    }
-  }
+  set terms [$net getITerms]
+  set buffered [expr {[llength $terms] == 1 && [string match sg13g2_buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]}]
   if {!$buffered} {
     set name [string map {[ _ ] _} [$port getName]]
     set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \

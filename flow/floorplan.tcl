@@ -177,10 +177,33 @@ set regions [dict create \
   east [format "right:%.2f-%.2f" [expr {$middle - $half_span}] [expr {$middle + $half_span}]] \
   north [format "top:%.2f-%.2f" $strip_west $core_urx] \
   south [format "bottom:%.2f-%.2f" $strip_west $core_urx]]
-dict for {side names} $pin_sides {
-  set_io_pin_constraint -pin_names [get_ports $names] -region [dict get $regions $side]
+if {[info exists pin_offsets]} {
+  # each pin at its offset from its edge's reference line, taken down to the
+  # tracks of its layer
+  set references [dict create west $wall_bottom east $middle north $core_urx south $core_urx]
+  set pitches [dict create Metal3 0.42 Metal4 0.48]
+  dict for {side pins} $pin_offsets {
+    foreach pin $pins {
+      lassign $pin name layer pin_width pin_height offset
+      set pitch [dict get $pitches $layer]
+      set reference [expr {floor([dict get $references $side] / $pitch + 1e-6) * $pitch}]
+      set along [expr {$reference + $offset}]
+      switch $side {
+        west {set location [list 0 $along]}
+        east {set location [list $die_width $along]}
+        north {set location [list $along $die_height]}
+        south {set location [list $along 0]}
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size [list $pin_width $pin_height] \
+        -force_to_die_boundary
+    }
+  }
+} else {
+  dict for {side names} $pin_sides {
+    set_io_pin_constraint -pin_names [get_ports $names] -region [dict get $regions $side]
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # one region for the cells of the listed units, in the east half of the east
 # strip beside channel A

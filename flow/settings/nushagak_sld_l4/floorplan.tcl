@@ -39,7 +39,13 @@ set min_channel 150.0
 set config_region_paths {u_core.u_config}
 set config_region_density 0.5
 
-# pins by edge; ranges are filled in by the floorplan from the slot map
+# Pins keep the eight-lane block's edges, order and spacing: each stands at
+# that block's offset from its edge's reference line, which is the bottom
+# of the wall for the west edge, the core's middle line for the east edge
+# and the core's east edge for the north and south edges.
+source flow/settings/nushagak_sld_l4/pins.tcl
+
+# pins by edge, and the ranges that the floorplan check holds them to
 set pin_sides {
   west  {clk_core rst_core_n pix_valid pix_line_start pix_data[*]}
   east  {det_valid det_line_start det_pixel[*] det_hit[*] det_drift[*] det_score[*]}
