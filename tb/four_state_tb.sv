@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// a derivative level is named after its lane count (nushagak_sld_l4)
+`ifdef NUSHAGAK_LANES
+`define NUSHAGAK_LEVEL(count) nushagak_sld_l``count
+`define NUSHAGAK_DUT `NUSHAGAK_LEVEL(`NUSHAGAK_LANES)
+`else
+`define NUSHAGAK_DUT nushagak_sld
+`endif
+
 module four_state_tb;
 
   localparam real CORE_PERIOD = 7.692;
@@ -9,6 +17,11 @@ module four_state_tb;
   localparam int BEATS = 512;
   localparam int LINE_CYCLES = 544;
   localparam int RING_BITS = 144;
+`ifdef NUSHAGAK_LANES
+  localparam int LANES = `NUSHAGAK_LANES;
+`else
+  localparam int LANES = 8;
+`endif
 
   logic        clk_core;
   logic        rst_core_n;
@@ -33,7 +46,7 @@ module four_state_tb;
   logic [7:0]  scan_in;
   wire  [7:0]  scan_out;
 
-  nushagak_sld dut (
+  `NUSHAGAK_DUT dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .pix_valid      (pix_valid),
@@ -178,9 +191,10 @@ module four_state_tb;
     word[39:24] = 16'd768;
     word[55:40] = 16'd64;
     word[71:56] = 16'd1024;
-    word[79:72] = 8'hff;
-    for (int lane = 0; lane < 8; lane++)
-      word[80 + 8 * lane +: 8] = 8'((128 * lane) / 7 - 64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      word[72 + lane] = 1'b1;
+      word[80 + 8 * lane +: 8] = 8'((128 * lane) / (LANES - 1) - 64);
+    end
     for (int bit_index = 0; bit_index < RING_BITS; bit_index++)
       ring_cycle(word[bit_index], 1'b1, 1'b0, 1'b0);
     ring_cycle(1'b0, 1'b0, 1'b0, 1'b1);

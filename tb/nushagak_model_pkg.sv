@@ -1,6 +1,11 @@
 package nushagak_model_pkg;
 
+`ifdef NUSHAGAK_LANES
+  localparam int LANES = `NUSHAGAK_LANES;
+`else
   localparam int LANES = 8;
+`endif
+  localparam int ABSENT_LANES = 8 - LANES;
   localparam int LATENCY = 23;
   localparam int WORDS = 512;
   localparam int COLUMNS = 1024;

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// a derivative level is named after its lane count (nushagak_sld_l4)
+`ifdef NUSHAGAK_LANES
+`define NUSHAGAK_LEVEL(count) nushagak_sld_l``count
+`define NUSHAGAK_DUT `NUSHAGAK_LEVEL(`NUSHAGAK_LANES)
+`else
+`define NUSHAGAK_DUT nushagak_sld
+`endif
+
 module nushagak_sld_tb;
   import nushagak_model_pkg::*;
 
@@ -10,6 +18,8 @@ module nushagak_sld_tb;
   localparam int FREE = 0;
   localparam int UNKNOWN = 1;
   localparam int MAX_FEATURES = 16;
+  localparam int MIDDLE_LANE = LANES / 2;
+  localparam int LAST_LANE = LANES - 1;
 
   // ports
   logic        clk_core;
@@ -35,7 +45,7 @@ module nushagak_sld_tb;
   logic [7:0]  scan_in;
   wire  [7:0]  scan_out;
 
-  nushagak_sld dut (
+  `NUSHAGAK_DUT dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .pix_valid      (pix_valid),
@@ -378,6 +388,7 @@ module nushagak_sld_tb;
     logic [143:0] previous_known = ring_known;
     if (ring_capture) begin
       ring_register = '0;
+      ring_register[50:48] = 3'(ABSENT_LANES);
       ring_known = {96'hffff_ffff_ffff_ffff_ffff_ffff, 48'h0};
       capture_edge = ring_edge;
       capture_time = $realtime;
@@ -447,8 +458,8 @@ module nushagak_sld_tb;
     ring_cycle(0, 0, 1, 0, out);
   endtask
 
-  // capture, then shift on the next cycle. Bits above 47 come out as 0 and
-  // are checked by the mirror.
+  // capture, then shift on the next cycle. Bits above 47 come out as the
+  // absent lane count and zeros, and are checked by the mirror.
   task automatic read_status(output status_word_t word, input bit judge = 1);
     bit out;
     longint captured_edge;
@@ -850,9 +861,9 @@ module nushagak_sld_tb;
     add_track(10, 100000, 1023, 0, -24);
     add_track(10, 100000, 500, 0, -18);
     add_track(10, 100000, 506, 0, 18);
-    expect_track(2, 7, 16, 40, 0);
+    expect_track(2, LAST_LANE, 16, 40, 0);
     expect_track(3, 0, 16, 40, 0);
-    expect_track(0, 7, 22, 40, 0);
+    expect_track(0, LAST_LANE, 22, 40, 0);
     expect_track(1, 0, 22, 40, 0);
     expect_track(4, -1, 11, 15, 0, 2);
     expect_track(5, -1, 11, 15, 0, 2);
@@ -868,6 +879,10 @@ module nushagak_sld_tb;
     config_word_t first = alternate_config();
     config_word_t second = set_field(first, 16, 8, 112);
     config_word_t third = set_field(default_config(), 24, 16, 900);
+    config_word_t absent_set;
+    config_word_t absent_cleared;
+    config_word_t dense;
+    logic [143:0] captured;
     bit out;
     int applied;
     standard_scene();
@@ -991,6 +1006,49 @@ module nushagak_sld_tb;
     send_lines(3);
     configure(set_field(set_field(default_config(), 16, 8, 6), 24, 16, 803));
     send_lines(3);
+
+    // The fields of absent lanes are ignored. They are first set while lane
+    // 0 is the only present lane enabled, then given out-of-range slopes
+    // while the other lanes return and prime.
+    if (ABSENT_LANES > 0) begin
+      absent_set = set_field(default_config(), 72, LANES, 1);
+      absent_cleared = default_config();
+      for (int lane = LANES; lane < 8; lane++) begin
+        absent_set = set_field(absent_set, 72 + lane, 1, 1);
+        absent_set = set_slope(absent_set, lane, (lane % 2) ? -40 : 40);
+        absent_cleared = set_slope(absent_cleared, lane, (lane % 2) ? -128 : 127);
+      end
+      configure(absent_set);
+      send_lines(4);
+      configure(absent_cleared);
+      send_lines(12);
+      check_status_quiet("after updates of absent lanes");
+    end
+
+    // cleared counts, no threshold and no floor, so that the hit count
+    // passes bit 14
+    dense = set_field(default_config(), 15, 1, 1);
+    dense = set_field(dense, 16, 8, 0);
+    dense = set_field(dense, 24, 16, 0);
+    configure(dense);
+    for (int lines = 0; lines < 80 && model.hit_count < 16384; lines++)
+      send_line();
+    if (model.hit_count < 16384)
+      fail($sformatf("hit count %0d stayed below 16384", model.hit_count));
+    check_status_quiet("after the hit count passed bit 14");
+
+    // whole status capture, with the absent lane count in bits 50:48
+    ring_align();
+    ring_cycle(0, 1, 0, 0, out);
+    captured[0] = out;
+    for (int i = 1; i < CONFIG_BITS; i++) begin
+      ring_cycle(1, 0, 0, 0, out);
+      captured[i] = out;
+    end
+    if (captured[50:48] != 3'(ABSENT_LANES))
+      fail($sformatf("status bits 50:48 read %0d, expected %0d absent lanes", captured[50:48], ABSENT_LANES));
+    if (captured[143:51] != '0)
+      fail($sformatf("status bits 143:51 read %h, expected 0", captured[143:51]));
   endtask
 
   // malformed lines, each followed by clean lines checked bit-exact
@@ -1087,6 +1145,17 @@ module nushagak_sld_tb;
     send_line();
     check_sticky(5'b00011, "early line");
     send_lines(2);
+
+    // A time-out at a count of 4 and a restart at a count of 5 change the
+    // count in bit 2 alone, and each must still read the next word ahead. A
+    // streak at columns 10 and 11 makes a stale word 5 stand out in word 1.
+    add_track(scene_line, 100000, 10, 0, 40, 2);
+    send_lines(9);
+    send_line(4, 40);
+    send_lines(2);
+    send_line(5, 3);
+    send_line();
+    send_lines(3);
   endtask
 
   task automatic check_sticky(logic [4:0] bits, string fault);
@@ -1102,8 +1171,8 @@ module nushagak_sld_tb;
   // priming on a short first line, lanes enabled and disabled in traffic
   task automatic test_priming();
     status_word_t word;
-    config_word_t start = set_field(default_config(), 72, 8, 8'hef);
-    config_word_t enabled = set_field(default_config(), 72, 8, 8'h7f);
+    config_word_t start = set_field(default_config(), 72 + MIDDLE_LANE, 1, 0);
+    config_word_t enabled = set_field(default_config(), 72 + LAST_LANE, 1, 0);
     standard_scene();
     hits_required = 100;
     configure(start);
@@ -1119,7 +1188,7 @@ module nushagak_sld_tb;
       fail("model not primed by a well-formed line");
     send_lines(10);
 
-    // lane 4 enabled and lane 7 disabled in mid-traffic
+    // middle lane enabled and last lane disabled in mid-traffic
     fork
       send_lines(14);
       begin
@@ -1133,7 +1202,7 @@ module nushagak_sld_tb;
       end
     join
 
-    // lane 7 enabled again, its first line short
+    // last lane enabled again, its first line short
     configure(default_config());
     send_line(250, 40);
     send_lines(12);
@@ -1407,6 +1476,12 @@ module nushagak_sld_tb;
              model.lowest_exponent_scores, model.lowest_exponent_nonzero);
     if (model.lowest_exponent_scores < 10 * LANES * COLUMNS || model.lowest_exponent_nonzero < 100)
       fail("too few live lane scores at e = 0");
+
+    // faint streaks appear on odd columns, whose noise estimates then stay
+    // between 1 and 15 for two lines
+    add_track(scene_line, 100000, 301, 0, 1);
+    add_track(scene_line, 100000, 853, 0, -1);
+    send_lines(4);
   endtask
 
   // core and ring resets with their clocks stopped, then a core reset in

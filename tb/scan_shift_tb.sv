@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// a derivative level is named after its lane count (nushagak_sld_l4)
+`ifdef NUSHAGAK_LANES
+`define NUSHAGAK_LEVEL(count) nushagak_sld_l``count
+`define NUSHAGAK_DUT `NUSHAGAK_LEVEL(`NUSHAGAK_LANES)
+`else
+`define NUSHAGAK_DUT nushagak_sld
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -22,7 +30,7 @@ module scan_shift_tb;
   wire  [23:0] det_score;
   wire         ring_out;
 
-  nushagak_sld dut (
+  `NUSHAGAK_DUT dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .pix_valid      (1'b0),
