@@ -335,3 +335,126 @@ hold WNS, both corners, extracted (flow)    +0.07 ns
 
 The one edge over its reduced capacity has free tracks, and the detailed
 route closes it.
+
+Four-lane level
+===============
+
+The four-lane derivative ``nushagak_sld_l4`` is laid out by the same
+scripts with its own settings in ``flow/settings/nushagak_sld_l4``, which
+take the place of the shared files of the same name. ``make`` builds it
+with ``LEVEL=nushagak_sld_l4`` in ``build/flow/nushagak_sld_l4``. Every
+instance path starts with ``u_core``, the instance of ``nushagak_sld``
+inside the thin top.
+
+Core and outline
+----------------
+
+The outline was derived by the rule of the eight-lane block (Core and
+outline) from the four-lane synthesis of commit cece1c0 (run record
+trial_synthesis).
+
+.. math::
+
+   A_\mathrm{core} = \frac{559{,}275 + 1{,}657{,}152}{0.62}\ \mathrm{um^2}
+   = 3{,}574{,}881\ \mathrm{um^2}
+
+==============================  ======================
+Quantity                        Value
+==============================  ======================
+standard cells, synthesized     559,275 um2 (cece1c0)
+SRAMs (11)                      1,657,152 um2
+margin                          30.24 um
+core                            2,410.08 x 1,485.54 um (5,021 sites, 393 rows)
+outline                         2,470.56 x 1,546.02 um
+outline area                    3,819,535 um2 (3.820 mm2)
+outline ratio                   1.598
+starting utilization            61.9%
+==============================  ======================
+
+``make check-floorplan LEVEL=nushagak_sld_l4`` holds the outline to these
+figures, the area to the specification's ceiling of 7 mm2 and the starting
+utilization to 62% within one point. The outline becomes a goal of the
+level's limits before its release.
+
+Slot map
+--------
+
+Three columns of SRAMs fill 2,066.47 um of the core width, with the same
+5 um gaps. The west passage is 120 um wide, twice the eight-lane block's,
+and the east strip takes the remaining 223.61 um. The channels are
+303.23 um high.
+
+================  ===========  =========  ===============  ===============  ===============
+Row               Orientation  Pins face  Column 1 (west)  Column 2         Column 3 (east)
+================  ===========  =========  ===============  ===============  ===============
+north             R0           channel A  free             lane 0           lane 1
+wall, north half  MX           channel A  exponential      boxcar           noise
+wall, south half  R0           channel B  history 3        history 2        history 1
+south             MX           channel B  history 0        lane 2           lane 3
+================  ===========  =========  ===============  ===============  ===============
+
+Two lanes face each channel. The seven integrator and noise memories
+cannot stand in the six slots of the wall, so history 0 moves to the south
+row, where it faces channel B like the other history memories and stands
+opposite history 3. The free slot leaves the west end of channel A, above
+the exponential memory, to the integrator arithmetic, which was the
+tightest region of the eight-lane block's global route.
+
+The worst path of the integrator at the eight-lane block runs from the
+read-data registers of a history memory through the slot select into the
+boxcar update (x8). On the routed layouts the longest such reach, from a
+history memory's read-data registers to the centre of the boxcar update
+registers, is 1,504 um at four lanes (history 1) against 2,053 um on the
+release 1.1 layout (history 0).
+
+Configuration region
+--------------------
+
+The 200 cells of ``u_core.u_config`` (9,783 um2), the configuration
+registers with their clock gate, stand in one placement region of
+111.84 x 177.66 um at (2,328.48, 1,054.62) um. The region takes the east
+half of the east strip beside channel A and is sized for its cells at half
+density. Every configuration output then leaves the region toward channel
+A or down the strip, and the gate's tree stays north of the wall. Two
+earlier places overflowed global routing (run record l4_floorplan). The
+floorplan check requires every cell of the unit inside the region.
+
+Pins
+----
+
+The pins keep the eight-lane block's edges, its order along each edge and
+its spacing. Each pin stands at the eight-lane block's offset from a
+reference line of its edge, taken down to the track grid of its layer:
+
+=========  ===================================  =======================
+Edge       Reference line                       Pins, from the line
+=========  ===================================  =======================
+west       bottom of the wall's south row       0.42 to 442.26 um
+east       middle line of the core              -149.94 to +149.94 um
+north      east edge of the core                -79.68 to -73.92 um
+south      east edge of the core                -79.68 to -0.96 um
+=========  ===================================  =======================
+
+The offsets are generated from the eight-lane block's floorplan by
+``flow/pin_offsets.py`` into ``flow/settings/nushagak_sld_l4/pins.tcl``.
+Layers and pin sizes are those of the eight-lane block. The floorplan
+check holds every pin to its offset and to its edge's range.
+
+Power grid
+----------
+
+The grid is that of the eight-lane block, with the TopMetal1 straps
+starting 138.5 um from the west core edge. The free slot puts rows beside
+the west edge of lane 0's SRAM, which is then an outer edge as well. At
+128 um a strap covered that edge, and the rail vias and the SRAM's stripe
+vias under it left 8 TopVia1 markers after detailed routing. At 138.5 um
+every strap stands about 5 um clear of the west edge of column 1, the west
+edge of column 2 and the east edge of column 3.
+
+Clock tree
+----------
+
+The tree is built as on the eight-lane block. With three columns, the west
+half of each channel spine feeds the taps of columns 1 and 2 and the east
+half the tap of column 3. The configuration gate hangs beside the north
+tap of the east strip.
