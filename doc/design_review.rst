@@ -332,7 +332,8 @@ The plan of the four-lane derivative, ``nushagak_sld_l4``, was read in the
 same way against the requirements, the released specification, interface,
 floorplan, RTL and testbench, and the level's locked limits, which gave D1
 to D6. Working the level's cases through the RTL, the testbench and the
-flow gave D7 to D10. Where no run covers a row yet, the last column names
+flow gave D7 to D10, and the trial runs of its floorplan gave D11 to D15
+(run record l4_floorplan). Where no run covers a row yet, the last column names
 the run that will.
 
 .. list-table::
@@ -457,3 +458,48 @@ the run that will.
      - Trial floorplan at four lanes, which stops on any macro without a
        slot; the floorplan check in CI; sign-off's crossing check on the
        four-lane level.
+   * - D11
+     - The north slot of column 1 is free, so rows reach the west edge of
+       lane 0's SRAM. With the eight-lane block's strap offset (128 um at
+       this passage), a TopMetal1 strap covered that edge, and the rail
+       vias and the SRAM's stripe vias under it left 8 TopVia1 markers.
+     - serious
+     - The level's straps start 138.5 um from the west core edge, about
+       5 um clear of every SRAM edge that has rows beside it.
+     - Runs B to G of the trial, 0 router markers; sign-off drc.
+   * - D12
+     - The scan swap replaces each flop by a new instance. The new flop
+       joined no placement group, so 199 of the 200 configuration cells
+       were placed outside their region and the region did nothing.
+     - serious
+     - The swap adds the new flop to the old one's group. The floorplan
+       check requires every cell of the unit inside the region.
+     - ``make check-floorplan LEVEL=nushagak_sld_l4``; its fault case
+       moves one configuration cell out and fails.
+   * - D13
+     - A configuration region in the north-east corner sends every
+       configuration output out by its south edge, and global routing
+       overflowed there on 7 edges. Across the whole east strip it crowded
+       the routes round the east end of the wall (1 edge over).
+     - minor
+     - The region takes the east half of the strip beside channel A.
+     - Runs E and G of the trial, no overflow in the global route.
+   * - D14
+     - An input counted as buffered when any of its loads was a buffer.
+       ``ring_capture`` fed a repair buffer and five gates directly, and
+       sign-off's port_buffers check failed at four lanes.
+     - minor
+     - An input gets its own buffer unless a buffer alone takes it. The
+       eight-lane block rebuilds to release 1.1's DEF with this rule.
+     - Sign-off electrical at both levels.
+   * - D15
+     - The pins keep the eight-lane block's offsets from reference lines
+       that lie half a track off the grid at four lanes. Rounded one by
+       one, the pins moved up and ``det_pixel[0]`` stood 0.2 um outside
+       its range; ties could also split the spacing.
+     - minor
+     - The reference line is taken down to the layer's track grid and the
+       offsets are whole tracks, so every pin moves by the same amount. A
+       pin may stand half a track beyond its range.
+     - ``make check-floorplan LEVEL=nushagak_sld_l4``, which holds every
+       pin to its offset; its fault case moves one pin and fails.

@@ -7,8 +7,17 @@ The block is verified at its ports by one self-checking testbench,
 ``nushagak_model_pkg``. Both were written from the specification
 (Nushagak-SLD streak and line detector) and the interface specification
 (Nushagak-SLD interface) without reference to the RTL. The testbench
-instantiates the top once, with its default parameters, and drives it through
-its ports only.
+instantiates the level's top once, without parameter overrides, and drives it
+through its ports only.
+
+The same testbench and model serve both IHP levels. The define
+``NUSHAGAK_LANES`` of the level's design settings gives the model's lane
+count and the device's module name: without it the device is
+``nushagak_sld`` with eight lanes, and with ``NUSHAGAK_LANES=4`` it is
+``nushagak_sld_l4`` with four. The four-state and scan-shift benches take
+the module name in the same way. Runs that pick a lane by number take
+``LANES``/2 and ``LANES`` - 1, which are lanes 4 and 7 at eight lanes and 2
+and 3 at four.
 
 Reference model
 ===============
@@ -100,8 +109,9 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
      - Lines at slopes of exactly +1 and -1, one pair mid-image and one pair
        entering at columns 0 and 1023, streaks at columns 0 and 1023, and a
        dark streak 6 columns from a bright one. Besides the model comparison,
-       each slope-1 line must be reported at its own column by lane 7 or
-       lane 0 on every line once warm, and the streaks must be reported.
+       each slope-1 line must be reported at its own column by lane
+       ``LANES`` - 1 or lane 0 on every line once warm, and the streaks must
+       be reported.
      - C1, C2; one-sided CFAR
    * - ``config``
      - Status read while idle; an update while idle with busy seen on the next
@@ -112,8 +122,14 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        throughout, and an update copied on a line start when lines are 536
        cycles apart. Last, a low threshold and a score floor inside the
        noise scores, so that the floor decides many columns, with the lane
-       slopes reversed so that every lane shifts both ways.
-     - R6, C5
+       slopes reversed so that every lane shifts both ways. At four lanes
+       the fields of lanes 4 to 7 are then set with only lane 0 enabled,
+       and given slopes beyond the clamp while the other lanes come back,
+       with every output compared bit-exact. A full capture checks
+       ``absent_lanes`` (8 - ``LANES``) in bits 50:48 and zeros above. The
+       run ends with the counts cleared, a threshold and score floor of 0,
+       and lines until the hit count passes 16,384.
+     - R6, C5, D6
    * - ``malformed``
      - An early line at beat 300, a short line, a line start on the 33rd
        idle cycle (in phase), line starts after 31 and 3 idle cycles
@@ -123,13 +139,16 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        beat outside a line. Clean lines follow each case. Cycles without a
        beat carry random data. Sticky bits are cleared by updates between the
        cases and read back, and at the end each fault is sent alone and its
-       own bit is checked exactly.
+       own bit is checked exactly. Last, a bright streak with a line timed
+       out at an idle count of 4 and a line restarted at a count of 5,
+       which differ only in bit 2 of the count.
      - R7, R8, C3, C4
    * - ``priming``
      - A short first line and a line with a gap, neither of which may prime;
-       a well-formed line that primes; lane 4 enabled and lane 7 disabled in
-       mid-traffic; lane 7 enabled again with a short first line.
-     - R9
+       a well-formed line that primes; lane ``LANES``/2 enabled and lane
+       ``LANES`` - 1 disabled in mid-traffic; lane ``LANES`` - 1 enabled
+       again with a short first line.
+     - R9, D5
    * - ``fullscale``
      - A step from 0 to 255 grey over half the tap and over a band of 4
        columns, held for about 50 lines with k_exp and k_noise at 7 and
@@ -172,7 +191,9 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        so their scores are normalized at Ne = 1 (e = 0) and must be exactly
        0. The run fails unless the model has formed at least 81,920 live
        lane scores at e = 0 (ten lines of every lane), at least 100 of them
-       above 0 and below 65535.
+       above 0 and below 65535. Last, faint streaks on columns 301 and 853
+       hold the noise estimate between 1 and 15 (exponents 0 to 3) for two
+       lines.
      - Normalization at the smallest noise estimate
    * - ``random``
      - Random configurations (slopes beyond the clamp, reserved bits set),
@@ -261,6 +282,11 @@ draws a new set: 30 mutants over all modules and 20 more in control logic.
      - 29 of 30 caught (96.7%)
      - 17 of 20 caught (85%)
      - 4
+   * - Whole sign-off, commit 2fbe36b (RTL of release 1.1 with the lane
+       count in the status word and the drift maximum's live pairs)
+     - 28 of 30 caught (93.3%)
+     - 17 of 20 caught (85%)
+     - 5
 
 The run of release 1.1 also passed design, bench and coverage (lines 100%,
 branches 99.0%). Three of its mutants were proved equivalent and replaced.
@@ -305,7 +331,81 @@ written into them.
      - The enable keeps its value for one edge after a core reset, which
        can add one read of word 0. The first line after a core reset is a
        priming line, which uses no read data.
+   * - lost reset of the drift maximum's ``s21_maximum`` (draw of commit
+       2fbe36b only)
+     - no
+     - With the clock running through a core reset the register loads the
+       reset first round, 0, at the first edge. It can keep a stale value
+       only with ``clk_core`` stopped through the reset. Outside scan mode
+       the slot tags that the reset clears keep that value from any report.
+       In scan mode the bench judges only the forwarded pixels, and a check
+       that detections stay 0 after such a reset did not catch the mutant,
+       because the maximum held in the bench's scan segment is 0.
 
 Release 1.0's survivors in the collision logic and the warm-up decrement
-are not in the new draw. The four survivors are limits of what the ports
+are not in the new draw. The survivors are limits of what the ports
 can show, not of the checks, and no design change is made to remove them.
+
+Four-lane level
+---------------
+
+At four lanes the RTL draws its own set, since the mutant check reads the
+four-lane design. The first draw on the unchanged testbench caught 23 of
+30 mutants over all modules, under the bar of 26. Three cases were added
+for the survivors that a port can show, at the end of their runs so that
+the earlier stimulus is unchanged: in ``config`` a hit count carried past
+16,384 (``hit_count`` bit 14 stuck at 0), in ``malformed`` a timed-out and
+a restarted line whose idle counts differ only in bit 2 (the read-ahead
+enable), and in ``low_noise`` faint streaks that hold the noise estimate
+at exponents 0 to 3 (the exponent of column 1). They also run at eight
+lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - Whole sign-off of the four-lane level, commit 2fbe36b
+     - 26 of 30 caught (86.7%)
+     - 18 of 20 caught (90%)
+     - 6
+
+Coverage in the same run: lines 100%, branches 98.1%. The four branches
+not taken include the upper pairs of the drift maximum, which an absent
+lane can never win.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor at four lanes
+     - Why no run can catch it
+   * - lost reset of ``s7_near_end`` in lane 1
+     - As for ``s4_near_end`` at eight lanes: the flag selects the
+       reference cells of its own slot only, and the reset clears that
+       slot's live tag, so the slot cannot hit.
+   * - lane 2 clock gate's test enable stuck at 0
+     - The test enable matters in scan mode and during a core reset. In a
+       reset the configuration returns to defaults that enable every
+       present lane, so the gate opens anyway, and the lane's registers
+       reset asynchronously. In scan mode the bench judges only the
+       forwarded pixels.
+   * - ``scan_mode`` stuck at 0 in ``gates_open``
+     - It shows only in scan mode, where the memories are held off and
+       only forwarded pixels are judged. At gate level a chain through a
+       closed gate would not shift, which the scan-shift check would show.
+   * - the line control's ``line_begin`` stuck at 1 in the priming tag
+     - On every active beat the priming tag equals the inverse of
+       ``primed`` either way. Only idle slots see another tag, and they
+       write nothing and carry no score.
+   * - ``status_acknowledge`` inverted in the ring's status take
+     - The status copy is taken one ring cycle later and again while the
+       request stands. The holding register does not change from request
+       to acknowledge, so the copy is the same, and a copy up to 12 ring
+       periods old is within the interface's rule.
+   * - bit 1 of the ring's request settle count inverted
+     - Arming can come two edges earlier after a ring reset. It would show
+       only in a capture of the status taken before a core reset, which
+       the same age window accepts.

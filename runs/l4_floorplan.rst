@@ -22,8 +22,9 @@ under one strap, as they had at the east edge of column 4 on the eight-lane
 block (run record route_offset). From run B the offset is 138.5 um, about
 5 um clear of every outer SRAM edge.
 
-The configuration region held 1 of its 200 cells in runs A and B. The scan
-swap replaces each flop by a new instance, which joined no placement group.
+The configuration region held 1 of its 200 cells in run B, and run A, which
+was not checked for it, had the same cause. The scan swap replaces each flop
+by a new instance, which joined no placement group.
 From run C the swap adds the new flop to the group of the old one.
 
 In run C the region stood in the north-east corner. Every configuration
@@ -58,14 +59,16 @@ region cells inside                    --       1/200    200      200      200  
 global route fill, first               106%     90%      99%      100%     100%     --       101%
 global route fill, after repair        99%      103%     98%      103%     100%     --       103%
 overflow after repair (edges)          0        --       8        1        0        --       0
-final repair overflow                 none     --       yes      1 edge   1 edge   --       none
+final repair overflow (edges)          0        --       yes      1        1        --       0
 detailed route markers                 8        0        0        0        0        0        0
 setup WNS, flow (ns)                   +0.25    +0.17    +0.15    +0.12    +0.18    +0.17    +0.10
 hold WNS, flow (ns)                    +0.01    +0.02    +0.07    +0.05    +0.02    +0.02    +0.05
 =====================================  =======  =======  =======  =======  =======  =======  =======
 
 Run F's global-route figures were not kept, and the overflow check was not
-run on run B, since the floorplan check failed first on both. Run G is the first full pass (run record l4_first_pass).
+run on run B, since the floorplan check failed first on both. Run C's
+count after the final repair was not kept. Run G is the first full pass
+(run record l4_first_pass).
 
 Density by region after placement (``flow/density.tcl``, run G):
 

@@ -14,3 +14,18 @@ nushagak_sld,setup_slack_ns,0.225935
 nushagak_sld,synth_cells,60097
 nushagak_sld,timed_endpoints,73712
 nushagak_sld,wire_length_um,4.27878e+06
+nushagak_sld_l4,bench_latency_cycles,23
+nushagak_sld_l4,bench_line_cycles,544
+nushagak_sld_l4,cell_area_um2,730147
+nushagak_sld_l4,core_area_um2,3.58027e+06
+nushagak_sld_l4,die_area_um2,3.81954e+06
+nushagak_sld_l4,excepted_endpoints,770
+nushagak_sld_l4,exceptions,11
+nushagak_sld_l4,hold_slack_ns,0.057234
+nushagak_sld_l4,max_delays_ns,7.692
+nushagak_sld_l4,period_ns,7.692
+nushagak_sld_l4,power_mw,146.039
+nushagak_sld_l4,setup_slack_ns,0.198106
+nushagak_sld_l4,synth_cells,32828
+nushagak_sld_l4,timed_endpoints,42780
+nushagak_sld_l4,wire_length_um,2.63476e+06

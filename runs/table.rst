@@ -220,3 +220,48 @@ Runs
      - 0
      - 1.30 mm2 cells, 67.4%
      - fde02f1
+   * - l4 trial A, nushagak_sld_l4
+     - route; 8 router markers (TopVia1 under a strap)
+     - +0.25 (flow)
+     - 0
+     - +0.01 (flow)
+     - 0
+     - 8
+     - 61.9% starting (first outline)
+     - 1219c9f
+   * - l4 trial C, nushagak_sld_l4
+     - route; region in the north-east corner
+     - +0.15 (flow)
+     - 0
+     - +0.07 (flow)
+     - 8 edges, 9 tracks
+     - 0
+     - 61.9% starting
+     - working tree after ddf69e3
+   * - l4 trial E, nushagak_sld_l4
+     - GDS; final repair 1 edge over by 1 track
+     - +0.18 (flow)
+     - 0
+     - +0.02 (flow)
+     - 0 (route), 1 edge (final)
+     - 0
+     - 67.6% routed
+     - ddf69e3
+   * - l4_first_pass (trial G), nushagak_sld_l4
+     - whole sign-off, SIGNOFF PASS, 146.04 mW
+     - +0.198 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0
+     - 0.73 mm2 cells, 67.4%
+     - 2fbe36b
+   * - l4_first_pass, eight-lane block on the same commit
+     - whole sign-off, SIGNOFF PASS, 237.16 mW, same DEF and GDS as 1.1
+     - +0.226 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 1.30 mm2 cells, 67.4%
+     - 2fbe36b
