@@ -131,10 +131,13 @@ $(RUN_DIR)/routed.png: $(RUN_DIR)/final.def flow/picture.tcl
 
 routed-picture: $(RUN_DIR)/routed.png
 
-# the README's picture of the routed block, committed as doc/images/layout.png
+# the picture of the routed level, committed as doc/images/layout.png for
+# the eight-lane block and doc/images/layout_LEVEL.png for another level
+README_PICTURE := $(if $(filter nushagak_sld,$(LEVEL)),layout,layout_$(LEVEL))
+
 readme-picture: $(RUN_DIR)/final.def flow/picture.tcl
 	@mkdir -p doc/images
-	FLOW_RUN=$(RUN_DIR) PICTURE_STAGE=final PICTURE_NAME=layout PICTURE_WIDTH=800 PICTURE_FOLDER=doc/images \
+	FLOW_RUN=$(RUN_DIR) PICTURE_STAGE=final PICTURE_NAME=$(README_PICTURE) PICTURE_WIDTH=800 PICTURE_FOLDER=doc/images \
 	  $(call picture,flow/picture.tcl,$(RUN_DIR)/readme_picture.log)
 
 # floorplan and scan targets, and the same check on a copy with one macro moved

@@ -346,6 +346,12 @@ with ``LEVEL=nushagak_sld_l4`` in ``build/flow/nushagak_sld_l4``. Every
 instance path starts with ``u_core``, the instance of ``nushagak_sld``
 inside the thin top.
 
+.. image:: images/layout_nushagak_sld_l4.png
+   :width: 480
+
+The picture shows the routed first pass (run record l4_first_pass), made
+by ``make readme-picture LEVEL=nushagak_sld_l4``.
+
 Core and outline
 ----------------
 
