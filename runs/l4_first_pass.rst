@@ -173,7 +173,10 @@ Setup +0.226 ns, hold +0.060 ns and 237.16 mW are release 1.1's figures.
 The mutant draw follows the text of the RTL, so the changed drift maximum
 and ring interface draw a new set: 28 of 30 and 17 of 20 caught, with the
 lost reset of ``s21_maximum`` a new survivor (Nushagak-SLD verification,
-Coverage and mutants). ``make sky130-reference`` was not rerun, since the
-sky130 synthesis of this commit is byte-identical to release 1.1's; the
-sign-off command's sky130 gate simulation of a final netlist was tried
-again and stays open on its pending row for the same reason as before.
+Coverage and mutants). The sky130 synthesis of this commit is
+byte-identical to release 1.1's, and ``make sky130-reference`` passes with
+the changed testbench: 53,432 instances, all mapped, and all 12 runs pass
+at latency 23. The sign-off command's sky130 gate simulation of a final
+netlist was tried again (``make sky130-signoff``) and stays open on its
+pending row for the same reason as before: the reference has no routed
+database.
