@@ -29,3 +29,16 @@ since the flow rebuilds the same layout from the same commit.
 The lock check is not applicable in a clone outside the project's folder,
 where the originals of the locked limits are not present; the whole sign-off runs compare
 it.
+
+Two levels
+----------
+
+With the four-lane derivative, CI runs ``make test`` for both levels, one
+after the other, and then each level's flow and checks side by side (the
+eight-lane block at eight threads, the derivative at six). On a clean
+clone of commit 337a584 in /var/cache/ci_clone, with an empty ``HOME`` and
+the same four variables, it passed in 745 s (12 min 25 s). The function
+checks took 167 s of mutants at eight lanes and 112 s at four. Both
+levels' flows, sign-off layout checks, equivalence chains, four-state and
+scan-shift runs passed, and the derivative's final DEF and GDS were the
+same as those of the working build (31ec4604... and c4b376ef...).

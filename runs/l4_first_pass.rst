@@ -6,7 +6,8 @@ GDS on its derived outline (run G of run record l4_floorplan) and signed
 off whole, in both modes, on commit 2fbe36b:
 ``signoff run signoff/nushagak_sld_l4.toml --record --out
 build/signoff/nushagak_sld_l4_full``. The run wrote the level's figures to
-runs/signoff.csv.
+runs/signoff.csv. The final DEF (sha256 31ec4604...) and GDS
+(c4b376ef...) are rebuilt the same on a clean clone (run record ci_time).
 
 .. code-block:: none
 
