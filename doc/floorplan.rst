@@ -464,3 +464,20 @@ The tree is built as on the eight-lane block. With three columns, the west
 half of each channel spine feeds the taps of columns 1 and 2 and the east
 half the tap of column 3. The configuration gate hangs beside the north
 tap of the east strip.
+
+Figures of the first pass (run record l4_first_pass). Latencies and leads
+are those of the tree on estimated wires at the slow corner, and the last
+four are from sign-off.
+
+=========================================  ===========================
+Figure                                     Value
+=========================================  ===========================
+clock buffers built by the tree builder    1,509
+buffers balancing taps and gates           39
+tap and gate mean latency, slow            2.12 to 2.22 ns
+SRAM clock lead, slow                      0.61 to 0.81 ns
+mean register latency at sign-off, slow    2.01 ns
+clock skew, all registers, both modes      0.222 ns
+port skew, functional and shift            0.100 and 0.111 ns
+clock pin slew at sign-off, typical        55 ps
+=========================================  ===========================

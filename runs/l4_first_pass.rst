@@ -65,7 +65,7 @@ setup slack, shift, slow               +5.464 ns                  +5.83 ns
 hold slack, shift, fast                +0.057 ns                  +0.070 ns
 port skew, functional, slow            0.100 ns (limit 0.5)       0.091 ns
 port skew, shift, slow                 0.111 ns (limit 1.2)       0.53 ns
-clock skew, all registers              0.222 ns                   0.636 ns
+clock skew, all registers, both modes  0.222 ns                   0.636 ns
 clock slew at register pins, typical   54.6 ps (limit 150)        --
 static IR drop, VDD and VSS            0.52% and 0.43%            0.44% on VDD
 power, workload, typical               146.04 mW                  237.16 mW
