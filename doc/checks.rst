@@ -7,7 +7,9 @@ the project cover what it leaves out: a four-state simulation from an unknown
 start, a shift through every scan chain of the placed netlist, the sky130
 reference of requirement 9, and a chain of equivalence proofs from the RTL
 to the routed IHP netlist. Each is a make target that works in
-``build/checks/``.
+``build/checks/``. With ``LEVEL=nushagak_sld_l4`` the same targets check
+the four-lane derivative in ``build/checks/nushagak_sld_l4``, with its own
+top, files and define. The sky130 reference exists at eight lanes only.
 
 A check fails when a tool exits with an error, when a log lacks the line
 that states its verdict, or when an input is missing, so a check that cannot
@@ -65,10 +67,14 @@ generators of the faulty copies are kept in ``tests/cases/``.
        (``tools/overflow_log.py``)
    * - ``check-floorplan``
      - the floorplan and placed DEF against the settings
-     - the outline is not the fixed 2,983.20 x 1,867.32 um or exceeds
-       5,571,000 um2, the starting utilization is more than one point from
-       62%, or a macro, halo, pin or scan target is off
-     - one SRAM moved out of its slot (``move_macro.py``)
+     - the outline is not the level's fixed outline or exceeds the level's
+       die area limit, the starting utilization is more than one point
+       from 62%, or a macro, halo, pin or scan target is off; at four lanes
+       also a pin away from its offset or a configuration cell outside its
+       region
+     - one SRAM moved out of its slot (``move_macro.py``); at four lanes
+       also one pin moved 5 um and one configuration cell moved 300 um
+       west (``move_pin_and_cell.py``)
    * - ``model-check``
      - each corner's timing model against the routed block on sign-off's
        extraction, one corner and one side a session
@@ -319,6 +325,13 @@ the first routed layout and are not repeated at every change.
      - LEF, three Liberty models, netlists and SPEF read back with every
        port; slow arcs exceed fast ones.
      - ``build/flow/main/views/``
+
+At four lanes (run record l4_first_pass, commit 2fbe36b) every check
+above but the sky130 and view checks passed on the first full pass:
+four-state on the RTL and the netlist, scan shift through 8 chains of 746
+or 747 flops, the equivalence chain with the 11 SRAMs at their pins,
+TopMetal2 spacing, route overflow and the floorplan check. Each of their
+fault targets failed as planned at that level.
 
 The first proof against the synthesized netlist found a difference at the
 write data of an SRAM, because the netlist was older than a change to the

@@ -10,6 +10,11 @@ and line detector) and the interface specification (Nushagak-SLD
 interface). The layout is derived in the floorplan description
 (Nushagak-SLD floorplan).
 
+These notes cover the eight-lane block ``nushagak_sld``. The four-lane
+derivative ``nushagak_sld_l4`` has the same ports and pin order on an
+outline of its own (Nushagak-SLD floorplan, Four-lane level), and its
+hand-off views are not built yet.
+
 The figures in this document are those of run main at commit 97b0321,
 whose whole sign-off run in ``build/signoff/full`` passed. The model check
 and the figure script confirmed that the layout they read is the one that
