@@ -341,7 +341,7 @@ Four-lane level
 
 The four-lane derivative ``nushagak_sld_l4`` is laid out by the same
 scripts with its own settings in ``flow/settings/nushagak_sld_l4``, which
-take the place of the shared files of the same name. ``make`` builds it
+take the place of the common files of the same name. ``make`` builds it
 with ``LEVEL=nushagak_sld_l4`` in ``build/flow/nushagak_sld_l4``. Every
 instance path starts with ``u_core``, the instance of ``nushagak_sld``
 inside the thin top.
