@@ -181,3 +181,16 @@ at latency 23. The sign-off command's sky130 gate simulation of a final
 netlist was tried again (``make sky130-signoff``) and stays open on its
 pending row for the same reason as before: the reference has no routed
 database.
+
+Clean-clone make signoff
+------------------------
+
+``make signoff`` on a clean clone of commit ebefe74 in
+/var/cache/signoff_clone, with an empty ``HOME``, rebuilt both levels from
+synthesis and ran each level's own checks and whole sign-off run. It
+exited 0 after 2,134 s. Both levels ended in SIGNOFF PASS (29 passed each,
+the lock not applicable outside the project's folder, the record within
+its bounds), and the sky130 run stayed PARTIAL with gatesim open on its
+pending row. The final DEF and GDS of both levels were those of the
+working build: 901fdc1b... and cc1b0621... at eight lanes, 31ec4604...
+and c4b376ef... at four.

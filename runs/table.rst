@@ -265,3 +265,12 @@ Runs
      - 0
      - 1.30 mm2 cells, 67.4%
      - 2fbe36b
+   * - l4_first_pass, make signoff on a clean clone
+     - whole sign-off of both levels, SIGNOFF PASS each; same DEFs and GDSs
+     - +0.226 and +0.198 (sign-off)
+     - 0
+     - +0.060 and +0.057 (sign-off)
+     - 0
+     - 0
+     - as above
+     - ebefe74
