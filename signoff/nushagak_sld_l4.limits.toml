@@ -70,5 +70,5 @@ max = 24
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 3820000
 

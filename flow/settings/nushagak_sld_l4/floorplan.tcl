@@ -4,7 +4,8 @@ set die_height 1546.02
 set core_margin 30.24
 set outline_aspect 1.6
 set utilization 0.62
-set die_area_limit 7000000
+# the floorplan check holds the outline to the level's die-area goal
+set die_area_limit 3820000
 
 # Slot map, rows north to south. Three columns hold the eleven SRAMs, two
 # lanes face each channel, and history 0 stands in the south row beside
