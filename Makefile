@@ -180,13 +180,36 @@ check-grid-fault: $(RUN_DIR)/final.def
 	fi
 	@grep 'FAIL' $(RUN_DIR)/check_grid_fault.log
 
+# The eight-lane block's netlist, final DEF and GDS against their released
+# hashes. A deliberate change of that layout updates the list in the commit
+# of the run record that gives the reason.
+RELEASED := runs/nushagak_sld.sha256
+RELEASE_FAULT := build/checks/release_fault
+
+.PHONY: check-release check-release-fault
+check-release: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
+	@[ "$(LEVEL)/$(RUN)" = nushagak_sld/main ] || { echo "check-release: the list holds LEVEL=nushagak_sld RUN=main"; exit 1; }
+	sha256sum --check --strict $(RELEASED)
+
+# the same on a copy whose netlist has one cell renamed
+check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
+	@[ "$(LEVEL)/$(RUN)" = nushagak_sld/main ] || { echo "check-release: the list holds LEVEL=nushagak_sld RUN=main"; exit 1; }
+	rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)/$(SYNTH_IHP) $(RELEASE_FAULT)/$(RUN_DIR)
+	ln -s $(realpath $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds) $(RELEASE_FAULT)/$(RUN_DIR)/
+	sed '0,/ sg13g2_buf_2 / s// sg13g2_buf_4 /' $(NETLIST) > $(RELEASE_FAULT)/$(NETLIST)
+	@if (cd $(RELEASE_FAULT) && sha256sum --check --strict $(CURDIR)/$(RELEASED)) > $(RELEASE_FAULT)/check.log 2>&1; then \
+	  echo "check-release passed a changed netlist"; exit 1; \
+	fi
+	grep '^$(NETLIST): FAILED$$' $(RELEASE_FAULT)/check.log
+	grep '^$(RUN_DIR)/final.def: OK$$' $(RELEASE_FAULT)/check.log
+
 # The whole sign-off of every level on its final layout, about half an hour
 # each. At a level the project's own checks come first, then the whole
 # sign-off run; the eight-lane block also builds its hand-off views and
 # judges the sky130 reference. Both levels run even when the first fails.
 ifeq ($(LEVEL),nushagak_sld)
 SIGNOFF_FULL := build/signoff/full
-LEVEL_RELEASE := check-views handoff sky130-signoff
+LEVEL_RELEASE := check-release check-views handoff sky130-signoff
 else
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 LEVEL_RELEASE :=
