@@ -189,36 +189,39 @@ In run placement_62 the eight chains hold 1,321 or 1,322 flops each,
 Placement
 ---------
 
-``make place`` (run record placement_62) places the block at 62%.
+``make place`` places the block at 62%. The figures below are those of
+the release 1.1 layout, read from the placement of flow run main (run
+record release_1_1, Figures of the floorplan document).
 
 =========================================  ===========================
 Figure                                     Value
 =========================================  ===========================
-core                                       2,921.76 x 1,806.84 um
-outline                                    2,982.24 x 1,867.32 um (5.57 mm2)
+core                                       2,922.72 x 1,806.84 um
+outline                                    2,983.20 x 1,867.32 um (5.57 mm2)
 channels                                   464 um
-utilization after placement                66.9%
+utilization after placement                66.4%
 worst setup slack, slow corner, ideal      +0.21 ns
 total negative slack                       0 ns
 =========================================  ===========================
 
 Timing is estimated from the placement at slow_1p08V_125C with scan flops,
 clock gates, 5% derates and the clock uncertainty in, and with ideal
-clocks. The SRAM read binds: DOUT arrives 6.92 ns after the clock (6.6 ns
+clocks. The SRAM read binds: DOUT arrives 6.91 ns after the clock (6.6 ns
 derated) and the scan flop that takes it needs 0.34 ns of setup. The SRAM
 clocks are to arrive 0.5 to 0.8 ns early once the clock tree is built,
 which is not counted here.
 
-Cell density by region (``flow/density.tcl``, cell area over row area):
+Cell density by region (``flow/density.tcl``, cell area over row area),
+measured on the same placement (run record release_1_1):
 
 =====================  ========
 Region                 Density
 =====================  ========
-north lanes            0.392
-middle wall channels   0.485
-south lanes            0.399
-west passage           0.004
-east strip             0.020
+north lanes            0.413
+middle wall channels   0.473
+south lanes            0.400
+west passage           0.005
+east strip             0.005
 =====================  ========
 
 The placer leaves the west passage and the east strip almost empty. The
@@ -261,7 +264,10 @@ The SRAM clock pins are taken off the net before the tree is built and are
 then clocked early relative to the registers around them (the registers
 that drive their inputs and those that take their read data). The lead *L*
 is sized from three figures of the placement at the slow corner with ideal
-clocks:
+clocks. The read and the input hold are those of the release 1.1 placement
+(run record release_1_1). Its timing report does not list the input setup
+paths, so that row keeps the figure of the placement on which the lead was
+first sized, before release 1.0.
 
 =========================================  ==========  ===============
 Path                                       Slack, L=0  Slack with lead
@@ -284,27 +290,36 @@ within 0.1 ns of the target.
 Figures
 ~~~~~~~
 
-Figures of run main. Latencies and leads are those of the tree on
-estimated wires, slacks those of the flow on extracted wires, and the last
-three are from sign-off (run record signoff_full).
+Figures of the release 1.1 layout (run record release_1_1). Latencies and
+leads are those of the tree on estimated wires in flow run main, slacks
+those of the flow on extracted wires, and the last five are from the
+release sign-off run.
 
 =========================================  ===========================
 Figure                                     Value
 =========================================  ===========================
-clock buffers built by the tree builder    2,477
-buffers balancing taps and gates           62
-tap and gate mean latency, slow            2.53 to 2.63 ns
-register latency, slow                     2.54 to 2.71 ns
-SRAM clock lead, slow                      0.65 to 0.83 ns
-worst setup slack, slow, extracted         +0.63 ns
-worst hold slack, both corners, extracted  +0.07 ns
-mean latency at sign-off, slow             2.44 ns
-port skew at sign-off                      0.49 ns
-clock pin slew at sign-off, typical        49 ps
+clock buffers built by the tree builder    2,391
+buffers balancing taps and gates           45
+tap and gate mean latency, slow            2.41 to 2.50 ns
+register latency, slow                     not reported by this run
+SRAM clock lead, slow                      0.585 to 0.813 ns
+worst setup slack, slow, extracted         +0.15 ns
+worst hold slack, both corners, extracted  +0.06 ns
+mean latency at sign-off, slow             2.24 ns
+port skew at sign-off, functional          0.091 ns
+port skew at sign-off, shift               0.534 ns
+clock skew at sign-off, all registers      0.636 ns
+clock pin slew at sign-off, typical        50 ps
 =========================================  ===========================
 
-The port skew lies just under the bound of 0.5 ns that sign-off allows
-where SRAMs sit on port paths, and is the closest margin of the tree.
+The functional port skew is well within the bound of 0.5 ns that sign-off
+allows where SRAMs sit on port paths. In the shift mode every scan flop
+counts as a port register, and the skew of 0.534 ns (bound 1.2 ns) comes
+from the configuration registers that were placed in channel B, which the
+configuration gate's tree reaches across the SRAM wall. The three
+SRAMs at the east end of the rows (lanes 3 and 7, history 0) take their
+clock from the east strip taps and lead by 0.585 to 0.613 ns, within
+0.1 ns of the target.
 
 Routing
 -------
@@ -322,19 +337,23 @@ timing once more on extracted wires and writes the final database, DEF and
 netlist. ``flow/gds.py`` streams the final DEF with the cells' and the
 SRAMs' own layouts into ``nushagak_sld.gds``.
 
+Figures of the release 1.1 layout, from flow run main and the release
+sign-off run (run record release_1_1):
+
 ==========================================  ==========================
-Figure (run main)                           Value
+Figure                                      Value
 ==========================================  ==========================
-global route overflow, first and repaired   1 gcell edge, by 1 track
+global route overflow, first and repaired   none
 detailed route markers                      0
 antenna violations                          0
-utilization after routing                   67.2%
-setup WNS, slow, extracted (flow)           +0.63 ns
-hold WNS, both corners, extracted (flow)    +0.07 ns
+utilization after routing (sign-off)        67.4%
+setup WNS, slow, extracted (flow)           +0.15 ns
+hold WNS, both corners, extracted (flow)    +0.06 ns
 ==========================================  ==========================
 
-The one edge over its reduced capacity has free tracks, and the detailed
-route closes it.
+No gcell edge is over capacity at the end of any global route. The
+tightest area is at 95% of what detailed routing can fill after the first
+route and at 103% after repair (run record power_recovery).
 
 Four-lane level
 ===============

@@ -1,9 +1,9 @@
 CI time on a clean clone
 ========================
 
-CI (``.ci/run``) ran on a clean clone of commit c96b513 in
-/var/cache/ci_clone, with an empty ``HOME`` and only ``PATH``,
-``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment. It
+CI (``.ci/run``) ran on a clean clone of commit c96b513 outside the
+checkout, with an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME`` and ``PYTHON_EXE`` in the environment. It
 passed in 752 s (12 min 32 s), against 26 min 50 s for commit f888908.
 The machine was not idle: the kit's full DRC deck (one core) and the
 hand-off views (four threads) ran beside it.
@@ -36,7 +36,7 @@ Two levels
 With the four-lane derivative, CI runs ``make test`` for both levels, one
 after the other, and then each level's flow and checks side by side (the
 eight-lane block at eight threads, the derivative at six). On a clean
-clone of commit 337a584 in /var/cache/ci_clone, with an empty ``HOME`` and
+clone of commit 337a584 outside the checkout, with an empty ``HOME`` and
 the same four variables, it passed in 745 s (12 min 25 s). The function
 checks took 167 s of mutants at eight lanes and 112 s at four. Both
 levels' flows, sign-off layout checks, equivalence chains, four-state and

@@ -185,9 +185,9 @@ database.
 Clean-clone make signoff
 ------------------------
 
-``make signoff`` on a clean clone of commit ebefe74 in
-/var/cache/signoff_clone, with an empty ``HOME``, rebuilt both levels from
-synthesis and ran each level's own checks and whole sign-off run. It
+``make signoff`` on a clean clone of commit ebefe74 outside the
+checkout, with an empty ``HOME``, rebuilt both levels from synthesis and
+ran each level's own checks and whole sign-off run. It
 exited 0 after 2,134 s. Both levels ended in SIGNOFF PASS (29 passed each,
 the lock not applicable outside the project's folder, the record within
 its bounds), and the sky130 run stayed PARTIAL with gatesim open on its

@@ -71,7 +71,7 @@ timed endpoints                            74,940
 Own checks on the same commit
 -----------------------------
 
-``make signoff`` from a clean clone of bb5fa75 in /var/cache/signoff_clone,
+``make signoff`` from a clean clone of bb5fa75 outside the checkout,
 with an empty ``HOME``, rebuilt the flow from synthesis to GDS, ran the
 project's own checks and the hand-off, and ended with the whole sign-off
 run. It exited 0 after 1,887 s (31 min 27 s), with the release run

@@ -148,3 +148,80 @@ hand-off and model check) and the whole sign-off run, and exited 0 after
 
 The lock check has nothing to compare outside the project's own tree, so
 it is not applicable there; the release run above passed it.
+
+Figures of the floorplan document
+---------------------------------
+
+The placement, clock tree and routing tables of the floorplan document give
+the release 1.1 layout. Figures that the sections above do not carry were
+read from flow run main in build/flow/main, whose final DEF is release
+1.1's (sha256 901fdc1b...), and from the release sign-off run.
+
+Placement, from ``floorplan.txt``, ``place.log`` and ``place_timing.txt``.
+The utilization is the placer's, which counts the SRAMs and the other fixed
+cells, and the hold row is the first line of the hold repair at placement:
+
+.. code-block:: none
+
+   channel_um 463.88
+   [INFO DPL-0009] Utilization: 66.4%
+   worst slack max 0.21
+   tns max 0.00
+        1    0.01    0.08    6.91    6.91 ^ g_lane[0].u_lane.u_accumulator_ram.u_macro/B_DOUT[15] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+                            -0.34    7.13   library setup time
+           0 |       0 |       0 |            0 |    +0.0% |  -0.645 | -117.167 | g_lane\[4\].u_lane.u_accumulator_ram.u_macro/A_DIN[18]
+
+The density report in the run folder is older than this placement, so
+``flow/density.tcl`` was run again in the layout tool, with one thread, on
+build/flow/main/placed.odb, writing into a folder of its own under build/:
+
+.. code-block:: none
+
+   region                      row_um2     cell_um2  density
+   north_lanes                  662301       273312    0.413
+   middle_wall_channels        1425678       674284    0.473
+   south_lanes                  664568       265603    0.400
+   west_passage                  53103          279    0.005
+   east_strip                   144547          773    0.005
+
+Clock tree, from ``cts.log`` and ``sram_clocks.txt``. The tree builder
+reports the buffers that it created once for each of its 20 trees, 2,391
+in all. The tap and gate means run from 2.410 to 2.504 ns, and the SRAM
+leads from 0.585 to 0.813 ns:
+
+.. code-block:: none
+
+   [INFO CTS-0018]     Created 190 clock buffers.
+   cts: tap clock_tap_a_1 mean latency 2.410 ns after 2 steps
+   cts: gate g_lane\[0\].u_lane.u_clock_gate.u_cell mean latency 2.504 ns after 2 steps
+   cts: 45 buffers balance the taps and gates
+   g_lane[7].u_lane.u_accumulator_ram.u_macro            2.471    1.886    0.585 clock_tap_east_south_pad_out16243
+   u_integrator.u_background_ram.u_macro                 2.524    1.711    0.813 clock_sram_u_integrator_u_background_ram_u_macro_pad_out16272
+
+Routing, from ``route.log``, ``final.log``, ``final_timing.txt`` and
+``make check-route``. The two congestion totals close the first and the
+repaired global route, and the timing lines are the worst setup at the
+slow corner and the worst hold at the slow and the fast corner:
+
+.. code-block:: none
+
+   Total          3072566        597594           19.45%             0 /  0 /  0
+   Total          3072566        598678           19.48%             0 /  0 /  0
+   ROUTE OVERFLOW PASS
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   u_integrator.s4_boxcar[19]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    9.29    9.14    0.15 (MET)
+   g_lane[0].u_lane.u_accumulator_ram.u_macro/A_DIN[12] (RM_IHPSG13_2P_512x32_c2_bm_bist)    2.48    2.54    0.07 (MET)
+   g_lane[0].u_lane.u_accumulator_ram.u_macro/A_DIN[12] (RM_IHPSG13_2P_512x32_c2_bm_bist)    1.01    1.07    0.06 (MET)
+
+Clock pin slew, from the clocks check of the release sign-off run (the
+shift mode gives the same figure):
+
+.. code-block:: none
+
+   slew/func/typ_1p20V_25C: 50.054 ps (at most 150), g_lane[7].u_lane.u_cfar.live[13]$_DFF_PP0_/CLK; 0 of 10730 pins over
+
+The range of register clock latency that the document gave for earlier
+runs is in none of this run's reports, and the placement timing report
+lists no setup path into the SRAM inputs, so neither was given for release
+1.1.
