@@ -351,7 +351,7 @@ test-level:
 # files that exist and remakes none of them
 SIGNOFF_OUT ?= $(SIGNOFF_FULL)
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
-CORRELATION := build/correlation/$(RUN)
+CORRELATION := $(patsubst build/flow%,build/correlation%,$(BUILD))/$(RUN)
 
 # $(call correlation_timing,CHECK,CORNER,SPEF,SIDE): one corner in the sign-off timer
 correlation_timing = CORRELATION=$(CORRELATION) CHECK=$(1) CORNER=$(2) SPEF=$(3) SIDE=$(4) DEF=$(RUN_DIR)/final.def \
@@ -372,9 +372,21 @@ correlation: $(RUN_DIR)/final.odb $(SIGNOFF_OUT)/report.json $(SIGNOFF_SPEF)/slo
 	python3 checks/correlation_table.py $(CORRELATION) --report $(SIGNOFF_OUT)/report.json \
 	  --def $(RUN_DIR)/final.def --output $(CORRELATION)/correlation.rst
 
+# one path in full from a port to a pin, timed as the correlation times
+# sign-off's side (FROM=port TO=pin, PATH_CHECK=setup or hold)
+PATH_CHECK ?= setup
+PATH_CORNER = $(if $(filter hold,$(PATH_CHECK)),fast_1p32V_m40C,slow_1p08V_125C)
+
+.PHONY: named-path
+named-path: $(RUN_DIR)/final.def $(SIGNOFF_SPEF)/$(PATH_CORNER).spef checks/correlation_signoff.tcl
+	@mkdir -p $(CORRELATION)
+	PATH_FROM='$(FROM)' PATH_TO='$(TO)' \
+	  $(call correlation_timing,$(PATH_CHECK),$(PATH_CORNER),$(SIGNOFF_SPEF)/$(PATH_CORNER).spef,path)
+	grep -A200 '^Startpoint' $(CORRELATION)/path_$(PATH_CHECK).txt | grep -m 1 'slack'
+
 # power by group, unit and SRAM from a sign-off run's power report; it reads
 # only files that exist and remakes none of them
-POWER_BREAKDOWN := build/power
+POWER_BREAKDOWN := $(patsubst build/flow%,build/power%,$(BUILD))
 
 .PHONY: power-breakdown
 power-breakdown: checks/power_breakdown.py

@@ -28,6 +28,15 @@ read_sdc constraints/nushagak_sld_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# one named path in full, when asked for
+if {[info exists ::env(PATH_FROM)]} {
+  set_cmd_units -capacitance fF
+  report_checks -path_delay [dict get {setup max hold min} $check] \
+    -from [get_ports $::env(PATH_FROM)] -to [get_pins $::env(PATH_TO)] \
+    -format full_clock_expanded -fields {slew cap input_pins nets fanout} -digits 4 > $out/path_$check.txt
+  exit
+}
+
 # endpoints with their worst path, worst first
 set path_delay [dict get {setup max hold min} $check]
 set worst {}
