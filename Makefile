@@ -206,7 +206,8 @@ check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
 # The whole sign-off of every level on its final layout, about half an hour
 # each. At a level the project's own checks come first, then the whole
 # sign-off run; the eight-lane block also builds its hand-off views and
-# judges the sky130 reference. Both levels run even when the first fails.
+# judges the sky130 reference. Both levels run even when the first fails,
+# and the two levels' GDS are then merged.
 ifeq ($(LEVEL),nushagak_sld)
 SIGNOFF_FULL := build/signoff/full
 LEVEL_RELEASE := check-release check-views handoff sky130-signoff
@@ -221,6 +222,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) check-gds-merge check-gds-merge-fault || status=1; \
 	exit $$status
 
 signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-floorplan check-route checks $(LEVEL_RELEASE)
@@ -331,6 +333,47 @@ handoff: $(RUN_DIR)/$(LEVEL).gds check-views model-check
 
 clean:
 	rm -rf $(BUILD)
+
+# Cells of both levels' GDS held to each other and to the kit's layouts, as a
+# chip that places both levels merges them. It reads the GDS files of run
+# RUN as they stand and remakes neither, since the other level's GDS has no
+# rule at this level.
+GDS_MERGE := build/checks/gds_merge
+GDS_MERGE_LAYOUTS := build/flow/$(RUN)/nushagak_sld.gds build/flow/nushagak_sld_l4/$(RUN)/nushagak_sld_l4.gds
+GDS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_MERGE_KIT := $(addprefix --kit ,$(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(GDS_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds)
+GDS_MERGE_ALTERED := --grow VIA_via4_5_6000_440_1_2_410_410 --grow sg13g2_inv_1 --move RM_IHPSG13_2P_DEC00
+PYTHON_EXE ?= python3
+
+.PHONY: check-gds-merge check-gds-merge-fault
+check-gds-merge: checks/gds_merge.py
+	@mkdir -p $(GDS_MERGE)
+	$(PYTHON_EXE) checks/gds_merge.py $(GDS_MERGE_KIT) $(GDS_MERGE_LAYOUTS) | tee $(GDS_MERGE)/check.log; \
+	  exit $${PIPESTATUS[0]}
+
+# the same with a four-lane copy in which a via cell that the eight-lane GDS
+# also holds and one standard cell are grown and one instance in the SRAM is
+# moved, and with a truncated copy
+check-gds-merge-fault: checks/gds_merge.py tests/cases/alter_gds_cell.py
+	@mkdir -p $(GDS_MERGE)
+	$(PYTHON_EXE) tests/cases/alter_gds_cell.py $(lastword $(GDS_MERGE_LAYOUTS)) \
+	  $(GDS_MERGE)/nushagak_sld_l4_altered.gds $(GDS_MERGE_ALTERED)
+	@if $(PYTHON_EXE) checks/gds_merge.py $(GDS_MERGE_KIT) $(firstword $(GDS_MERGE_LAYOUTS)) \
+	    $(GDS_MERGE)/nushagak_sld_l4_altered.gds > $(GDS_MERGE)/fault.log 2>&1; then \
+	  echo "check-gds-merge passed a four-lane GDS with altered cells"; exit 1; \
+	fi
+	grep 'CLASH VIA_via4_5_6000_440_1_2_410_410: nushagak_sld_l4_altered differs from nushagak_sld in shapes' $(GDS_MERGE)/fault.log
+	grep 'CLASH sg13g2_inv_1: nushagak_sld_l4_altered differs from nushagak_sld in shapes' $(GDS_MERGE)/fault.log
+	grep 'CLASH sg13g2_inv_1: nushagak_sld_l4_altered differs from the kit.s layout' $(GDS_MERGE)/fault.log
+	grep 'CLASH RM_IHPSG13_2P_DEC00: nushagak_sld_l4_altered differs from nushagak_sld in instances' $(GDS_MERGE)/fault.log
+	head -c 1000000 $(lastword $(GDS_MERGE_LAYOUTS)) > $(GDS_MERGE)/nushagak_sld_l4_truncated.gds
+	@if $(PYTHON_EXE) checks/gds_merge.py $(GDS_MERGE_KIT) $(firstword $(GDS_MERGE_LAYOUTS)) \
+	    $(GDS_MERGE)/nushagak_sld_l4_truncated.gds > $(GDS_MERGE)/truncated.log 2>&1; then \
+	  echo "check-gds-merge passed a truncated GDS"; exit 1; \
+	fi
+	grep 'GDS MERGE FAIL cannot read .*nushagak_sld_l4_truncated.gds' $(GDS_MERGE)/truncated.log
+	@grep 'GDS MERGE FAIL' $(GDS_MERGE)/fault.log
 
 include tools/checks.mk
 

@@ -82,6 +82,14 @@ generators of the faulty copies are kept in ``tests/cases/``.
        side only
      - the slow model's ``det_valid`` arcs made 0.1 ns faster
        (``faster_liberty_arc.py``)
+   * - ``check-gds-merge``
+     - the GDS of both levels merged into one layout, and each kit cell
+       against the kit's own layout
+     - a cell name that both levels hold has different content in each, a
+       kit cell differs from the kit's layout, or a GDS file does not read
+     - a via cell and a standard cell grown by 10 nm and one instance in
+       the SRAM moved 10 nm in a four-lane copy
+       (``alter_gds_cell.py``), and a truncated copy
 
 The commands of the simulator, the synthesis tool and the equivalence
 checker stand in ``tools/checks.mk``, which the top-level Makefile includes.
@@ -263,6 +271,70 @@ The chain was run on the same synthesized netlist and layout with
 ``make equivalence`` took 25 s from an empty folder, with both layout
 netlists written out from their DEF, and ``make equivalence-fault`` took
 63 s, of which 54 s is the planted fault against the RTL.
+
+GDS merge
+---------
+
+A chip that places both levels merges their GDS files, and in the merged
+layout each cell name stands for one cell. ``make check-gds-merge`` runs
+``checks/gds_merge.py`` on ``build/flow/main/nushagak_sld.gds`` and
+``build/flow/nushagak_sld_l4/main/nushagak_sld_l4.gds`` (``RUN`` selects
+another run). It reads both files as they stand and remakes neither,
+because make has no rule for the other level's GDS.
+
+Kit cells are the cells of the kit's standard-cell GDS, the macros of its
+standard-cell LEF, and the SRAM ``RM_IHPSG13_2P_512x32_c2_bm_bist`` with the
+cells of its own layout. For each level the script prints the top cell and
+every other cell that is not a kit cell, one line each. It then copies the
+second level into the first level's layout under new names, so that both
+hierarchies stand in one layout, and compares each name that both levels
+hold. Two cells are equal when the merged shapes of each layer give an empty
+XOR, each layer carries the same labels at the same places, and the child
+instances name the same cells with the same transformations and arrays. A
+child is compared by its name, so a difference inside it is reported at the
+child alone. Every kit cell of each level is also compared with the kit's
+own layout of that cell, since the chip's GDS holds those cells as well.
+
+The check fails with a line starting with ``CLASH`` for each difference, and
+fails on a file that does not read, on a file with more than one top cell
+and on different database units. It passes with ``GDS MERGE PASS``.
+``make check-gds-merge-fault`` writes a copy of the four-lane GDS in which
+``VIA_via4_5_6000_440_1_2_410_410``, a cell that the eight-lane GDS also
+holds, and ``sg13g2_inv_1`` have the shapes of their lowest layer grown by
+10 nm, and one instance in the SRAM's ``RM_IHPSG13_2P_DEC00`` is moved
+10 nm east. It passes only if the check names all three against the
+eight-lane GDS and ``sg13g2_inv_1`` against the kit's layout, and if the
+check also fails on a copy of the four-lane GDS cut off after 1 MB.
+
+The check was run on the eight-lane GDS of release 1.1 (sha256
+``cc1b0621...``) and the four-lane GDS of run main (sha256 ``c4b376ef...``,
+from the final DEF ``31ec4604...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Level
+     - Cells
+     - Kit cells
+     - Generated
+     - Top cell
+   * - ``nushagak_sld``
+     - 257
+     - 234
+     - 22
+     - ``nushagak_sld``
+   * - ``nushagak_sld_l4``
+     - 256
+     - 234
+     - 21
+     - ``nushagak_sld_l4``
+
+The generated cells are the vias of the DEF. Both levels hold 251 names in
+common, 19 of them generated, and no name differs in content, so the levels
+keep the names that the stream gives them. The fault target failed with
+five ``CLASH`` lines and on the truncated copy with ``Unexpected
+end-of-file``. The check takes about 6 s and the fault target about 11 s.
 
 Results
 -------

@@ -638,6 +638,60 @@ empty. The kit's density rules were not run on the block alone, and
 neither were the kit's extra DRC rules. The chip's own DRC run, density
 included, must cover the block.
 
+Cell names in the GDS
+=====================
+
+Each level's GDS holds the kit's standard cells, the SRAM
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` with the cells of its own layout, and the
+cells that the stream from the final DEF generates. The generated cells are
+the top cell and one cell for each via of the DEF, named ``VIA_`` and the
+via's name. The fixed vias of the technology LEF keep their LEF names, and
+the via arrays of the power grid are named after their layers, size, rows,
+columns and cut pitch. That name does not carry the cut size or the
+enclosures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Held by
+     - Generated cells
+   * - both levels
+     - ``VIA_Via1_XY``, ``VIA_Via1_YY``, ``VIA_Via1_s``, ``VIA_Via2_YX``,
+       ``VIA_Via2_YY``, ``VIA_Via3_XX``, ``VIA_Via3_XY``, ``VIA_Via4_YX``,
+       ``VIA_Via4_YY``, ``VIA_via1_2_6000_440_1_2_410_410``,
+       ``VIA_via2_3_6000_440_1_2_410_410``,
+       ``VIA_via3_4_6000_440_1_2_410_410``,
+       ``VIA_via4_5_2810_2000_4_6_480_480``,
+       ``VIA_via4_5_4420_2000_4_9_480_480``,
+       ``VIA_via4_5_6000_440_1_2_410_410``,
+       ``VIA_via5_6_6000_2000_1_6_840_840``,
+       ``VIA_via5_6_6000_440_1_2_840_840``,
+       ``VIA_via6_7_6000_10000_5_3_1960_1960``,
+       ``VIA_via6_7_6000_7430_3_3_1960_1960``
+   * - ``nushagak_sld`` only
+     - ``nushagak_sld``, ``VIA_Via4_XY``,
+       ``VIA_via6_7_6000_4370_2_3_1960_1960``,
+       ``VIA_via6_7_6000_7380_3_3_1960_1960``
+   * - ``nushagak_sld_l4`` only
+     - ``nushagak_sld_l4``, ``VIA_Via2_XX``,
+       ``VIA_via6_7_6000_2090_1_3_1960_1960``
+
+``make check-gds-merge`` (Own checks, GDS merge) found every
+cell that both levels name equal in both, and every kit cell equal to the
+kit's own layout, on the GDS of release 1.1 and of the four-lane run main.
+A merge of the two levels can therefore keep either copy of a shared name.
+A merge that adds the content of same-named cells together, as KLayout does
+when it reads both files into one layout, doubles the shapes of those cells
+instead.
+
+The chip's own GDS, streamed from its DEF in the same way, generates cells
+under the same scheme, and a via array of its grid can take one of these
+names with other enclosures. The chip must either hold its GDS to the
+blocks' with ``checks/gds_merge.py``, which takes any number of layouts, or
+rename its own generated cells before the merge. The names of the table
+can change when a level is laid out again.
+
 Scan
 ====
 
