@@ -387,11 +387,87 @@ at most over the worst endpoints, it is now a little harsher than sign-off
 at almost every one, and kinder by at most 0.035 ns anywhere. The 0.1 ns
 margin covers that.
 
+Four-lane level
+---------------
+
+``make correlation LEVEL=nushagak_sld_l4 THREADS=4`` on the four-lane
+layout (final DEF 31ec4604...) against its whole sign-off run (run record
+l4_first_pass) matched report.json:
+
+.. code-block:: none
+
+   PASS setup slow_1p08V_125C: worst 0.198106 ns here, 0.198106 ns in build/signoff/nushagak_sld_l4_full/report.json
+   PASS hold fast_1p32V_m40C: worst 0.057234 ns here, 0.057234 ns in build/signoff/nushagak_sld_l4_full/report.json
+
+=========================================================  ============  ============
+Figure (difference is sign-off minus flow)                 Setup, slow   Hold, fast
+=========================================================  ============  ============
+worst slack, flow                                          +0.114 ns     +0.058 ns
+worst slack, sign-off                                      +0.198 ns     +0.057 ns
+endpoints among the 20 worst of either side                21            34
+mean difference over these                                 +0.101 ns     +0.035 ns
+most negative difference over these                        +0.084 ns     -0.016 ns
+endpoints timed by both                                    18,759        18,648
+difference over all, from                                  -0.050 ns     -0.027 ns
+difference over all, to                                    +0.171 ns     +0.103 ns
+mean part from the timer                                   +0.002 ns     +0.036 ns
+mean part from the extraction                              +0.099 ns     -0.002 ns
+=========================================================  ============  ============
+
+The worst setup endpoint is the same on both sides, the boxcar SRAM's read
+enable (run record l4_worst_path), and the flow is harsher than sign-off
+at every one of the 21 worst setup endpoints, by 0.084 to 0.117 ns. Over
+all endpoints the flow is kinder by at most 0.050 ns, at the scan enable
+of the configuration clock gate, which has +0.82 ns in the flow. The final
+margin of 0.1 ns therefore holds at this level. The widest hold difference
+among the worst endpoints is 0.016 ns at the first pixel registers,
+kinder in the flow, where sign-off has +0.057 ns. The output hold
+endpoints are 0.09 ns harsher in the flow, as at eight lanes.
+
+Worst endpoints of the four-lane layout, setup at slow_1p08V_125C (the
+first ten):
+
+================================================================  =====  =========  =============  ===============
+Endpoint                                                          Check  Flow (ns)  Sign-off (ns)  Difference (ns)
+================================================================  =====  =========  =============  ===============
+``u_core.u_integrator.u_boxcar_ram.u_macro/B_MEN``                setup  +0.114     +0.198         +0.084
+``u_core.g_lane[1].u_lane.u_cfar.s18_threshold[37]$_DFF_PP0_/D``  setup  +0.184     +0.299         +0.116
+``u_core.g_lane[2].u_lane.u_cfar.s17_reference[41]$_DFF_PP0_/D``  setup  +0.209     +0.309         +0.099
+``u_core.g_lane[0].u_lane.u_cfar.s18_threshold[37]$_DFF_PP0_/D``  setup  +0.251     +0.349         +0.098
+``u_core.u_noise.s3_retained[15]$_DFF_PP0_/D``                    setup  +0.237     +0.353         +0.117
+``u_core.g_lane[2].u_lane.u_cfar.s17_reference[40]$_DFF_PP0_/D``  setup  +0.269     +0.368         +0.099
+``u_core.g_lane[0].u_lane.u_cfar.s17_reference[41]$_DFF_PP0_/D``  setup  +0.300     +0.391         +0.091
+``u_core.g_lane[3].u_lane.s4_accumulator[31]$_DFF_PP0_/D``        setup  +0.315     +0.418         +0.103
+``u_core.u_noise.s4_noise[15]$_DFF_PP0_/D``                       setup  +0.311     +0.426         +0.115
+``u_core.g_lane[1].u_lane.u_cfar.s17_reference[41]$_DFF_PP0_/D``  setup  +0.332     +0.434         +0.102
+================================================================  =====  =========  =============  ===============
+
+Worst endpoints of the four-lane layout, hold at fast_1p32V_m40C (the
+first ten):
+
+================================================================  ===========  =========  =============  ===============
+Endpoint                                                          Check        Flow (ns)  Sign-off (ns)  Difference (ns)
+================================================================  ===========  =========  =============  ===============
+``u_core.u_line.s1_pixels[3]$_DFF_PP0_/D``                        hold         +0.073     +0.057         -0.015
+``u_core.u_line.s1_pixels[12]$_DFF_PP0_/D``                       hold         +0.073     +0.058         -0.015
+``u_core.u_line.s1_pixels[15]$_DFF_PP0_/D``                       hold         +0.078     +0.063         -0.015
+``u_core.u_ring.status_acknowledge$_DFF_PN0_/D``                  hold         +0.072     +0.072         -0.000
+``u_core.u_ring.u_core_active_sync.data_out$_DFF_PN0_/D``         hold         +0.073     +0.073         +0.000
+``u_core.u_ring.u_status_request_sync.data_out$_DFF_PN0_/D``      hold         +0.073     +0.073         -0.000
+``u_core.u_ring.request_settle[1]$_DFF_PN0_/D``                   hold         +0.074     +0.074         -0.000
+``u_core.u_ring_reset.second_stage$_DFF_PN0_/D``                  hold         +0.075     +0.075         -0.001
+``u_core.u_ring.u_update_acknowledge_sync.data_out$_DFF_PN0_/D``  hold         +0.076     +0.076         -0.001
+``u_core.u_ring.ring[143]$_DFFE_PN0P_/D``                         hold         +0.076     +0.076         -0.000
+================================================================  ===========  =========  =============  ===============
+
+The whole tables are in build/correlation/nushagak_sld_l4/main/correlation.rst
+of that run.
+
 Not checked
 -----------
 
 The typical corner, setup at the fast corner, hold at the slow corner and
-the shift mode were not compared, for release 1.0 or 1.1. Neither timer models crosstalk, since
+the shift mode were not compared, for release 1.0 or 1.1 or at four lanes. Neither timer models crosstalk, since
 both take coupling capacitance as capacitance to ground. Endpoints outside
 the two lists were compared by slack alone, except the wall path, whose
 stages were compared by hand. The runs with the LEF's cut resistance were
