@@ -204,16 +204,17 @@ check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
 	grep '^$(RUN_DIR)/final.def: OK$$' $(RELEASE_FAULT)/check.log
 
 # The whole sign-off of every level on its final layout, about half an hour
-# each. At a level the project's own checks come first, then the whole
-# sign-off run; the eight-lane block also builds its hand-off views and
-# judges the sky130 reference. Both levels run even when the first fails,
-# and the two levels' GDS are then merged.
+# each. At a level the project's own checks come first, then the level's
+# hand-off views with their checks, then the whole sign-off run; the
+# eight-lane block also holds its files to release 1.1's hashes and judges
+# the sky130 reference. Both levels run even when the first fails, and the
+# two levels' GDS are then merged.
 ifeq ($(LEVEL),nushagak_sld)
 SIGNOFF_FULL := build/signoff/full
 LEVEL_RELEASE := check-release check-views handoff sky130-signoff
 else
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
-LEVEL_RELEASE :=
+LEVEL_RELEASE := check-views handoff
 endif
 
 .PHONY: signoff-level
@@ -228,68 +229,92 @@ signoff:
 signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-floorplan check-route checks $(LEVEL_RELEASE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
 
-# hand-off views of the final layout, one corner a session; the slow corner
-# comes last, since its session also writes the LEF that make follows
+# Hand-off views of the final layout, one corner a session, named after the
+# level. The slow corner comes last, since its session also writes the LEF
+# that make follows. Every level has folders of its own, so that building
+# one level's views never touches the other's.
 VIEWS := $(RUN_DIR)/views
+VIEW_LEF := $(VIEWS)/$(LEVEL).lef
 VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
-VIEWS_FAULT := build/checks/views_fault
-HANDOFF := build/handoff
+VIEWS_FAULT = $(CHECKS)/views_fault
+HANDOFF := build/handoff/$(LEVEL)
 
 $(eval $(call stamp,$(STAMPS)/views,$(RUN_DIR)/final.def flow/views.tcl constraints/nushagak_sld_views.sdc $(CONSTRAINTS)))
 
-# the views take sign-off's extraction of the same layout
-VIEW_SIGNOFF := build/signoff/handoff
+# Sign-off's extraction of the level's layout, for the views and the model
+# check. Its stamp holds the content of the final DEF, so that a new layout
+# is extracted again, whatever the dates. Sign-off extracts the layout that
+# its configuration names, which is run main's.
+VIEW_SIGNOFF := build/signoff/handoff_$(LEVEL)
 
-$(VIEWS)/nushagak_sld.lef: $(STAMPS)/views $(RUN_DIR)/final.def $(VIEW_SIGNOFF)/report.json
+$(eval $(call stamp,$(STAMPS)/extraction,$(RUN_DIR)/final.def $(SIGNOFF_CONFIG)))
+
+$(VIEW_SIGNOFF)/report.json: $(STAMPS)/extraction $(RUN_DIR)/final.def
+	rm -rf $(VIEW_SIGNOFF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only parasitics --out $(VIEW_SIGNOFF)
+
+$(VIEW_LEF): $(STAMPS)/views $(RUN_DIR)/final.def $(VIEW_SIGNOFF)/report.json
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_RUN=$(RUN_DIR) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_SIGNOFF)/parasitics/$$corner.spef \
 	    $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) || exit 1; \
 	done
 
-views: $(VIEWS)/nushagak_sld.lef
+views: $(VIEW_LEF)
 
-# the views read back with the kit and held to the final DEF, and the same
-# check on a model without det_valid beside an abstract with a pin on the
-# wrong layer and no Metal2 obstruction
-check-views: $(VIEWS)/nushagak_sld.lef checks/views.tcl
+# The views read back with the kit and held to the final DEF, and the same
+# check on copies of the views: a model without det_valid, an abstract with
+# a pin on the wrong layer and no Metal2 obstruction, a netlist with a
+# second module, and functional constraints written for the other level.
+ifeq ($(LEVEL),nushagak_sld)
+FAULT_MODULE := drift_lane
+FAULT_DESIGN := nushagak_sld_l4
+else
+FAULT_MODULE := nushagak_sld
+FAULT_DESIGN := nushagak_sld
+endif
+
+check-views: $(VIEW_LEF) checks/views.tcl
 	VIEWS=$(VIEWS) LAYOUT_DEF=$(RUN_DIR)/final.def $(OPENROAD) -exit checks/views.tcl 2>&1 | tee $(VIEWS)/check_views.log; \
 	  exit $${PIPESTATUS[0]}
 
-check-views-fault: $(VIEWS)/nushagak_sld.lef checks/views.tcl tests/cases/drop_liberty_pin.py tests/cases/alter_lef.py
+check-views-fault: $(VIEW_LEF) checks/views.tcl tests/cases/drop_liberty_pin.py tests/cases/alter_lef.py \
+  tests/cases/add_module.py tests/cases/other_level_sdc.py
 	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
-	for file in $(VIEWS)/nushagak_sld*; do ln -s $$(realpath $$file) $(VIEWS_FAULT)/; done
-	rm $(VIEWS_FAULT)/nushagak_sld_slow_1p08V_125C.lib $(VIEWS_FAULT)/nushagak_sld.lef
-	python3 tests/cases/drop_liberty_pin.py $(VIEWS)/nushagak_sld_slow_1p08V_125C.lib det_valid \
-	  $(VIEWS_FAULT)/nushagak_sld_slow_1p08V_125C.lib
-	python3 tests/cases/alter_lef.py $(VIEWS)/nushagak_sld.lef det_valid Metal4 Metal2 $(VIEWS_FAULT)/nushagak_sld.lef
+	for file in $(VIEWS)/$(LEVEL)[._]*; do ln -s $$(realpath $$file) $(VIEWS_FAULT)/; done
+	rm $(addprefix $(VIEWS_FAULT)/$(LEVEL),_slow_1p08V_125C.lib .lef .v _func.sdc)
+	python3 tests/cases/drop_liberty_pin.py $(VIEWS)/$(LEVEL)_slow_1p08V_125C.lib det_valid \
+	  $(VIEWS_FAULT)/$(LEVEL)_slow_1p08V_125C.lib
+	python3 tests/cases/alter_lef.py $(VIEW_LEF) det_valid Metal4 Metal2 $(VIEWS_FAULT)/$(LEVEL).lef
+	python3 tests/cases/add_module.py $(VIEWS)/$(LEVEL).v $(FAULT_MODULE) $(VIEWS_FAULT)/$(LEVEL).v
+	python3 tests/cases/other_level_sdc.py $(VIEWS)/$(LEVEL)_func.sdc $(FAULT_DESIGN) $(VIEWS_FAULT)/$(LEVEL)_func.sdc
 	@if VIEWS=$(VIEWS_FAULT) LAYOUT_DEF=$(RUN_DIR)/final.def $(OPENROAD) -exit checks/views.tcl > $(VIEWS_FAULT)/check_views.log 2>&1; then \
-	  echo "check-views passed a model without det_valid and a wrong abstract"; exit 1; \
+	  echo "check-views passed faulty views"; exit 1; \
 	fi
-	grep 'FAIL slow_1p08V_125C Liberty: 94 of 95 ports, missing det_valid' $(VIEWS_FAULT)/check_views.log
+	ports=$$(sed -n '/^PINS /,/^END PINS/p' $(RUN_DIR)/final.def | grep -c 'USE SIGNAL'); \
+	  grep "FAIL slow_1p08V_125C Liberty: $$((ports - 1)) of $$ports ports, missing det_valid$$" $(VIEWS_FAULT)/check_views.log
 	grep 'FAIL LEF: pin layers .*det_valid Metal4 in the LEF, Metal3 in the DEF' $(VIEWS_FAULT)/check_views.log
 	grep 'FAIL LEF: obstructions cover .*, not on Metal2$$' $(VIEWS_FAULT)/check_views.log
+	grep 'FAIL $(LEVEL).v: 2 modules ($(LEVEL), $(FAULT_MODULE)), not $(LEVEL) alone' $(VIEWS_FAULT)/check_views.log
+	grep 'FAIL func SDC: current design $(FAULT_DESIGN), not $(LEVEL)$$' $(VIEWS_FAULT)/check_views.log
+	grep 'FAIL func SDC: [0-9]* object names, [1-9][0-9]* not in the netlist' $(VIEWS_FAULT)/check_views.log
 	@grep 'FAIL' $(VIEWS_FAULT)/check_views.log
 
 # Timing models against sign-off timing of the routed block, each corner
-# and each side in a session of its own. Sign-off extracts the layout that
-# its configuration names, which is run main's. MODEL_SIGNOFF may name a
-# whole sign-off run of the same layout instead.
-MODEL_SIGNOFF := build/signoff/handoff
+# and each side in a session of its own, on the level's extraction.
+# MODEL_SIGNOFF may name a whole sign-off run of the same layout instead.
+MODEL_SIGNOFF := $(VIEW_SIGNOFF)
 MODEL_CHECK := $(VIEWS)/model_check
-MODEL_FAULT := build/checks/model_fault
+MODEL_FAULT = $(CHECKS)/model_fault
 
 .PHONY: model-check model-check-fault integration-figures
-
-build/signoff/handoff/report.json: $(RUN_DIR)/final.def $(SIGNOFF_CONFIG)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/handoff
 
 # $(call model_table,SIDE,CORNER,SETTINGS,FOLDER)
 model_table = SIDE=$(1) CORNER=$(2) $(3) OUTPUT=$(4)/$(1)_$(2).tsv \
   $(OPENROAD) -threads $(THREADS) -exit checks/model_against_block.tcl > $(4)/$(1)_$(2).log 2>&1 \
   || { tail -5 $(4)/$(1)_$(2).log; exit 1; }
 block_settings = DATABASE=$(MODEL_SIGNOFF)/layout/final.odb SPEF=$(MODEL_SIGNOFF)/parasitics/$(1).spef
-model_settings = LIBERTY=$(2)/nushagak_sld_$(1).lib LEF=$(VIEWS)/nushagak_sld.lef
+model_settings = LIBERTY=$(2)/$(LEVEL)_$(1).lib LEF=$(VIEW_LEF)
 
 # $(call model_compare,TABLES OF THE SLOW MODEL,LOG)
 model_compare = python3 checks/model_against_block.py \
@@ -297,7 +322,7 @@ model_compare = python3 checks/model_against_block.py \
     $(if $(filter slow%,$(corner)),$(1),$(MODEL_CHECK))/model_$(corner).tsv) \
   --layout $(RUN_DIR)/final.def --report $(MODEL_SIGNOFF)/report.json --run "run $(RUN), $(MODEL_SIGNOFF)" > $(2)
 
-model-check: $(VIEWS)/nushagak_sld.lef $(MODEL_SIGNOFF)/report.json checks/model_against_block.tcl checks/model_against_block.py
+model-check: $(VIEW_LEF) $(MODEL_SIGNOFF)/report.json checks/model_against_block.tcl checks/model_against_block.py
 	rm -rf $(MODEL_CHECK) && mkdir -p $(MODEL_CHECK)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call model_table,block,$$corner,$(call block_settings,$$corner),$(MODEL_CHECK)); \
@@ -309,8 +334,8 @@ model-check: $(VIEWS)/nushagak_sld.lef $(MODEL_SIGNOFF)/report.json checks/model
 # the same with the slow model's det_valid made 0.1 ns faster
 model-check-fault: model-check tests/cases/faster_liberty_arc.py
 	rm -rf $(MODEL_FAULT) && mkdir -p $(MODEL_FAULT)
-	python3 tests/cases/faster_liberty_arc.py $(VIEWS)/nushagak_sld_slow_1p08V_125C.lib det_valid rising_edge 0.1 \
-	  $(MODEL_FAULT)/nushagak_sld_slow_1p08V_125C.lib
+	python3 tests/cases/faster_liberty_arc.py $(VIEWS)/$(LEVEL)_slow_1p08V_125C.lib det_valid rising_edge 0.1 \
+	  $(MODEL_FAULT)/$(LEVEL)_slow_1p08V_125C.lib
 	$(call model_table,model,slow_1p08V_125C,$(call model_settings,slow_1p08V_125C,$(MODEL_FAULT)),$(MODEL_FAULT))
 	@if $(call model_compare,$(MODEL_FAULT),$(MODEL_FAULT)/model_check.log); then \
 	  echo "model-check passed a model whose det_valid is 0.1 ns early"; exit 1; \
@@ -319,17 +344,21 @@ model-check-fault: model-check tests/cases/faster_liberty_arc.py
 	grep 'MODEL CHECK FAIL' $(MODEL_FAULT)/model_check.log
 
 # figures of the integration notes, from the views, the scan chains and the
-# whole sign-off run of the same layout
-integration-figures: $(VIEWS)/nushagak_sld.lef checks/integration_figures.py
-	python3 checks/integration_figures.py --layout $(RUN_DIR)/final.def --lef $(VIEWS)/nushagak_sld.lef \
-	  --chains $(RUN_DIR)/scan_chains.txt --report build/signoff/full/report.json --run "run $(RUN)"
+# level's whole sign-off run of the same layout
+INTEGRATION := build/integration/$(LEVEL)
+
+integration-figures: $(VIEW_LEF) checks/integration_figures.py
+	@mkdir -p $(INTEGRATION)
+	set -o pipefail; python3 checks/integration_figures.py --layout $(RUN_DIR)/final.def --lef $(VIEW_LEF) \
+	  --chains $(RUN_DIR)/scan_chains.txt --report $(SIGNOFF_FULL)/report.json --run "run $(RUN)" \
+	  | tee $(INTEGRATION)/figures.rst
 
 # GDS and checked views for the chip
 handoff: $(RUN_DIR)/$(LEVEL).gds check-views model-check
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(RUN_DIR)/$(LEVEL).gds $(HANDOFF)/
-	cp $(addprefix $(VIEWS)/nushagak_sld,.lef .v _power.v _func.sdc _shift.sdc) $(HANDOFF)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nushagak_sld_$(corner).lib $(VIEWS)/nushagak_sld_$(corner).spef) $(HANDOFF)/
+	cp $(addprefix $(VIEWS)/$(LEVEL),.lef .v _power.v _func.sdc _shift.sdc) $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) $(HANDOFF)/
 
 clean:
 	rm -rf $(BUILD)

@@ -8,6 +8,13 @@ import re
 import sys
 from collections import defaultdict
 
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print(f"FAIL {text}")
+
 
 def read_pins(lef):
     text = open(lef).read()
@@ -84,7 +91,7 @@ def print_pins(lef, source):
     print()
     for supply in ("VDD", "VSS"):
         if supply not in pins:
-            print(f"FAIL no {supply} pin in {lef}")
+            fail(f"no {supply} pin in {lef}")
             continue
         shapes = pins[supply][1]
         layers = sorted({shape[0] for shape in shapes})
@@ -104,7 +111,7 @@ def print_chains(chains, source):
         if found:
             lengths.append((int(found.group(1)), int(found.group(2))))
     if not lengths:
-        print(f"FAIL no chains in {chains}")
+        fail(f"no chains in {chains}")
         return
     counts = [length for _, length in sorted(lengths)]
     print(f"Scan chains, {source}: {len(counts)} chains, {min(counts):,} to {max(counts):,} flops, {sum(counts):,} in all")
@@ -165,6 +172,8 @@ def main():
     print_pins(arguments.lef, arguments.run)
     print_chains(arguments.chains, arguments.run)
     print_signoff(arguments.report, source)
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

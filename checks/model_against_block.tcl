@@ -3,7 +3,7 @@ set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set side $::env(SIDE)
 set corner $::env(CORNER)
 set output $::env(OUTPUT)
-set design nushagak_sld
+source flow/level.tcl
 
 # kit cells of the corner, for the port drivers and, on the block side, every instance
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib

@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set views $::env(VIEWS)
-set design nushagak_sld
+source flow/level.tcl
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set failures 0
 
@@ -58,6 +58,43 @@ foreach bterm [$block getBTerms] {
   dict set reference [$bterm getName] [string tolower [$bterm getIoType]]
 }
 verdict [expr {[dict size $reference] > 0}] "netlist: [dict size $reference] ports"
+
+# The final database is flat, so each netlist must hold the block's module
+# alone. A second module, such as the core under the four-lane top, could
+# clash with a module of the same name in the chip's netlist.
+foreach file [list $views/$design.v $views/${design}_power.v] {
+  set modules {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*module\s+([^\s(;]+)} $line -> name]} {
+      lappend modules $name
+    }
+  }
+  close $stream
+  verdict [expr {$modules eq [list $design]}] \
+    "[file tail $file]: [llength $modules] module[expr {[llength $modules] == 1 ? "" : "s"}] ([join $modules {, }])[expr {$modules eq [list $design] ? "" : ", not $design alone"}]"
+}
+
+# each mode's constraints name this design and only objects of its netlist
+foreach mode {func shift} {
+  set stream [open $views/${design}_$mode.sdc]
+  set text [read $stream]
+  close $stream
+  set current [expr {[regexp -line {^current_design\s+(\S+)} $text -> name] ? $name : "none"}]
+  verdict [expr {$current eq $design}] "$mode SDC: current design $current[expr {$current eq $design ? "" : ", not $design"}]"
+  set names 0
+  set missing {}
+  foreach {- kind list} [regexp -all -inline {get_(ports|pins|cells|nets)\s+\{([^\}]*)\}} $text] {
+    foreach name $list {
+      incr names
+      if {![llength [get_$kind -quiet $name]]} {
+        lappend missing $name
+      }
+    }
+  }
+  verdict [expr {$names && ![llength $missing]}] \
+    "$mode SDC: $names object names, [llength $missing] not in the netlist[expr {[llength $missing] ? ", such as [lrange [lsort -unique $missing] 0 2]" : ""}]"
+}
 
 # parasitics of every corner on the netlist; a driver whose net reaches no
 # other pin has no wire to extract

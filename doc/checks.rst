@@ -75,6 +75,16 @@ generators of the faulty copies are kept in ``tests/cases/``.
      - one SRAM moved out of its slot (``move_macro.py``); at four lanes
        also one pin moved 5 um and one configuration cell moved 300 um
        west (``move_pin_and_cell.py``)
+   * - ``check-views``
+     - the hand-off views read back with the kit and held to the final DEF
+     - a port, pin shape, obstruction or annotated net differs from the
+       layout, a netlist holds a second module, or an SDC file names
+       another design or an object that the netlist lacks
+     - the slow model without ``det_valid`` (``drop_liberty_pin.py``), the
+       abstract with ``det_valid`` on Metal4 and no Metal2 obstruction
+       (``alter_lef.py``), an empty second module (``add_module.py``), and
+       the functional SDC as the other level would name it
+       (``other_level_sdc.py``)
    * - ``model-check``
      - each corner's timing model against the routed block on sign-off's
        extraction, one corner and one side a session
@@ -403,7 +413,11 @@ above but the sky130 and view checks passed on the first full pass:
 four-state on the RTL and the netlist, scan shift through 8 chains of 746
 or 747 flops, the equivalence chain with the 11 SRAMs at their pins,
 TopMetal2 spacing, route overflow and the floorplan check. Each of their
-fault targets failed as planned at that level.
+fault targets failed as planned at that level. The view checks were run at
+four lanes later, on the layout that the level's whole sign-off run in
+``build/signoff/nushagak_sld_l4_full`` signed: ``check-views`` and
+``model-check`` passed, and both fault targets failed as planned, with
+the fault copies in ``build/checks/nushagak_sld_l4/``.
 
 The first proof against the synthesized netlist found a difference at the
 write data of an SRAM, because the netlist was older than a change to the

@@ -12,8 +12,9 @@ interface). The layout is derived in the floorplan description
 
 These notes cover the eight-lane block ``nushagak_sld``. The four-lane
 derivative ``nushagak_sld_l4`` has the same ports and pin order on an
-outline of its own (Nushagak-SLD floorplan, Four-lane level), and its
-hand-off views are not built yet.
+outline of its own (Nushagak-SLD floorplan, Four-lane level). Its hand-off
+views are built and checked by the same targets with
+``LEVEL=nushagak_sld_l4``, and its figures are not given here.
 
 The figures in this document are those of run main at commit 97b0321,
 whose whole sign-off run in ``build/signoff/full`` passed. The model check
@@ -28,10 +29,29 @@ Views
 ``make views`` writes the views of the final layout of a run into
 ``build/flow/RUN/views/`` (``RUN`` is ``main`` unless given). ``make
 handoff`` checks them, holds the timing models to the routed block, and
-copies the views with the GDS into ``build/handoff/``. Each Liberty model
-and SPEF file is written in a session of its own, with only that corner's
-libraries loaded, on sign-off's extraction of that corner
-(``signoff run --only parasitics`` into ``build/signoff/handoff/``).
+copies the views with the GDS into ``build/handoff/LEVEL/``. Each Liberty
+model and SPEF file is written in a session of its own, with only that
+corner's libraries loaded, on sign-off's extraction of that corner
+(``signoff run --only parasitics`` into ``build/signoff/handoff_LEVEL/``).
+
+Every file is named after the level, and the views of the four-lane level
+name the cell ``nushagak_sld_l4`` throughout: the LEF macro, the Liberty
+libraries (``nushagak_sld_l4_slow_1p08V_125C`` and so on) and their cell,
+the netlist module, the GDS top cell and the design of the SDC files. Its
+register paths in the SDC files start at the core instance, as in
+``u_core.u_ring.ring[136]$_DFFE_PN0P_/CLK``, because the final database of
+that level is flat and keeps the hierarchy only in the instance names.
+
+Each level has folders of its own for its views (under its run folder),
+its extraction, its hand-off, its integration figures
+(``build/integration/LEVEL/figures.rst``) and the fault copies of its
+checks, so that building one level never changes the other's files. The
+extraction is remade whenever the content of the level's final DEF
+changes, as recorded in a stamp of the run, and is never taken from
+another level or from an older layout.
+
+The files of the eight-lane block are listed below. Those of the four-lane
+level have the same contents under the name ``nushagak_sld_l4``.
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +114,19 @@ technology LEF and holds it to the final DEF of the run as follows.
   that the wiring, the cells or the SRAMs use (Metal1 to Metal5 and
   TopMetal1).
 
-The check also requires each model to carry every port with its
+The check also requires each netlist to hold exactly one module, that of
+the level, since the final database is flat, and the SDC file of each mode
+to name the level as its design and only ports, pins, cells and nets of
+the netlist. It requires each model to carry every port with its
 direction, and every setup, hold and clock-to-output arc of the slow model
 to be larger than the same arc of the fast model. ``make
-check-views-fault`` runs it on a copy whose slow model lacks ``det_valid``
-and whose abstract has ``det_valid`` on Metal4 and no Metal2 obstruction,
-and passes only if the check fails on all three.
+check-views-fault`` runs it on a copy of the views with four faults: the
+slow model lacks ``det_valid``, the abstract has ``det_valid`` on Metal4
+and no Metal2 obstruction, the netlist has a second, empty module
+(``tests/cases/add_module.py``), and the functional SDC is written as the
+other level would read it, with the other design and the register paths
+with ``u_core.`` added or removed (``tests/cases/other_level_sdc.py``). It
+passes only if the check fails on each of them.
 
 The check does not read the GDS. The GDS is streamed from the same DEF by
 ``flow/gds.py``, and sign-off's DRC step found every shape of the database
@@ -115,11 +142,11 @@ to sign-off timing of the routed block at the ports. For each corner it
 runs two OpenROAD sessions, each with that corner's libraries alone. One
 reads the model as a cell under a top level with the same ports, together
 with the abstract. The other reads the routed database and the SPEF file
-that sign-off extracted for that corner. By default these come from
-``signoff run --only parasitics`` into ``build/signoff/handoff/``, which
-extracts the layout of run main. ``MODEL_SIGNOFF=build/signoff/full``
-takes them from a whole sign-off run instead. The check fails when the
-sign-off output is not of the run's final DEF.
+that sign-off extracted for that corner. By default these come from the
+level's extraction in ``build/signoff/handoff_LEVEL/``, which is of run
+main. ``MODEL_SIGNOFF`` may name a whole sign-off run of the same layout
+instead, such as ``build/signoff/full``. The check fails when the sign-off
+output is not of the run's final DEF.
 
 Both sessions apply the same constraints. Each clock is defined at its
 port with its period and without uncertainty, cells and nets carry the 5%
@@ -228,11 +255,11 @@ of the whole sign-off run).
 Port by port, the model was at most 0.010 ns optimistic at slow (setup of
 ``ring_capture``), 0.008 ns at typical and 0.007 ns at fast, within the
 tolerance at every corner. The models and the SPEF view are written from
-sign-off's own extraction of the layout (``build/signoff/handoff``), one
-corner a session. On the layout of release 1.0, models written from the
-flow's extraction, whose net capacitance was 3% above sign-off's, had
-given a slow earliest output of ``ring_out`` 0.033 ns late, over the
-tolerance.
+sign-off's own extraction of the layout
+(``build/signoff/handoff_nushagak_sld``), one corner a session. On the
+layout of release 1.0, models written from the flow's extraction, whose
+net capacitance was 3% above sign-off's, had given a slow earliest output
+of ``ring_out`` 0.033 ns late, over the tolerance.
 
 The figures of ``scan_in`` and ``scan_out`` are those of the functional
 mode, in which ``scan_en`` is held low. The agreement at the fast corner

@@ -3,7 +3,7 @@ set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set run $::env(FLOW_RUN)
 set corner $::env(VIEW_CORNER)
 set views $run/views
-set design nushagak_sld
+source flow/level.tcl
 file mkdir $views
 
 # one corner's libraries; the SRAM's fast view is characterized at -55 C
@@ -68,5 +68,5 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # this comes after the timing model.
 foreach mode {func shift} {
   read_sdc -mode $mode constraints/nushagak_sld_$mode.sdc
-  write_sdc -mode $mode $views/nushagak_sld_$mode.sdc
+  write_sdc -mode $mode $views/${design}_$mode.sdc
 }
