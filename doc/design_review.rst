@@ -333,8 +333,8 @@ same way against the requirements, the released specification, interface,
 floorplan, RTL and testbench, and the level's locked limits, which gave D1
 to D6. Working the level's cases through the RTL, the testbench and the
 flow gave D7 to D10, and the trial runs of its floorplan gave D11 to D15
-(run record l4_floorplan). Where no run covers a row yet, the last column names
-the run that will.
+(run record l4_floorplan). The last column names the runs that cover each
+row.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +354,9 @@ the run that will.
      - ``tb/`` and its pending list leave the lock before the testbench is
        changed.
      - The lock check of every sign-off configuration.
+
+       Run: the lock check of both levels' release runs (run record
+       release_1_2).
    * - D2
      - The views were to be named ``nushagak_sld_l4``, but every testbench
        instantiates ``nushagak_sld`` and no unit may be copied. A netlist
@@ -365,6 +368,9 @@ the run that will.
        the define that sets the lane count.
      - Sign-off's design, bench and gate-simulation groups on the four-lane
        trial netlist.
+
+       Run: the four-lane whole and release runs (run records
+       l4_first_pass and release_1_2).
    * - D3
      - With the four history memories and the boxcar on one channel, only
        one lane fits there. Three lanes of about 0.137 mm2 each then start
@@ -377,6 +383,8 @@ the run that will.
        than the eight-lane block's.
      - Trial placement at four lanes, with density by region, x8 slack and
        the tightest global-route figure.
+
+       Run: trial runs A to G (run record l4_floorplan).
    * - D4
      - The level's locked die-area goal is the requirements' 7 mm2
        ceiling. A derivative placed on too large an outline by mistake
@@ -387,6 +395,9 @@ the run that will.
        release job.
      - Goals check of the level's whole sign-off run and of its release
        run.
+
+       Run: the goals check of the four-lane whole run and release run,
+       die area at most 3,820,000 um2 (run record release_1_2).
    * - D5
      - ``test=edges`` expects the slope +1 lines from lane 7, which is
        absent at four lanes. ``test=priming`` writes ``lane_enable`` 8'hef
@@ -397,6 +408,9 @@ the run that will.
        are 4 and 7 at eight lanes as before, and 2 and 3 at four.
      - ``test=edges`` and ``test=priming`` at both lane counts; the
        four-lane mutant report.
+
+       Run: the bench and mutant checks of the four-lane release run
+       (run record release_1_2).
    * - D6
      - The configuration cannot be read back and the status word's upper
        bits read 0 on both parts, so one ring driver cannot tell them
@@ -408,6 +422,9 @@ the run that will.
        interface specification gives the driver's rule.
      - ``test=config`` at both lane counts. The eight-lane synthesis is
        byte-identical to release 1.1's netlist.
+
+       Run: the bench check of both levels' release runs, and ``make
+       check-release`` (run record release_1_2).
    * - D7
      - The drift maximum takes eight candidates at four lanes, and
        ``det_drift`` keeps three bits a column. If the absent lanes'
@@ -420,6 +437,9 @@ the run that will.
        specification states the range.
      - Every run at four lanes, which compares ``det_drift`` with the
        model on every cycle.
+
+       Run: the bench check of the four-lane release run (run record
+       release_1_2).
    * - D8
      - Had ``absent_lanes`` come through the status copy, a capture after
        a ring reset and before the first copy would read 0 and present a
@@ -431,6 +451,9 @@ the run that will.
      - The status check on every capture at both lane counts, including
        the captures around the resets of ``test=resets`` and
        ``test=stopped_clock``.
+
+       Run: the bench check of both levels' release runs (run record
+       release_1_2).
    * - D9
      - The four-lane level's sources contain ``nushagak_sld`` as well as
        ``nushagak_sld_l4``. A testbench that still named ``nushagak_sld``,
@@ -444,6 +467,9 @@ the run that will.
        8 - ``LANES`` at every capture.
      - ``test=config`` at both levels; gate simulation of the four-lane
        netlist, whose only module is ``nushagak_sld_l4``.
+
+       Run: the bench and gate-simulation checks of the four-lane
+       release run (run record release_1_2).
    * - D10
      - The floorplan's slot map names each SRAM by its wrapper path from
        the top (``g_lane[0].u_lane.u_accumulator_ram``) and the query is
@@ -458,6 +484,10 @@ the run that will.
      - Trial floorplan at four lanes, which stops on any macro without a
        slot; the floorplan check in CI; sign-off's crossing check on the
        four-lane level.
+
+       Run: trial runs A to G (run record l4_floorplan) and the
+       crossings check of the four-lane release run (run record
+       release_1_2).
    * - D11
      - The north slot of column 1 is free, so rows reach the west edge of
        lane 0's SRAM. With the eight-lane block's strap offset (128 um at
@@ -467,6 +497,9 @@ the run that will.
      - The level's straps start 138.5 um from the west core edge, about
        5 um clear of every SRAM edge that has rows beside it.
      - Runs B to G of the trial, 0 router markers; sign-off drc.
+
+       Run: trial runs B to G (run record l4_floorplan) and the DRC
+       check of the four-lane release run (run record release_1_2).
    * - D12
      - The scan swap replaces each flop by a new instance. The new flop
        joined no placement group, so 199 of the 200 configuration cells
@@ -476,6 +509,10 @@ the run that will.
        check requires every cell of the unit inside the region.
      - ``make check-floorplan LEVEL=nushagak_sld_l4``; its fault case
        moves one configuration cell out and fails.
+
+       Run: ``make check-floorplan`` in the clean-clone ``make signoff``
+       and in CI of release 1.2, and its fault case (run record
+       release_1_2).
    * - D13
      - A configuration region in the north-east corner sends every
        configuration output out by its south edge, and global routing
@@ -484,6 +521,10 @@ the run that will.
      - minor
      - The region takes the east half of the strip beside channel A.
      - Runs E and G of the trial, no overflow in the global route.
+
+       Run: trial runs E and G (run record l4_floorplan) and ``make
+       check-route`` in the clean-clone ``make signoff`` (run record
+       release_1_2).
    * - D14
      - An input counted as buffered when any of its loads was a buffer.
        ``ring_capture`` fed a repair buffer and five gates directly, and
@@ -492,6 +533,9 @@ the run that will.
      - An input gets its own buffer unless a buffer alone takes it. The
        eight-lane block rebuilds to release 1.1's DEF with this rule.
      - Sign-off electrical at both levels.
+
+       Run: the electrical check of both levels' release runs (run
+       record release_1_2).
    * - D15
      - The pins keep the eight-lane block's offsets from reference lines
        that lie half a track off the grid at four lanes. Rounded one by
@@ -503,3 +547,131 @@ the run that will.
        pin may stand half a track beyond its range.
      - ``make check-floorplan LEVEL=nushagak_sld_l4``, which holds every
        pin to its offset; its fault case moves one pin and fails.
+
+       Run: ``make check-floorplan`` in the clean-clone ``make signoff``
+       (run record release_1_2).
+
+Release 1.2
+===========
+
+The plan of release 1.2, which releases the four-lane level beside the
+eight-lane block, was read against the requirements, the lock, the
+Makefile, the view and model-check scripts, the GDS stage, the run records
+and the documents, and each step was worked through at both levels. That
+gave H1 to H5. The work of the release gave H6 to H10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The die-area goal of the four-lane level was tightened in its
+       limits, but its floorplan settings still let the floorplan check
+       pass any outline up to 7 mm2, so a rebuilt floorplan could grow and
+       only a release run would notice.
+     - serious
+     - The floorplan check's area limit at four lanes is the goal's
+       3,820,000 um2. The layout, rebuilt from its floorplan, gives the
+       same DEF and GDS.
+     - ``signoff lock``; ``make check-floorplan LEVEL=nushagak_sld_l4``;
+       the goals check of the whole and release runs (run record
+       release_1_2).
+   * - H2
+     - The hand-off targets served one level. The view scripts and the
+       model check named ``nushagak_sld``, both levels read one extraction
+       folder that was remade only when older than the DEF, and
+       ``handoff`` emptied one hand-off folder. One level's views would be
+       timed on the other's database or SPEF, and both Liberty libraries
+       would carry one name.
+     - serious
+     - Design, file and library names come from ``LEVEL``. Extraction,
+       hand-off, integration figures and fault copies have a folder per
+       level, and the extraction is redone when the DEF's content changes.
+       ``make signoff`` builds and checks both levels' views.
+     - ``make handoff`` at both levels in both orders, with unchanged
+       files; ``make check-views`` and its fault case at both levels; the
+       clean-clone ``make signoff`` (run record release_1_2).
+   * - H3
+     - The flow files, the settings, the constraints and the GDS stage
+       build both levels. A change made for four lanes would give the
+       eight-lane block a new netlist, DEF or GDS, and CI and the record
+       check's 2% bounds would still pass.
+     - serious
+     - Four-lane changes go in the level's own settings or are keyed on
+       the level. The eight-lane netlist, DEF and GDS hashes of release
+       1.1 are committed, and CI and ``make signoff`` fail on any
+       difference.
+     - ``make check-release`` and its fault case in CI and in the
+       clean-clone ``make signoff`` (run record release_1_2).
+   * - H4
+     - The kit's extra DRC rules were to run before the last changes, on a
+       GDS that is not released, two runs shared one output folder, and a
+       marker could stand with a reason, which IHP's no-waiver rule
+       forbids.
+     - serious
+     - The rules run last, on each level's release GDS, with an output
+       folder per level. Every marker is fixed inside the outline and the
+       rules run again.
+     - The extra-rule runs of both levels (run record release_1_2).
+   * - H5
+     - The derivative's clean-clone ``make signoff`` of both levels took
+       about as long as the eight-lane block's alone, its record named the
+       same clone folder as release 1.0's, and nothing showed that
+       ``build/`` was absent, so stamps could have skipped synthesis and
+       layout.
+     - serious
+     - A new, empty clone with ``build/`` shown absent before make starts,
+       with each level's synthesis, layout and sign-off times recorded and
+       the hashes taken from that clone.
+     - The clean-clone ``make signoff`` (run record release_1_2).
+   * - H6
+     - The correlation and power-breakdown targets wrote into one folder
+       for every level, so a four-lane table overwrote the eight-lane one.
+     - minor
+     - Each level writes under its own folder.
+     - ``make correlation LEVEL=nushagak_sld_l4`` (run record
+       flow_correlation, Four-lane level).
+   * - H7
+     - Both levels' GDS hold 19 generated via cells of the same names. Their
+       content is equal, but a merge that adds same-named cells together
+       doubles their shapes, and a chip's own via arrays can take the same
+       names with other enclosures.
+     - minor
+     - ``make check-gds-merge`` lists every generated cell and compares
+       same-named cells by content, and the integration notes name them.
+       No clash was found, so neither GDS changed.
+     - ``make check-gds-merge`` and its fault case, in CI and in
+       ``make signoff`` (run record release_1_2).
+   * - H8
+     - At four lanes the worst setup path runs from the input
+       ``pix_valid`` through logic to the boxcar SRAM's ``B_MEN``. The
+       port's setup is then set by the SRAM's early clock, 2.056 ns at
+       the slow corner against 1.588 ns for the pixel inputs at eight
+       lanes, which a chip reading only the eight-lane figures would miss.
+     - minor
+     - The integration notes give the pixel inputs' setup at each corner
+       for each level. The path meets its budget with +0.198 ns, as the
+       final repair left it, and no script was changed.
+     - Run record l4_worst_path; ``make model-check
+       LEVEL=nushagak_sld_l4``.
+   * - H9
+     - A netlist view holding a second module, or constraints written for
+       the other level, passed the view check, since the check read only
+       ports, pins and arcs.
+     - minor
+     - The view check fails on a netlist with more than one module and on
+       constraints whose design or objects are not the level's.
+     - ``make check-views-fault`` at both levels (run record
+       release_1_2).
+   * - H10
+     - The integration-figure script printed a FAIL line and exited 0
+       when the sign-off run it read had not signed the layout.
+     - minor
+     - It exits 1 on any failure.
+     - The script run on the four-lane DEF against the eight-lane
+       sign-off report, which failed (run record release_1_2).
