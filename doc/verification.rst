@@ -59,7 +59,11 @@ The following checks run on every cycle of every run.
      - Rule
    * - Output word
      - All ``det_*`` bits equal the model's word after every ``clk_core``
-       edge, 0 during a core reset and at the two edges after it.
+       edge, 0 during a core reset and at the two edges after it. Where
+       only the forwarded beats are judged (scan mode), ``det_hit``,
+       ``det_drift`` and ``det_score`` must still be 0 on every cycle with
+       ``det_valid`` low, because a slot without a beat scores 0 in every
+       lane whatever the memories hold.
    * - Latency
      - Every beat taken is seen on ``det_valid`` exactly 23 cycles later with
        its line start and pixels, no beat is lost, and none appears that was
@@ -71,7 +75,10 @@ The following checks run on every cycle of every run.
    * - Status word
      - Bits 2 to 47 of every capture equal the model's status at some time
        within the last 12 ``clk_ring`` periods, time spent in a core reset not
-       counted. Bits above 47 read 0. The busy bit reads 1 on the cycle after
+       counted. After a ring reset they read 0 until the first copy, and
+       every copy holds a status from after the ring left reset, since the
+       ring copies only a round that the core started then. Bits above 47
+       read 0. The busy bit reads 1 on the cycle after
        an accepted update and 0 once it has been read as 0. ``core_active``
        reads 0 from 3 periods into a core reset and 1 from 15 periods after
        both domains have left reset.
@@ -171,18 +178,29 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        and ring resets at 10 offsets about 4 ns apart across the status
        round. After each reset the applied-update count selects the old or
        new configuration, and lines checked bit-exact show that it is not
-       mixed.
-     - R5
+       mixed. Last, a ring reset of the minimum length with a line start
+       16 core cycles into it, and a capture at the fifth ring edge after
+       the ring left reset. The core's status request stands through the
+       reset with a snapshot from before that line start, so a copy of it
+       there fails the status check.
+     - R5; a status request raised before the ring left reset
    * - ``stopped_clock``
      - A core reset in mid-line and a ring reset with the ring register full
        of ones, each with its clock held low from one period before the
        reset until one period after its release, and status reads around
        them. Every ``det_*`` output and ``ring_out`` must read 0 just after
-       the reset is asserted. Last, in scan mode, a core reset of the same
-       kind cuts a burst of beats, and from then on only the forwarded beats
-       are judged.
+       the reset is asserted. Then, in scan mode, a core reset of the same
+       kind cuts a burst of beats, and only the forwarded beats are judged.
+       A functional core reset follows, and the lanes prime again with
+       ``alpha`` and ``score_floor`` at 0, so that every live lane reports
+       most columns. Four lines then run in scan mode without a reset, and
+       an update in mid-line disables lane ``LANES``/2. Scan mode ends
+       inside an early line, and three lines after a ``clear_status``
+       update are checked bit-exact against memories that the scan-mode
+       lines must not have written. Last, a core reset with ``clk_core``
+       stopped in scan mode cuts a line whose maxima are above 0.
      - Reset assertion without a clock; forwarded beats after a reset in
-       scan mode
+       scan mode; memory enables and clock gates in scan mode
    * - ``low_noise``
      - ``noise_init`` 0, ``noise_floor`` 1, ``score_floor`` 1 and
        ``alpha`` 16 on a scene without pixel noise, with a vertical streak
@@ -213,6 +231,17 @@ Where the documents leave a point open, the model takes the following reading.
   restarted lines included.
 * The age of the status copy is counted while the core is out of reset,
   because the copy keeps its last value through a core reset.
+* In scan mode the memory enables are held low, so a line neither reads
+  nor writes any memory. The model applies no write while ``scan_mode`` is
+  high. The bench changes ``scan_mode`` only where no active beat is
+  within five edges, and ends scan mode inside an early line, whose
+  time-out reads word 0 again, so that no beat uses a word that a read
+  data register held through scan mode.
+* In scan mode every clock gate is open, so the configuration registers
+  take the shadow register at every edge. After a core reset in scan mode
+  the lanes then advance their phases with the shadow's slopes rather than
+  the defaults, so the bench follows such a reset with a functional core
+  reset before it judges detections again.
 * A reset is asserted asynchronously, and the specification does not ask
   for its clock to run through it. With the clock stopped the bench expects
   the same outputs as with it running, including the first edge that takes
@@ -287,6 +316,11 @@ draws a new set: 30 mutants over all modules and 20 more in control logic.
      - 28 of 30 caught (93.3%)
      - 17 of 20 caught (85%)
      - 5
+   * - Function checks (lock, design, bench, coverage, mutants), same RTL,
+       testbench of the working tree after commit 1e14380
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4
 
 The run of release 1.1 also passed design, bench and coverage (lines 100%,
 branches 99.0%). Three of its mutants were proved equivalent and replaced.
@@ -331,20 +365,23 @@ written into them.
      - The enable keeps its value for one edge after a core reset, which
        can add one read of word 0. The first line after a core reset is a
        priming line, which uses no read data.
-   * - lost reset of the drift maximum's ``s21_maximum`` (draw of commit
-       2fbe36b only)
-     - no
-     - With the clock running through a core reset the register loads the
-       reset first round, 0, at the first edge. It can keep a stale value
-       only with ``clk_core`` stopped through the reset. Outside scan mode
-       the slot tags that the reset clears keep that value from any report.
-       In scan mode the bench judges only the forwarded pixels, and a check
-       that detections stay 0 after such a reset did not catch the mutant,
-       because the maximum held in the bench's scan segment is 0.
+
+The draw of commit 2fbe36b also left the lost reset of the drift
+maximum's ``s21_maximum``. With the clock running through a core reset the
+register loads 0 at the first edge. With ``clk_core`` stopped through a
+core reset in scan mode, where the reset bypasses its synchronizer, the
+stale maximum reaches ``det_score`` at the second edge after the release,
+on a cycle without a beat. The run ``stopped_clock`` now ends with such a
+reset while maxima above 0 are in flight (``alpha`` and ``score_floor`` at
+0), and the check that a cycle without a beat carries no detection
+catches the mutant. The function checks of the working tree after commit
+1e14380 show it caught by that run, with coverage at lines 100% and
+branches 99.0% (207 of 209).
 
 Release 1.0's survivors in the collision logic and the warm-up decrement
-are not in the new draw. The survivors are limits of what the ports
-can show, not of the checks, and no design change is made to remove them.
+are not in the new draw. The four survivors above are limits of what the
+ports can show, not of the checks, and no design change is made to remove
+them.
 
 Four-lane level
 ---------------
@@ -371,10 +408,45 @@ lanes.
      - 26 of 30 caught (86.7%)
      - 18 of 20 caught (90%)
      - 6
+   * - Function checks of the four-lane level (lock, design, bench,
+       coverage, mutants), same RTL, testbench of the working tree after
+       commit 1e14380
+     - 28 of 30 caught (93.3%)
+     - 19 of 20 caught (95%)
+     - 3
 
-Coverage in the same run: lines 100%, branches 98.1%. The four branches
-not taken include the upper pairs of the drift maximum, which an absent
-lane can never win.
+Coverage in both runs: lines 100%, branches 98.1% (203 of 207). The four
+branches not taken include the upper pairs of the drift maximum, which an
+absent lane can never win.
+
+Three survivors of the draw of commit 2fbe36b can be seen at the ports.
+The cases added for them stand at the end of the runs ``stopped_clock``
+and ``handshake_resets``, and run at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Mutant
+     - Caught by
+     - What the port shows
+   * - lane 2 clock gate's test enable stuck at 0
+     - ``stopped_clock``
+     - In scan mode the update that disables lane ``LANES``/2 in mid-line
+       stops that lane's clock, and its last CFAR stage keeps a candidate
+       above 0. ``det_drift`` and ``det_score`` then read that lane and
+       score on cycles without a beat.
+   * - ``scan_mode`` stuck at 0 in ``gates_open``
+     - ``stopped_clock``
+     - The memories stay enabled in scan mode, so the four scan-mode lines
+       write them, and the lines checked bit-exact after scan mode differ
+       from the model in every column.
+   * - bit 1 of the ring's request settle count inverted
+     - ``handshake_resets``
+     - The ring arms at the first edge after it leaves reset and copies
+       the snapshot that the core's request has held through the ring
+       reset. The capture at the fifth edge shows a line count from before
+       the line start inside the reset.
 
 .. list-table::
    :header-rows: 1
@@ -385,27 +457,29 @@ lane can never win.
    * - lost reset of ``s7_near_end`` in lane 1
      - As for ``s4_near_end`` at eight lanes: the flag selects the
        reference cells of its own slot only, and the reset clears that
-       slot's live tag, so the slot cannot hit.
-   * - lane 2 clock gate's test enable stuck at 0
-     - The test enable matters in scan mode and during a core reset. In a
-       reset the configuration returns to defaults that enable every
-       present lane, so the gate opens anyway, and the lane's registers
-       reset asynchronously. In scan mode the bench judges only the
-       forwarded pixels.
-   * - ``scan_mode`` stuck at 0 in ``gates_open``
-     - It shows only in scan mode, where the memories are held off and
-       only forwarded pixels are judged. At gate level a chain through a
-       closed gate would not shift, which the scan-shift check would show.
+       slot's live tag and score, so the slot cannot hit. With
+       ``clk_core`` running the lane's gate is open through the reset and
+       the first edge clears the flag. Only with the clock stopped can it
+       keep a value, and then only for the slot that was in stage 7 when
+       the reset came.
    * - the line control's ``line_begin`` stuck at 1 in the priming tag
      - On every active beat the priming tag equals the inverse of
-       ``primed`` either way. Only idle slots see another tag, and they
-       write nothing and carry no score.
+       ``primed`` either way, because the line's priming state is set from
+       it at each line start and ``primed`` changes only at the end of a
+       priming line. Another tag reaches only the slots from the end of a
+       well-formed priming line to the next line start (blanking, long-line
+       beats and beats outside a line), none of which is active. Such a
+       slot reads no history memory, writes nothing and scores 0.
    * - ``status_acknowledge`` inverted in the ring's status take
-     - The status copy is taken one ring cycle later and again while the
-       request stands. The holding register does not change from request
-       to acknowledge, so the copy is the same, and a copy up to 12 ring
-       periods old is within the interface's rule.
-   * - bit 1 of the ring's request settle count inverted
-     - Arming can come two edges earlier after a ring reset. It would show
-       only in a capture of the status taken before a core reset, which
-       the same age window accepts.
+     - The ring copies each snapshot one ring edge later, and again while
+       the request stands. The holding register does not change from
+       request to acknowledge, so every copy is the same. By the edges of
+       the handshake a copy is at most about 8.6 ring periods old before
+       the next one arrives, and 9.6 with the mutant, both within the
+       interface's 12. Where a core reset ends a request that the ring
+       sampled at one edge only, the mutant keeps the previous copy. The
+       copy still shows the reset status within about 5 periods of the
+       core leaving reset, and its age in core running time comes near 12
+       periods only when the reset and the next round fall at their latest
+       instants, which the bench's allowance of 8 core cycles for the
+       crossings covers.

@@ -181,6 +181,9 @@ package nushagak_model_pkg;
     logic [31:0] previous_lane_word [LANES];
     bit previous_word_valid;
 
+    // scan test holds the memory enables low, so nothing is written
+    bit memories_held;
+
     // beat count and line state
     int beat_count;
     int idle_cycles;
@@ -253,6 +256,7 @@ package nushagak_model_pkg;
         for (int lane = 0; lane < LANES; lane++)
           lane_memory[lane][word] = $urandom;
       end
+      memories_held = 0;
       update_pending = 0;
       ambiguous = 0;
       copy_watch = 0;
@@ -526,15 +530,17 @@ package nushagak_model_pkg;
         end
       end
 
-      background[beat] = background_word;
-      boxcar[beat] = boxcar_word;
-      noise[beat] = noise_word;
-      for (int k = 0; k < HISTORY_MEMORIES; k++)
-        history[k][beat] = history_result[k];
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_memory[lane][beat] = lane_result[lane];
-        previous_lane_word[lane] = own[lane];
+      if (!memories_held) begin
+        background[beat] = background_word;
+        boxcar[beat] = boxcar_word;
+        noise[beat] = noise_word;
+        for (int k = 0; k < HISTORY_MEMORIES; k++)
+          history[k][beat] = history_result[k];
+        for (int lane = 0; lane < LANES; lane++)
+          lane_memory[lane][beat] = lane_result[lane];
       end
+      for (int lane = 0; lane < LANES; lane++)
+        previous_lane_word[lane] = own[lane];
       previous_word_valid = 1;
     endfunction
 

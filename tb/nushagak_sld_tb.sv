@@ -167,6 +167,16 @@ module nushagak_sld_tb;
     int first = 0;
     if (core_reset_time < captured && reset_end > earliest)
       earliest -= reset_end - ((core_reset_time > earliest) ? core_reset_time : earliest);
+
+    // After a ring reset the copy reads 0 until the ring has copied a round
+    // that the core started after the ring left reset.
+    if (captured > ring_out_time) begin
+      if (word[47:2] == '0 && captured < ring_out_time + STATUS_AGE_PERIODS * RING_PERIOD)
+        return 1;
+      if (earliest < ring_out_time - 8 * core_period)
+        earliest = ring_out_time - 8 * core_period;
+    end
+
     for (int i = 0; i < status_time.size(); i++)
       if (status_time[i] <= earliest)
         first = i;
@@ -188,6 +198,7 @@ module nushagak_sld_tb;
 
   always @(posedge clk_core) begin
     core_edge++;
+    model.memories_held = scan_mode;
     if (!rst_core_n) begin
       core_high_edges = 0;
       model.hold_reset(core_edge);
@@ -223,6 +234,9 @@ module nushagak_sld_tb;
     if (checking) begin
       actual = {det_valid, det_line_start, det_pixel, det_hit, det_drift, det_score};
       if (forward_only) begin
+        // a slot without a beat scores 0 in every lane, whatever the memories hold
+        if (det_valid === 1'b0 && {det_hit, det_drift, det_score} !== '0)
+          fail($sformatf("hit %b drift %o score %h on a cycle without a beat", det_hit, det_drift, det_score));
         actual.hit = expected.hit;
         actual.drift = expected.drift;
         actual.score = expected.score;
@@ -1453,6 +1467,25 @@ module nushagak_sld_tb;
       read_status(word);
     end
     check_status_quiet("after the handshake resets");
+
+    // A ring reset while the core counts a line start. The core's status
+    // request stands through the reset with a snapshot from before that
+    // line, which the ring must acknowledge without a copy. The capture at
+    // the fifth ring edge after the ring left reset would show it.
+    fork
+      begin
+        ring_align();
+        ring_reset(RESET_MINIMUM);
+        ring_wait(4);
+        read_status(word);
+      end
+      begin
+        wait (!rst_ring_n);
+        idle(16);
+        send_line();
+      end
+    join
+    check_status_quiet("after a ring reset across a line start");
   endtask
 
   // a noiseless scene under a noise floor of 1 keeps the quiet columns at
@@ -1484,11 +1517,12 @@ module nushagak_sld_tb;
     send_lines(4);
   endtask
 
-  // core and ring resets with their clocks stopped, then a core reset in
-  // scan mode, where no synchronizer edge clears the pipeline before the
-  // first beat is taken
+  // core and ring resets with their clocks stopped, core resets in scan
+  // mode, where no synchronizer edge clears the pipeline before the first
+  // beat is taken, and lines in scan mode
   task automatic test_stopped_clock();
     status_word_t word;
+    config_word_t no_threshold = set_field(set_field(default_config(), 16, 8, 0), 24, 16, 0);
     standard_scene();
     hits_required = 100;
     send_lines(10);
@@ -1527,7 +1561,64 @@ module nushagak_sld_tb;
     check_status_quiet("after a ring reset with clk_ring stopped");
 
     // the memories are held off in scan mode, so only the forwarded beats
-    // are judged from here on
+    // are judged there
+    idle(LATENCY + 4);
+    forward_only = 1;
+    scan_mode = 1;
+    send_line(64, 0);
+    core_reset_stopped(RESET_MINIMUM);
+    send_line(64, 0);
+    idle(LATENCY + 4);
+    scan_mode = 0;
+
+    // Scan test ends with a core reset, because in scan mode the
+    // configuration registers follow the shadow register. The lanes then
+    // prime again with no threshold and no floor, so that every live lane
+    // reports most columns.
+    forward_only = 0;
+    core_reset(RESET_MINIMUM);
+    idle(LINE_TIMEOUT + 8);
+    configure(no_threshold);
+    send_lines(11);
+
+    // Capture cycles in scan mode with lines flowing. Every clock gate is
+    // open and the memories are neither read nor written. An update
+    // disables the middle lane in mid-line.
+    idle(LATENCY + 4);
+    forward_only = 1;
+    scan_mode = 1;
+    fork
+      send_lines(4);
+      begin
+        ring_align();
+        ring_write(set_field(no_threshold, 72 + MIDDLE_LANE, 1, 0));
+        wait_mid_line();
+        ring_align();
+        ring_pulse_update();
+        wait_not_busy();
+      end
+    join
+
+    // Scan mode ends inside an early line, which has no active beat, so no
+    // write is left in flight. Its time-out reads word 0 again before the
+    // next line uses it. The lines after it must find every memory as it
+    // was before scan mode. The hit count of the scan-mode lines is not
+    // known, so the update clears the counts.
+    send_line(200, 0);
+    fork
+      send_line(40, LINE_TIMEOUT + LATENCY + 4);
+      begin
+        wait (traffic_beat == 8);
+        scan_mode = 0;
+      end
+    join
+    forward_only = 0;
+    configure(set_field(no_threshold, 15, 1, 1));
+    send_lines(3);
+    check_status_quiet("after capture cycles in scan mode");
+
+    // a core reset with clk_core stopped in scan mode, while maxima above 0
+    // are in flight
     idle(LATENCY + 4);
     forward_only = 1;
     scan_mode = 1;
