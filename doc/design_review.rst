@@ -558,7 +558,7 @@ The plan of release 1.2, which releases the four-lane level beside the
 eight-lane block, was read against the requirements, the lock, the
 Makefile, the view and model-check scripts, the GDS stage, the run records
 and the documents, and each step was worked through at both levels. That
-gave H1 to H5. The work of the release gave H6 to H10.
+gave H1 to H5. The work of the release gave H6 to H11.
 
 .. list-table::
    :header-rows: 1
@@ -675,3 +675,17 @@ gave H1 to H5. The work of the release gave H6 to H10.
      - It exits 1 on any failure.
      - The script run on the four-lane DEF against the eight-lane
        sign-off report, which failed (run record release_1_2).
+   * - H11
+     - The testbench judged the detection outputs only on cycles with a
+       beat, its model wrote the memories in scan mode, and it took any
+       status copy after a ring reset. A lane whose clock gate ignored
+       the test enable, writes in scan mode, the loss of the
+       ``s21_maximum`` reset and a wrong settle count all passed.
+     - minor
+     - On a cycle without a beat ``det_hit``, ``det_drift`` and
+       ``det_score`` must be 0, the model holds the memories while
+       ``scan_mode`` is high, and a status copy must come from a round
+       that the core started after the ring left reset. New cases end
+       ``stopped_clock`` and ``handshake_resets``.
+     - The mutant check of both levels' release runs: 28 of 30 at four
+       lanes and 29 of 30 at eight (run record release_1_2).
