@@ -10,16 +10,17 @@ and line detector) and the interface specification (Nushagak-SLD
 interface). The layout is derived in the floorplan description
 (Nushagak-SLD floorplan).
 
-These notes cover the eight-lane block ``nushagak_sld``. The four-lane
-derivative ``nushagak_sld_l4`` has the same ports and pin order on an
-outline of its own (Nushagak-SLD floorplan, Four-lane level). Its hand-off
-views are built and checked by the same targets with
-``LEVEL=nushagak_sld_l4``, and its figures are not given here.
+These notes cover both IHP levels. They are written for the eight-lane
+block ``nushagak_sld``, and the section Four-lane level gives what differs
+for the four-lane derivative ``nushagak_sld_l4``, which has the same ports
+and pin order on an outline of its own (Nushagak-SLD floorplan, Four-lane
+level). Its hand-off views are built and checked by the same targets with
+``LEVEL=nushagak_sld_l4``.
 
-The figures in this document are those of run main at commit 97b0321,
-whose whole sign-off run in ``build/signoff/full`` passed. The model check
-and the figure script confirmed that the layout they read is the one that
-this sign-off run signed.
+The eight-lane figures are those of run main at commit 97b0321, whose
+whole sign-off run in ``build/signoff/full`` passed. The model check and
+the figure script confirmed that the layout they read is the one that
+this sign-off run signed. The four-lane section names its own runs.
 ``make model-check`` and ``make integration-figures`` print the figures as
 tables, so that they can be taken again from a new layout.
 
@@ -812,3 +813,396 @@ Not checked at block level
 * Placement in a rotated orientation.
 * Timing between the two instances, which the chip closes with the models
   or with the netlists and SPEF files.
+
+Four-lane level
+===============
+
+The four-lane derivative ``nushagak_sld_l4`` is integrated as the
+eight-lane block is, with the same views, checks and rules. Its ports,
+their order along each edge, its latency of 23 cycles and its throughput
+are those of the eight-lane block. It differs in its outline, the
+coordinates of its pins and straps, its clock insertion, its port timing
+and its power, which are given below.
+
+The figures are those of run main, whose final DEF (sha256 31ec4604...)
+and GDS (c4b376ef...) are the layout of the level's first full pass at
+commit 2fbe36b, rebuilt unchanged at commit d7cdd04. The whole sign-off
+run of that layout, ``build/signoff/nushagak_sld_l4_full``, passed (run
+record l4_first_pass). ``make handoff LEVEL=nushagak_sld_l4`` at commit
+34c9c59 wrote the views and checked them (VIEWS PASS and MODEL CHECK
+PASS) on the level's own extraction in
+``build/signoff/handoff_nushagak_sld_l4``, whose SPEF files equal those of
+the whole sign-off run apart from their date line. The model check and
+``make integration-figures LEVEL=nushagak_sld_l4`` confirmed that the
+layout they read is the one that these sign-off runs signed.
+
+Timing models
+-------------
+
+The table gives the worst figure of each group of ports for the model and
+for the block, in ns, as in Timing models against the block (``make
+model-check LEVEL=nushagak_sld_l4``, run main, commit 34c9c59).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Slow
+     - Typ
+     - Fast
+   * - ``pix_*``
+     - setup
+     - 2.056 / 2.056
+     - 1.248 / 1.249
+     - 0.787 / 0.787
+   * - ``pix_*``
+     - hold
+     - 1.634 / 1.634
+     - 1.026 / 1.025
+     - 0.693 / 0.693
+   * - ``rst_core_n``
+     - recovery
+     - 0.887 / 0.886
+     - 0.518 / 0.518
+     - 0.313 / 0.313
+   * - ``scan_in*``
+     - setup
+     - 0.010 / 0.008
+     - -0.098 / -0.097
+     - -0.118 / -0.120
+   * - ``scan_in*``
+     - hold
+     - 1.518 / 1.517
+     - 0.965 / 0.964
+     - 0.652 / 0.651
+   * - ``det_*``
+     - latest output
+     - 4.248 / 4.246
+     - 2.580 / 2.579
+     - 1.680 / 1.679
+   * - ``det_*``
+     - earliest output
+     - 2.418 / 2.418
+     - 1.512 / 1.510
+     - 1.001 / 1.001
+   * - ``scan_out*``
+     - latest output
+     - 4.550 / 4.550
+     - 2.763 / 2.763
+     - 1.758 / 1.758
+   * - ``scan_out*``
+     - earliest output
+     - 2.478 / 2.477
+     - 1.536 / 1.536
+     - 1.006 / 1.006
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - setup
+     - 3.353 / 3.358
+     - 1.990 / 1.995
+     - 1.226 / 1.232
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - hold
+     - 0.027 / 0.020
+     - 0.032 / 0.024
+     - 0.038 / 0.032
+   * - ``rst_ring_n``
+     - recovery
+     - 0.057 / 0.064
+     - 0.016 / 0.022
+     - -0.001 / 0.005
+   * - ``ring_out``
+     - latest output
+     - 0.994 / 0.985
+     - 0.628 / 0.620
+     - 0.418 / 0.411
+   * - ``ring_out``
+     - earliest output
+     - 0.867 / 0.860
+     - 0.543 / 0.537
+     - 0.367 / 0.361
+
+Port by port, the model was at most 0.007 ns optimistic at slow (hold of
+``scan_in[2]``), 0.007 ns at typical (earliest output of ``ring_out``) and
+0.006 ns at fast (recovery of ``rst_ring_n``), within the tolerance of
+0.025 ns at every corner. Read without derates, the models' outputs were
+up to 0.216 ns optimistic at slow (latest output of ``scan_out[0]``),
+0.131 ns at typical and 0.083 ns at fast, and their inputs up to
+0.014 ns, so these models too must be timed with the 5% derates. The check
+found no port path that ends in the other clock's domain at any corner.
+On this layout ``make model-check-fault LEVEL=nushagak_sld_l4`` made the
+check fail with the latest output of ``det_valid`` 0.104 ns optimistic.
+
+Against the eight-lane models, the setup of ``pix_*`` is larger, for the
+reason given under the port budgets below. The hold and clock-to-output
+figures of the ring ports are smaller, because the tree of ``clk_ring`` is
+shorter (clock table below).
+
+Placement
+---------
+
+The outline is 2,470.56 x 1,546.02 um (3.82 mm2), with its origin at the
+south-west corner. It is 5,147 tracks wide at 0.48 um and 3,681 tracks
+high at 0.42 um, and every pin centre lies on these grids. The rule of
+Placement for the chip's origin and track grid therefore holds, and so do
+the four orientations and the pin sides of its table. MY maps x to
+2,470.56 - x and MX maps y to 1,546.02 - y. The abstract covers Metal1 to
+TopMetal1 over the whole outline, so the chip may route over the block on
+TopMetal2 only, between the supply straps.
+
+In R0 the pins are placed as below (``make integration-figures
+LEVEL=nushagak_sld_l4``, run main, views of commit 34c9c59). Along each
+edge they keep the order and spacing of the eight-lane block, at the
+offsets given in the floorplan description (Nushagak-SLD floorplan,
+Four-lane level, Pins). The north and south pins keep their distance from
+the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pin centres
+   * - west
+     - ``clk_core``, ``rst_core_n``, ``pix_valid``, ``pix_line_start``,
+       ``pix_data[15:0]``
+     - Metal3
+     - y = 552.72 to 994.56 um
+   * - east
+     - ``det_valid``, ``det_line_start``, ``det_pixel[15:0]``,
+       ``det_hit[1:0]``, ``det_drift[5:0]``, ``det_score[23:0]``
+     - Metal3
+     - y = 622.86 to 922.74 um
+   * - north
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in``, ``ring_shift``,
+       ``ring_capture``, ``ring_update``, ``ring_out``
+     - Metal4
+     - x = 2,360.64 to 2,366.40 um
+   * - south
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal4
+     - x = 2,360.64 to 2,439.36 um
+
+Clocks
+------
+
+The clocks, their periods and their uncertainties are those of Clocks.
+The table gives the insertion from the clock pin without derates, as
+there (``make model-check LEVEL=nushagak_sld_l4``, run main, commit
+34c9c59).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Insertion, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` registers, least / mean / most
+     - 1.90 / 2.01 / 2.12
+     - 1.18 / 1.26 / 1.31
+     - 0.78 / 0.84 / 0.88
+   * - ``clk_core`` SRAM clock pins
+     - 1.26 to 1.44
+     - 0.77 to 0.88
+     - 0.50 to 0.58
+   * - SRAM clock lead against the register mean
+     - 0.57 to 0.75
+     - 0.38 to 0.49
+     - 0.26 to 0.34
+   * - ``clk_ring`` registers, least / mean / most
+     - 0.34 / 0.37 / 0.39
+     - 0.22 / 0.24 / 0.25
+     - 0.16 / 0.17 / 0.18
+   * - ``clk_core`` in the model, least to most
+     - 1.26 to 2.12
+     - 0.78 to 1.32
+     - 0.50 to 0.88
+   * - ``clk_ring`` in the model, least to most
+     - 0.35 to 0.40
+     - 0.23 to 0.26
+     - 0.16 to 0.19
+
+The SRAM clock pins lead the registers on purpose, as at eight lanes, and
+the least insertion of ``clk_core`` in the models is again that of the
+SRAM clock pins. A chip tree must therefore balance against the register
+mean. The means match the clock arrival that sign-off reports (2.01, 1.26
+and 0.84 ns for ``clk_core``, 0.37, 0.24 and 0.17 ns for ``clk_ring``).
+The tree of ``clk_ring`` is about a third as long as at eight lanes, with a
+mean of 0.37 ns against 1.02 ns at slow.
+
+Port budgets
+------------
+
+The locked limits of this level give the port budgets of the eight-lane
+block, so the table of Port budgets holds unchanged. Its delays count from
+the mean insertion above, 2.01 ns after the edge at the clock pin at slow.
+
+One input reaches an SRAM control pin through logic. ``pix_valid`` drives
+the read enable ``B_MEN`` of the boxcar SRAM
+(``u_core.u_integrator.u_boxcar_ram``) through a group of five gates east
+of the pin and seven more beside it, and this is the worst functional
+setup path of the level, +0.198 ns at slow (run record l4_worst_path). Its
+setup at the port is therefore set by the SRAM's setup and early clock,
+not by a register's. The table gives the setup that each pixel input needs
+before the ``clk_core`` edge at the block's clock pin, without the chip's
+uncertainty (block figures of ``make model-check LEVEL=nushagak_sld_l4``,
+run main, commit 34c9c59, which the models match within 0.001 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``pix_valid``
+     - 2.056
+     - 1.249
+     - 0.787
+   * - ``pix_line_start``
+     - 2.006
+     - 1.216
+     - 0.764
+   * - ``pix_data[15:0]``, largest (``pix_data[14]``)
+     - -1.069
+     - -0.691
+     - -0.474
+
+``pix_valid`` needs the largest setup at every corner, against 1.588 ns at
+slow for the pixel inputs of the eight-lane block. The budget meets it
+with the slack of its path. At slow, an input that changes 3.1 ns after
+the edge at the registers (2.108 ns after the edge at the clock pin, with
+the 5% derate) and must be stable 2.056 ns before the next edge leaves
+0.428 ns of the 7.692 ns period, and the uncertainty of 0.23 ns leaves
+0.198 ns of that. A chip that times the port with the model instead of the
+budget must hold ``pix_valid`` to these setups.
+
+The reference register that the written constraints name for the port
+budgets (``u_core.u_pixel_delay.stage[93]``) is not the one that sign-off
+chose (``u_core.u_config.status_hold[14]``), since both pick a register
+whose clock arrival is next to the mean. Their arrivals differ by about
+2 ps at slow, which the budgets above can absorb.
+
+Resets
+------
+
+The resets, their minimum length of 320 ns and the outputs during reset
+are those of Resets. A core reset alone returns the four lanes to their
+default slopes of -64, -22, 21 and 64 (Nushagak-SLD interface,
+Configuration register). Both resets are asynchronous at the port in
+functional mode, as at eight lanes, and their recovery at the synchronizer
+is in the table of the timing models.
+
+Power
+-----
+
+The SRAM supplies join ``VDD`` and ``VSS`` inside the block as at eight
+lanes. The supply pins are the block's TopMetal2 straps (``make
+integration-figures LEVEL=nushagak_sld_l4``, run main, views of commit
+34c9c59).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Shapes
+   * - ``VDD``
+     - TopMetal2
+     - 15 straps running east to west from x = 30.24 to 2,440.32 um,
+       10 um wide, from y = 100.24 + 100 k um (k = 0 to 14)
+   * - ``VSS``
+     - TopMetal2
+     - 15 straps as for ``VDD``, from y = 50.24 + 100 k um
+
+The chip connects on TopMetal2 and keeps its wide lines 5 um from the
+straps (rule TM2.bR), as in Power. The block's share of the static IR drop
+is again 3% of the supply on each rail, measured from its straps. Sign-off
+held every strap of a rail at the supply, so the chip must connect all 15
+straps of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (whole sign-off run, run record l4_first_pass, commit 2fbe36b)
+     - Value
+   * - Power of the sustained workload, typical corner, functional mode
+     - 146.04 mW, about 122 mA at 1.20 V
+   * - SRAMs (11)
+     - 78.13 mW
+   * - Sequential cells
+     - 42.95 mW
+   * - Clock network
+     - 13.72 mW
+   * - Combinational cells, fill included
+     - 11.24 mW
+   * - Static IR drop, ``VDD``
+     - 0.52% (6.21 mV)
+   * - Static IR drop, ``VSS``
+     - 0.43% (5.16 mV)
+
+The groups are those of ``make power-breakdown LEVEL=nushagak_sld_l4`` on
+that run, whose totals match sign-off's within 0.5 mW. The activity comes
+from the workload run of the testbench without cell delays, as at eight
+lanes, so glitch power is left out. The requirements set no power limit
+for this level.
+
+Scan
+----
+
+Eight chains on ``clk_core`` carry every flip-flop of the core domain.
+Chains 0, 2, 4 and 6 hold 746 flops and chains 1, 3, 5 and 7 hold 747,
+5,972 in all (``make integration-figures LEVEL=nushagak_sld_l4``, run
+main). The scan shift simulation passed through every chain with no wrong
+bit, so no chain inverts (run record l4_first_pass). The modes and rules
+of Scan hold, with ``nushagak_sld_l4_func.sdc`` and
+``nushagak_sld_l4_shift.sdc`` as the constraint sets. In the whole
+sign-off run the scan shift mode had a worst setup slack of +5.464 ns at
+slow and a worst hold slack of +0.057 ns at fast.
+
+Configuration ring
+------------------
+
+The ring register keeps its 144 bits and its map at four lanes, so two
+instances of either level make a chain of 288 bits, loaded and read in the
+order given in Two instances and the ring. An update ignores the fields of
+lanes 4 to 7 (Nushagak-SLD interface, Configuration register). A captured
+status word carries ``absent_lanes`` in bits 50:48, the number of lanes
+that the build lacks (8 - ``LANES``). It reads 4 on this level and 0 on
+the eight-lane block, on every capture and during a core reset as well
+(Nushagak-SLD interface, Status word). Because the configuration cannot be
+read back and every update rewrites the slopes, the chip's ring driver
+captures and shifts out the status words before it writes, and gives each
+instance the slopes of its own lane count (Nushagak-SLD interface, Ring
+driver, and Nushagak-SLD streak and line detector, Configuration and
+status at four lanes). A four-lane instance that is sent the eight-lane
+defaults follows no positive drift.
+
+The direct link from ``ring_out`` of the first instance to ``ring_in`` of
+the second meets setup easily, since at slow the latest output and the
+setup add up to 4.35 ns of the 40 ns period. Its hold margin is small at
+this level. At fast the earliest output of ``ring_out`` is 0.367 ns and
+the hold of ``ring_in`` 0.038 ns (model figures, 0.361 and 0.032 ns for
+the block), which leaves the link 0.33 ns, against 0.61 ns at eight lanes.
+The skew of ``clk_ring`` between the two instances, with the second
+instance clocked later, and the chip's hold uncertainty must stay within
+it. With the block's hold uncertainty of 0.05 ns, the clock pin of the
+second instance may lag that of the first by at most 0.28 ns at fast,
+unless the chip adds delay on the link.
+
+Not checked at this level
+-------------------------
+
+Every item of Not checked at block level holds at four lanes as well,
+except the kit's extra DRC rules, which found nothing on this layout's GDS
+(run record release_1_2). In addition, at this level:
+
+* No release run was made. The views are those of the first full pass's
+  layout and are held to its whole sign-off run.
+* The hold of the path from ``pix_valid`` to ``B_MEN`` and its setup at
+  the typical corner were not broken down (run record l4_worst_path).
+* There is no sky130 reference, which is built with eight lanes only.
