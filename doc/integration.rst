@@ -662,9 +662,10 @@ The block is delivered without metal or active fill. Its rows are closed
 with filler cells. The chip's fill step must fill over the block together
 with the rest of the chip, on the merged GDS, because the abstract covers
 Metal1 to TopMetal1 and a fill tool that reads it would leave the block
-empty. The kit's density rules were not run on the block alone, and
-neither were the kit's extra DRC rules. The chip's own DRC run, density
-included, must cover the block.
+empty. The kit's density rules were not run on the block alone. The
+kit's extra DRC rules found nothing on either level's released GDS (run
+record release_1_2). The chip's own DRC run, density included, must cover
+the block.
 
 Cell names in the GDS
 =====================
@@ -800,8 +801,8 @@ sustained workload with a latency of 23 cycles.
 Not checked at block level
 ==========================
 
-* The kit's density rules and extra DRC rules, and the inside of the
-  SRAMs, which DRC and LVS treat as black boxes.
+* The kit's density rules, and the inside of the SRAMs, which DRC and LVS
+  treat as black boxes.
 * Scan capture faster than 25 MHz, and a change of ``scan_mode``, which
   both modes hold static. No test patterns were generated.
 * A timing model of the scan shift mode.
@@ -828,7 +829,8 @@ The figures are those of run main, whose final DEF (sha256 31ec4604...)
 and GDS (c4b376ef...) are the layout of the level's first full pass at
 commit 2fbe36b, rebuilt unchanged at commit d7cdd04. The whole sign-off
 run of that layout, ``build/signoff/nushagak_sld_l4_full``, passed (run
-record l4_first_pass). ``make handoff LEVEL=nushagak_sld_l4`` at commit
+record l4_first_pass), and passed again with the figures below in the
+whole and release runs of release 1.2 (run record release_1_2). ``make handoff LEVEL=nushagak_sld_l4`` at commit
 34c9c59 wrote the views and checked them (VIEWS PASS and MODEL CHECK
 PASS) on the level's own extraction in
 ``build/signoff/handoff_nushagak_sld_l4``, whose SPEF files equal those of
@@ -1201,8 +1203,6 @@ Every item of Not checked at block level holds at four lanes as well,
 except the kit's extra DRC rules, which found nothing on this layout's GDS
 (run record release_1_2). In addition, at this level:
 
-* No release run was made. The views are those of the first full pass's
-  layout and are held to its whole sign-off run.
 * The hold of the path from ``pix_valid`` to ``B_MEN`` and its setup at
   the typical corner were not broken down (run record l4_worst_path).
 * There is no sky130 reference, which is built with eight lanes only.

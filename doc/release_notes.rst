@@ -2,6 +2,86 @@
 Nushagak-SLD release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 carries both IHP levels. The eight-lane block ``nushagak_sld``
+is the block of release 1.1, with the same netlist, final DEF and GDS. The
+four-lane derivative ``nushagak_sld_l4`` is released for the first time:
+the same RTL built with four drift lanes and eleven SRAMs, with the same
+ports, pin order, latency and throughput, on an outline of its own. The
+release is the commit that the README names; no tag marks it.
+
+What it adds
+------------
+
+* The four-lane level, with its locked limits. Its die area is a goal of
+  at most 3,820,000 um2, the outline derived from its synthesis
+  (2,470.56 x 1,546.02 um), and the floorplan check holds the same bound.
+* Hand-off views of both levels, each named after its level and built in
+  folders of its own.
+* The eight-lane netlist, DEF and GDS are held to release 1.1's hashes
+  (``runs/nushagak_sld.sha256``) in CI and in ``make signoff``.
+* A merge check of the two levels' GDS, which lists the generated cells
+  and compares every cell name that both hold.
+* New testbench checks and cases, which catch three of the four-lane
+  mutant survivors and one of the eight-lane block's.
+* The flow against sign-off at four lanes, and the four-lane worst setup
+  path stage by stage (run records flow_correlation and l4_worst_path).
+
+Building the views
+------------------
+
+``make handoff`` builds the eight-lane block's views into
+``build/handoff/nushagak_sld/``, and ``make handoff LEVEL=nushagak_sld_l4``
+the four-lane level's into ``build/handoff/nushagak_sld_l4/``. Each
+extracts its level's layout with the sign-off command into
+``build/signoff/handoff_LEVEL/``, writes one timing model a corner,
+checks the views against the layout (``make check-views``) and holds the
+models to the routed block at each corner (``make model-check``). Every
+file, the LEF macro, the Liberty library and cell, the netlist module, the
+GDS top cell and the SDC design are named after the level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - File
+     - View
+   * - ``LEVEL.gds``
+     - layout, with the cells' and the SRAMs' own layouts merged in
+   * - ``LEVEL.lef``
+     - abstract: outline, pins, supply pins on TopMetal2, obstructions
+   * - ``LEVEL_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
+     - timing models, one corner a session
+   * - ``LEVEL.v``, ``LEVEL_power.v``
+     - final netlist, and the same with supply pins for the chip's LVS
+   * - ``LEVEL_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef``
+     - parasitics of the final layout
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the two modes
+
+The integration notes (Nushagak-SLD integration) give each level's
+figures. The eight-lane views have the content of release 1.1's and now
+stand in ``build/handoff/nushagak_sld/`` in place of ``build/handoff/``.
+
+Open items and limitations
+--------------------------
+
+* The four-lane input ``pix_valid`` reaches the boxcar SRAM's read enable
+  through logic, so the pixel inputs need 2.056 ns of setup at the slow
+  corner there, against 1.588 ns at eight lanes.
+* Three mutants survive at four lanes and four at eight, each with its
+  reason in the verification plan.
+* Six registers hold 0 at four lanes (bit 2 of the drift index in stages
+  21 to 23), kept so that the eight-lane netlist keeps its register names.
+* The sky130 reference is synthesis only, and the sign-off command's gate
+  simulation of a final netlist stays open there in ``signoff/pending``.
+* The eight-lane block's shift-mode port skew (0.53 ns, limit 1.2 ns) and
+  clock skew (0.64 ns) stay as in release 1.1.
+* Neither level carries metal fill, and the kit's density rules were not
+  run. Crosstalk is modelled by neither timer.
+
 Release 1.1
 ===========
 
