@@ -92,6 +92,14 @@ generators of the faulty copies are kept in ``tests/cases/``.
        side only
      - the slow model's ``det_valid`` arcs made 0.1 ns faster
        (``faster_liberty_arc.py``)
+   * - ``check-release``
+     - the eight-lane netlist, final DEF and GDS against
+       ``runs/nushagak_sld.sha256``, which holds release 1.1's hashes
+     - any of the three files differs from its hash, or is missing; a
+       deliberate change of that layout updates the list in the commit of
+       the run record that gives the reason
+     - one ``sg13g2_buf_2`` of a copy of the netlist renamed
+       ``sg13g2_buf_4``
    * - ``check-gds-merge``
      - the GDS of both levels merged into one layout, and each kit cell
        against the kit's own layout

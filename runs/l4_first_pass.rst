@@ -72,7 +72,7 @@ power, workload, typical               146.04 mW                  237.16 mW
 synthesized cells (SRAMs aside)        32,828                     60,097
 placed cells (fill and SRAMs aside)    42,460                     76,241
 die area                               3,819,535 um2              5,570,589 um2
-utilization, start and routed          61.9% and 67.4%            61.7% and 67.4%
+utilization, start and routed          61.9% and 66.7%            61.7% and 67.4%
 coverage, lines and branches           100% and 98.1%             100% and 99.0%
 mutants caught, all and control        26 of 30, 18 of 20         29 of 30, 17 of 20
 latency and line spacing               23 and 544 cycles          23 and 544 cycles

@@ -274,3 +274,39 @@ Runs
      - 0
      - as above
      - ebefe74
+   * - l4 rerun from the floorplan with the die-area goal
+     - GDS; DEF 31ec4604..., GDS c4b376ef..., as the first pass
+     - +0.114 (flow)
+     - 0
+     - +0.058 (flow)
+     - 0
+     - 0
+     - 3,819,535 um2 die
+     - d7cdd04
+   * - l4 whole sign-off, release 1.2
+     - whole sign-off, SIGNOFF PASS, die-area goal met
+     - +0.198 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0
+     - 0.73 mm2 cells, 66.7%
+     - a97d88e
+   * - extra DRC rules, both levels
+     - kit's full deck on the release GDS, no marker
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 and 0
+     - as released
+     - 60cf6f3
+   * - release 1.2, release runs of both levels and make signoff on a new clean clone
+     - SIGNOFF PASS at both levels, release and whole; same DEFs and GDSs
+     - +0.226 and +0.198 (sign-off)
+     - 0
+     - +0.060 and +0.057 (sign-off)
+     - 0
+     - 0
+     - 5,570,589 and 3,819,535 um2 die
+     - 60cf6f3
