@@ -42,3 +42,15 @@ checks took 167 s of mutants at eight lanes and 112 s at four. Both
 levels' flows, sign-off layout checks, equivalence chains, four-state and
 scan-shift runs passed, and the derivative's final DEF and GDS were the
 same as those of the working build (31ec4604... and c4b376ef...).
+
+Release 1.2
+-----------
+
+CI now also holds the eight-lane netlist, DEF and GDS to release 1.1's
+hashes (``make check-release`` and its fault case) and merges both levels'
+GDS (``make check-gds-merge`` and its fault case). On a clean clone of
+commit 0bd3f45 outside the checkout, with an empty ``HOME`` and the same
+four variables, it printed "ci: all steps passed" after 848 s (14 min
+8 s), on an otherwise idle machine. A clean clone of commit 785cf06 had
+passed in 979 s while the four-lane release run and the clean-clone
+``make signoff`` ran beside it.

@@ -343,6 +343,13 @@ sky130 reference netlist        a14ad0770981b1ffad89a98175360ae3419aa5dcabac65e8
 The eight-lane files are release 1.1's, and the four-lane files those of
 the first pass.
 
+CI
+--
+
+CI on a clean clone of commit 0bd3f45, which adds this record's first
+version to the release commit, passed in 848 s with an empty ``HOME``
+(run record ci_time, Release 1.2).
+
 Not run
 -------
 
