@@ -317,7 +317,11 @@ draws a new set: 30 mutants over all modules and 20 more in control logic.
      - 17 of 20 caught (85%)
      - 5
    * - Function checks (lock, design, bench, coverage, mutants), same RTL,
-       testbench of the working tree after commit 1e14380
+       testbench of commit a97d88e
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4
+   * - Release run of release 1.2, commit 60cf6f3 (run record release_1_2)
      - 29 of 30 caught (96.7%)
      - 17 of 20 caught (85%)
      - 4
@@ -409,13 +413,17 @@ lanes.
      - 18 of 20 caught (90%)
      - 6
    * - Function checks of the four-lane level (lock, design, bench,
-       coverage, mutants), same RTL, testbench of the working tree after
-       commit 1e14380
+       coverage, mutants), same RTL, testbench of commit a97d88e
+     - 28 of 30 caught (93.3%)
+     - 19 of 20 caught (95%)
+     - 3
+   * - Release run of the four-lane level, commit 60cf6f3 (run record
+       release_1_2)
      - 28 of 30 caught (93.3%)
      - 19 of 20 caught (95%)
      - 3
 
-Coverage in both runs: lines 100%, branches 98.1% (203 of 207). The four
+Coverage in each of these runs: lines 100%, branches 98.1% (203 of 207). The four
 branches not taken include the upper pairs of the drift maximum, which an
 absent lane can never win.
 
