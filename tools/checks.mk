@@ -1,4 +1,4 @@
-CHECKS := $(patsubst build/flow%,build/checks%,$(BUILD))
+CHECKS := $(patsubst build/flow%,build/checks%,$(BUILD))$(if $(filter $(ECO_RUN),$(RUN)),/$(RUN))
 
 # the level's files and defines, for simulation and the equivalence reference
 IHP_RTL = $(RTL)
@@ -54,9 +54,12 @@ four-state-fault: $(NETLIST) tb/four_state_tb.sv
 # scan shift through every chain of the placed, stitched netlist at 25 MHz
 SCAN_SHIFT := $(CHECKS)/scan_shift
 
-$(SCAN_SHIFT)/placed.v: $(RUN_DIR)/placed.odb checks/def_to_verilog.tcl
+# the chains as placed, or for an ECO run as routed
+SCAN_SHIFT_DEF := $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/final.def,$(RUN_DIR)/placed.def)
+
+$(SCAN_SHIFT)/placed.v: $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/final.def,$(RUN_DIR)/placed.odb) checks/def_to_verilog.tcl
 	@mkdir -p $(@D)
-	DEF=$(RUN_DIR)/placed.def VERILOG=$@ $(OPENROAD) -exit checks/def_to_verilog.tcl > $(SCAN_SHIFT)/def_to_verilog.log 2>&1
+	DEF=$(SCAN_SHIFT_DEF) VERILOG=$@ $(OPENROAD) -exit checks/def_to_verilog.tcl > $(SCAN_SHIFT)/def_to_verilog.log 2>&1
 
 # $(call scan_shift,NAME,NETLIST): trace the chains, then shift through them
 scan_shift = python3 checks/scan_chains.py $(2) --arguments $(SCAN_SHIFT)/$(1).args > $(SCAN_SHIFT)/$(1)_chains.txt; \
@@ -214,7 +217,18 @@ equivalence_fault = $(1); status=$$?; tail -3 $(2)/eqcheck.out; \
   if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on $(3), not 1"; exit 1; fi; \
   grep 'NOT-EQUIVALENT' $(2)/eqcheck.out
 
+# An ECO run has no placed netlist: its routed netlist is proved against its
+# own synthesized netlist, which is proved against the patched RTL.
+ifeq ($(RUN),$(ECO_RUN))
+equivalence: equivalence-synthesized equivalence-eco
+else
 equivalence: equivalence-synthesized equivalence-placed equivalence-routed
+endif
+
+.PHONY: equivalence-eco
+equivalence-eco: $(EQUIVALENCE)/routed.v $(NETLIST) checks/remove_output.py
+	$(call equivalence_placed,$<,$(EQUIVALENCE)/eco) || { tail -5 $(EQUIVALENCE)/eco/eqcheck.out; exit 1; }
+	grep 'Verdict' $(EQUIVALENCE)/eco/eqcheck.out
 
 equivalence-synthesized: $(NETLIST) checks/remove_output.py
 	$(call equivalence_synthesized,$<,$(EQUIVALENCE)/synthesized) || { tail -5 $(EQUIVALENCE)/synthesized/eqcheck.out; exit 1; }
@@ -249,8 +263,10 @@ equivalence-fault: $(NETLIST) $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/routed.v che
 # the router's messages, and the same check on a log with one overflow
 # message planted after repair
 .PHONY: check-route check-route-fault
+ROUTE_LOGS := $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/eco_route.log --require 'global route, changed nets',$(RUN_DIR)/route.log $(RUN_DIR)/final.log)
+
 check-route: $(RUN_DIR)/final.def tools/route_overflow.py
-	python3 tools/route_overflow.py $(RUN_DIR)/route.log $(RUN_DIR)/final.log | tee $(RUN_DIR)/check_route.log; \
+	python3 tools/route_overflow.py $(ROUTE_LOGS) | tee $(RUN_DIR)/check_route.log; \
 	  exit $${PIPESTATUS[0]}
 
 check-route-fault: $(RUN_DIR)/final.def tools/route_overflow.py tools/overflow_log.py
@@ -259,3 +275,15 @@ check-route-fault: $(RUN_DIR)/final.def tools/route_overflow.py tools/overflow_l
 	  echo "check-route passed a log with overflow after repair"; exit 1; \
 	fi
 	@grep 'FAIL .*after repair' $(RUN_DIR)/check_route_fault.log
+
+# One bench run in the simulator on the patched copy, with the RTL's own
+# checks, for the planted faults of the ECO configurations
+ECO_BENCH := $(CHECKS)/eco_bench
+ECO_BENCH_RUN ?= +test=config
+
+.PHONY: eco-bench
+eco-bench:
+	@mkdir -p $(ECO_BENCH)
+	printf '%s\n' $(IHP_RTL) $(IHP_MODELS) $(ECO_COPY)/tb/nushagak_model_pkg.sv $(ECO_COPY)/tb/nushagak_sld_tb.sv > $(ECO_BENCH)/files.f
+	$(POPPY) sim -f $(ECO_BENCH)/files.f -DFUNCTIONAL $(LEVEL_DEFINES) -nospecify --top nushagak_sld_tb --seed 1 $(ECO_BENCH_RUN) \
+	  > $(ECO_BENCH)/run.log 2>&1; status=$$?; tail -5 $(ECO_BENCH)/run.log; exit $$status

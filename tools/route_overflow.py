@@ -34,7 +34,9 @@ def sections(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+")
+    parser.add_argument("--require", action="append", help="a section that must be present")
     arguments = parser.parse_args()
+    required = arguments.require or REQUIRED
     failures = 0
     names = []
     for path in arguments.logs:
@@ -52,7 +54,7 @@ def main():
                     print(f"  {line}")
             else:
                 print(f"PASS {path}: {name}: no overflow")
-    for name in REQUIRED:
+    for name in required:
         if name not in names:
             failures += 1
             print(f"FAIL no section '{name}' in the logs")

@@ -36,7 +36,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # the design's own files, package first and the rest in name order
-set sources [list rtl/nushagak_pkg.sv]
+set sources [lsearch -all -inline -glob $::env(DESIGN_FILES) *_pkg.sv]
 foreach file [lsort $::env(DESIGN_FILES)] {
   if {$file ni $sources} {
     lappend sources $file
