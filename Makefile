@@ -20,13 +20,28 @@ BUILD := build/flow
 else
 BUILD := build/flow/$(LEVEL)
 endif
-SYNTH_IHP := $(BUILD)/synth_ihp
-SYNTH_SKY130 := build/flow/synth_sky130
-NETLIST := $(SYNTH_IHP)/$(LEVEL).v
 RUN_DIR := $(BUILD)/$(RUN)
 STAMPS := $(RUN_DIR)/stamps
+
+# The status-clear ECO of release 1.3 patches a copy of the RTL and bench,
+# synthesizes it in the ECO run's own folder and patches the base run's
+# final database. The base run stays as the frozen design builds it.
+ECO := status_clear
+ECO_RUN := eco_$(ECO)
+ECO_COPY := build/eco/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+BASE_RUN_DIR := $(BUILD)/main
+ifeq ($(RUN),$(ECO_RUN))
+SYNTH_IHP := $(RUN_DIR)/synth_ihp
+DESIGN := designs/$(LEVEL)_eco.json
+SIGNOFF_CONFIG := signoff/$(LEVEL)_eco.toml
+else
+SYNTH_IHP := $(BUILD)/synth_ihp
 DESIGN := designs/$(LEVEL).json
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+endif
+SYNTH_SKY130 := build/flow/synth_sky130
+NETLIST := $(SYNTH_IHP)/$(LEVEL).v
 KLAYOUT ?= klayout
 
 # $(call design_field,DESIGN JSON,KEY): a string, or a list joined by spaces
@@ -53,6 +68,22 @@ $(1): $(filter build/%,$(2)) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# the patched copy of the RTL and bench
+$(eval $(call stamp,$(ECO_COPY)/inputs.hash,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES),))
+
+$(ECO_COPY)/patched: $(ECO_COPY)/inputs.hash
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
+	cp -r rtl tb $(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -d $(ECO_COPY) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_COPY)/rtl/%.sv $(ECO_COPY)/tb/%.sv: $(ECO_COPY)/patched ;
+
+.PHONY: eco-copy
+eco-copy: $(ECO_COPY)/patched
+
 # synthesis
 $(eval $(call stamp,$(SYNTH_IHP)/inputs.hash,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl,))
 $(eval $(call stamp,$(SYNTH_SKY130)/inputs.hash,designs/nushagak_sld_sky130.json $(SKY130_RTL) $(CONSTRAINTS) tools/synth.tcl,))
@@ -66,6 +97,7 @@ $(SYNTH_SKY130)/nushagak_sld.v: $(SYNTH_SKY130)/inputs.hash
 synth: $(NETLIST)
 synth-sky130: $(SYNTH_SKY130)/nushagak_sld.v
 
+ifneq ($(RUN),$(ECO_RUN))
 # layout stages, each from the database of the one before
 $(eval $(call stamp,$(STAMPS)/floorplan,$(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_swap,$(RUN_DIR)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_COMMON)))
@@ -96,7 +128,6 @@ $(RUN_DIR)/placed.odb: $(STAMPS)/place $(RUN_DIR)/scan_stitch.odb
 $(eval $(call stamp,$(STAMPS)/cts,$(RUN_DIR)/placed.odb flow/cts.tcl $(FLOW_CORNERS)))
 $(eval $(call stamp,$(STAMPS)/route,$(RUN_DIR)/cts.odb flow/route.tcl flow/settings/route.tcl $(FLOW_CORNERS)))
 $(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/route.odb flow/final.tcl tools/extraction.tcl $(FLOW_CORNERS)))
-$(eval $(call stamp,$(STAMPS)/gds,$(RUN_DIR)/final.def flow/gds.py))
 
 $(RUN_DIR)/cts.odb: $(STAMPS)/cts $(RUN_DIR)/placed.odb
 	FLOW_RUN=$(RUN_DIR) $(call layout,flow/cts.tcl,$(RUN_DIR)/cts.log)
@@ -108,16 +139,54 @@ $(RUN_DIR)/route.odb: $(STAMPS)/route $(RUN_DIR)/cts.odb
 $(RUN_DIR)/final.def: $(STAMPS)/final $(RUN_DIR)/route.odb
 	FLOW_RUN=$(RUN_DIR) $(call layout,flow/final.tcl,$(RUN_DIR)/final.log)
 
+else
+# The ECO stages start from the base run's final database, which an ECO
+# target never rebuilds. The patch copies the changed registers' cones from
+# the new netlist; the netlist stage edits and places, the route stage draws
+# the changed nets alone in a scratch layout, and their wiring is spliced
+# into the patched DEF before the final timing.
+$(BASE_RUN_DIR)/final.def $(BASE_RUN_DIR)/final.v $(BASE_RUN_DIR)/final.odb:
+	@echo "eco: $@ is missing; build the base run first (make gds LEVEL=$(LEVEL))"; exit 1
+
+ECO_BASE := $(BASE_RUN_DIR)/final.def $(BASE_RUN_DIR)/final.v $(BASE_RUN_DIR)/final.odb
+
+$(eval $(call stamp,$(STAMPS)/patch,$(NETLIST) $(ECO_BASE) flow/eco_patch.py))
+$(eval $(call stamp,$(STAMPS)/eco_netlist,$(RUN_DIR)/patch.tcl flow/eco_netlist.tcl flow/settings/route.tcl flow/libraries.tcl $(LEVEL_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/eco_route,$(RUN_DIR)/eco_netlist.def flow/eco_route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(LEVEL_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/eco_routed.def flow/eco_final.tcl $(FLOW_CORNERS)))
+
+$(RUN_DIR)/patch.tcl: $(STAMPS)/patch $(NETLIST) $(ECO_BASE)
+	python3 flow/eco_patch.py --new $(NETLIST) --layout $(BASE_RUN_DIR)/final.v \
+	  $(addprefix --liberty ,$(IHP_LIBERTY)) --prefix $(ECO_RUN) --output $@ > $(RUN_DIR)/patch.log 2>&1 \
+	  || { tail -5 $(RUN_DIR)/patch.log; exit 1; }
+	cat $(RUN_DIR)/patch.log
+
+$(RUN_DIR)/eco_netlist.def: $(STAMPS)/eco_netlist $(RUN_DIR)/patch.tcl
+	FLOW_RUN=$(RUN_DIR) ECO_BASE=$(BASE_RUN_DIR) $(call layout,flow/eco_netlist.tcl,$(RUN_DIR)/eco_netlist.log)
+
+$(RUN_DIR)/eco_route.def: $(STAMPS)/eco_route $(RUN_DIR)/eco_netlist.def
+	FLOW_RUN=$(RUN_DIR) $(call layout,flow/eco_route.tcl,$(RUN_DIR)/eco_route.log)
+
+$(RUN_DIR)/eco_routed.def: $(RUN_DIR)/eco_route.def $(RUN_DIR)/eco_netlist.def flow/eco_splice.py
+	python3 flow/eco_splice.py $(RUN_DIR)/eco_netlist.def $(RUN_DIR)/eco_route.def $(RUN_DIR)/changed_nets.txt $@
+
+$(RUN_DIR)/final.def: $(STAMPS)/final $(RUN_DIR)/eco_routed.def
+	FLOW_RUN=$(RUN_DIR) $(call layout,flow/eco_final.tcl,$(RUN_DIR)/final.log)
+endif
+
+$(eval $(call stamp,$(STAMPS)/gds,$(RUN_DIR)/final.def flow/gds.py))
+
 # the routed DEF with the cells' and the SRAMs' own layouts
 $(RUN_DIR)/$(LEVEL).gds: $(STAMPS)/gds $(RUN_DIR)/final.def
 	FLOW_RUN=$(RUN_DIR) $(KLAYOUT) -b -r flow/gds.py > $(RUN_DIR)/gds.log 2>&1
+
+gds: $(RUN_DIR)/$(LEVEL).gds
 
 floorplan: $(RUN_DIR)/floorplan.odb
 place: $(RUN_DIR)/placed.odb
 cts: $(RUN_DIR)/cts.odb
 route: $(RUN_DIR)/route.odb
 final: $(RUN_DIR)/final.def
-gds: $(RUN_DIR)/$(LEVEL).gds
 
 # picture and density by region
 $(RUN_DIR)/placed.png: $(RUN_DIR)/placed.odb flow/picture.tcl flow/density.tcl
@@ -180,20 +249,21 @@ check-grid-fault: $(RUN_DIR)/final.def
 	fi
 	@grep 'FAIL' $(RUN_DIR)/check_grid_fault.log
 
-# The eight-lane block's netlist, final DEF and GDS against their released
-# hashes. A deliberate change of that layout updates the list in the commit
-# of the run record that gives the reason.
-RELEASED := runs/nushagak_sld.sha256
-RELEASE_FAULT := build/checks/release_fault
+# A level's netlist, final DEF and GDS against their released hashes: the
+# base run's files of the release that first carried the layout, and the
+# ECO run's files of release 1.3. A deliberate change of a layout updates
+# its list in the commit of the run record that gives the reason.
+RELEASED := runs/$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),_eco).sha256
+RELEASE_FAULT := $(patsubst build/flow%,build/checks%,$(RUN_DIR))/release_fault
 
 .PHONY: check-release check-release-fault
 check-release: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
-	@[ "$(LEVEL)/$(RUN)" = nushagak_sld/main ] || { echo "check-release: the list holds LEVEL=nushagak_sld RUN=main"; exit 1; }
+	@grep -q ' $(RUN_DIR)/final.def$$' $(RELEASED) || { echo "check-release: $(RELEASED) holds no list for run $(RUN)"; exit 1; }
 	sha256sum --check --strict $(RELEASED)
 
 # the same on a copy whose netlist has one cell renamed
 check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
-	@[ "$(LEVEL)/$(RUN)" = nushagak_sld/main ] || { echo "check-release: the list holds LEVEL=nushagak_sld RUN=main"; exit 1; }
+	@grep -q ' $(RUN_DIR)/final.def$$' $(RELEASED) || { echo "check-release: $(RELEASED) holds no list for run $(RUN)"; exit 1; }
 	rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)/$(SYNTH_IHP) $(RELEASE_FAULT)/$(RUN_DIR)
 	ln -s $(realpath $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds) $(RELEASE_FAULT)/$(RUN_DIR)/
 	sed '0,/ sg13g2_buf_2 / s// sg13g2_buf_4 /' $(NETLIST) > $(RELEASE_FAULT)/$(NETLIST)
@@ -209,24 +279,36 @@ check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
 # eight-lane block also holds its files to release 1.1's hashes and judges
 # the sky130 reference. Both levels run even when the first fails, and the
 # two levels' GDS are then merged.
-ifeq ($(LEVEL),nushagak_sld)
+ifeq ($(RUN),$(ECO_RUN))
+SIGNOFF_FULL := build/signoff/$(LEVEL)_eco_full
+LEVEL_RELEASE := check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff)
+else ifeq ($(LEVEL),nushagak_sld)
 SIGNOFF_FULL := build/signoff/full
-LEVEL_RELEASE := check-release check-views handoff sky130-signoff
+LEVEL_RELEASE := check-views handoff sky130-signoff
 else
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 LEVEL_RELEASE := check-views handoff
 endif
 
-.PHONY: signoff-level
+# From release 1.3 the released design is each level's ECO run. Both base
+# layouts are rebuilt and held to their hashes first, then each ECO is
+# applied, checked and signed off, and the ECO runs' GDS are merged.
+.PHONY: signoff-level base-level
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	  $(MAKE) base-level LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) check-gds-merge check-gds-merge-fault || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) signoff-level LEVEL=$$level RUN=$(ECO_RUN) || status=1; \
+	done; \
+	$(MAKE) check-gds-merge check-gds-merge-fault RUN=$(ECO_RUN) || status=1; \
 	exit $$status
 
-signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-floorplan check-route checks $(LEVEL_RELEASE)
+base-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-release
+
+signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-route checks $(LEVEL_RELEASE) \
+  $(if $(filter $(ECO_RUN),$(RUN)),,check-floorplan)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
 
 # Hand-off views of the final layout, one corner a session, named after the
@@ -237,15 +319,16 @@ VIEWS := $(RUN_DIR)/views
 VIEW_LEF := $(VIEWS)/$(LEVEL).lef
 VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
 VIEWS_FAULT = $(CHECKS)/views_fault
-HANDOFF := build/handoff/$(LEVEL)
+HANDOFF := build/handoff/$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),,_$(RUN))
 
 $(eval $(call stamp,$(STAMPS)/views,$(RUN_DIR)/final.def flow/views.tcl constraints/nushagak_sld_views.sdc $(CONSTRAINTS)))
 
 # Sign-off's extraction of the level's layout, for the views and the model
 # check. Its stamp holds the content of the final DEF, so that a new layout
 # is extracted again, whatever the dates. Sign-off extracts the layout that
-# its configuration names, which is run main's.
-VIEW_SIGNOFF := build/signoff/handoff_$(LEVEL)
+# its configuration names: run main's for the level's configuration, the
+# ECO run's for the ECO configuration.
+VIEW_SIGNOFF := build/signoff/handoff_$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),_eco)
 
 $(eval $(call stamp,$(STAMPS)/extraction,$(RUN_DIR)/final.def $(SIGNOFF_CONFIG)))
 
@@ -345,7 +428,7 @@ model-check-fault: model-check tests/cases/faster_liberty_arc.py
 
 # figures of the integration notes, from the views, the scan chains and the
 # level's whole sign-off run of the same layout
-INTEGRATION := build/integration/$(LEVEL)
+INTEGRATION := build/integration/$(LEVEL)/$(RUN)
 
 integration-figures: $(VIEW_LEF) checks/integration_figures.py
 	@mkdir -p $(INTEGRATION)
@@ -408,15 +491,20 @@ include tools/checks.mk
 
 # function at every level: the README's test command
 .PHONY: test test-level
+# The frozen configurations keep their lock, design and bench checks. The
+# ECO configurations, the released design from 1.3 on, also take coverage
+# and mutants.
 test:
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) test-level LEVEL=$$level || status=1; \
+	  $(MAKE) test-level LEVEL=$$level RUN=$(ECO_RUN) || status=1; \
 	done; \
 	exit $$status
 
-test-level:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test_$(LEVEL)
+test-level: $(if $(filter $(ECO_RUN),$(RUN)),eco-copy)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $(filter $(ECO_RUN),$(RUN)),$(comma)coverage$(comma)mutants) \
+	  --out build/signoff/test_$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),_eco)
 
 # flow slack against sign-off slack at the worst endpoints of the functional
 # mode, for a finished run and the sign-off run of its layout; it reads only
