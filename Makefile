@@ -59,13 +59,15 @@ all: place
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes,
 # so that a stage reruns when the content of an input changes, not its date.
+# Its scratch file is named by the shell's process, since both levels may
+# stamp the shared copy of the ECO's sources at once.
 # Inputs that the build makes come first, so that the hash is of their new
 # content.
 define stamp
 $(1): $(filter build/%,$(2)) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(3)"; cat $(2) 2>/dev/null; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo "$(3)"; cat $(2) 2>/dev/null; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # the patched copy of the RTL and bench
@@ -155,8 +157,9 @@ $(eval $(call stamp,$(STAMPS)/eco_netlist,$(RUN_DIR)/patch.tcl flow/eco_netlist.
 $(eval $(call stamp,$(STAMPS)/eco_route,$(RUN_DIR)/eco_netlist.def flow/eco_route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(LEVEL_SETTINGS)))
 $(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/eco_routed.def flow/eco_final.tcl $(FLOW_CORNERS)))
 
+# A reused base net may reach the kit's fanout limit of 8 loads.
 $(RUN_DIR)/patch.tcl: $(STAMPS)/patch $(NETLIST) $(ECO_BASE)
-	python3 flow/eco_patch.py --new $(NETLIST) --layout $(BASE_RUN_DIR)/final.v \
+	python3 flow/eco_patch.py --new $(NETLIST) --layout $(BASE_RUN_DIR)/final.v --max-fanout 8 \
 	  $(addprefix --liberty ,$(IHP_LIBERTY)) --prefix $(ECO_RUN) --output $@ > $(RUN_DIR)/patch.log 2>&1 \
 	  || { tail -5 $(RUN_DIR)/patch.log; exit 1; }
 	cat $(RUN_DIR)/patch.log
@@ -199,6 +202,14 @@ $(RUN_DIR)/routed.png: $(RUN_DIR)/final.def flow/picture.tcl
 	FLOW_RUN=$(RUN_DIR) PICTURE_STAGE=final PICTURE_NAME=routed $(call picture,flow/picture.tcl,$(RUN_DIR)/routed_picture.log)
 
 routed-picture: $(RUN_DIR)/routed.png
+
+# the ECO's new cells and changed nets highlighted over the routed layout,
+# committed as doc/images/eco_area_LEVEL.png
+.PHONY: eco-picture
+eco-picture: $(RUN_DIR)/final.def flow/eco_picture.tcl
+	@mkdir -p doc/images
+	FLOW_RUN=$(RUN_DIR) PICTURE_NAME=eco_area_$(LEVEL) PICTURE_FOLDER=doc/images QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui flow/eco_picture.tcl > $(RUN_DIR)/eco_picture.log 2>&1
 
 # the picture of the routed level, committed as doc/images/layout.png for
 # the eight-lane block and doc/images/layout_LEVEL.png for another level

@@ -245,6 +245,7 @@ def main():
     parser.add_argument("--layout", required=True, help="the base layout's netlist")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
+    parser.add_argument("--max-fanout", type=int, required=True, help="loads that a reused base net may reach")
     parser.add_argument("--output", required=True, help="patch as Tcl lists")
     arguments = parser.parse_args()
     sys.setrecursionlimit(10000)
@@ -283,38 +284,76 @@ def main():
         if support is not None and layout.leaf(net) is None:
             by_support[support].append(net)
 
-    # each changed input's cone, down to nets of the base layout
-    cells = []
-    new_nets = {}
-    reused = set()
+    # The changed inputs' cones, each net after every net that reads it, so
+    # that a net's loads in the patch are known when it is placed.
+    order = []
+    seen = set()
+    for name, pin in changed:
+        stack = [(new.instances[name][1][pin], False)]
+        while stack:
+            current, expanded = stack.pop()
+            if expanded:
+                order.append(current)
+                continue
+            if current in seen:
+                continue
+            seen.add(current)
+            stack.append((current, True))
+            if new.leaf(current) is None:
+                stack.extend((source, False) for source in new.inputs(current)[1].values() if source not in seen)
+    order.reverse()
 
-    def net_for(net):
-        if net in new_nets:
-            return new_nets[net]
+    # Each net of the cone is a base net of the same function that has room
+    # for its new loads, or else its gate is copied.
+    loads = Counter(new.instances[name][1][pin] for name, pin in changed)
+    layout_loads = Counter()
+    for master, connections in layout.instances.values():
+        for pin, net in connections.items():
+            if direction(library[master], pin) == "input":
+                layout_loads[net] += 1
+    mapping = {}
+    copies = []
+    reused = set()
+    for net in order:
+        if not loads[net]:
+            continue
         leaf = new.leaf(net)
         if leaf is not None:
             name, pin = leaf.rsplit("/", 1)
             held = net if name == "port" else layout.instances[name][1].get(pin)
             if held is None or held not in layout.drivers:
                 raise SystemExit(f"eco: {leaf} has no net in the base layout")
+            mapping[net] = held
             reused.add(held)
-            return held
-        for candidate in by_support.get(new.support(net), []):
-            if same_function(new, net, layout, candidate):
-                reused.add(candidate)
-                return candidate
+            continue
+        candidates = [candidate for candidate in by_support.get(new.support(net), [])
+                      if layout_loads[candidate] + loads[net] <= arguments.max_fanout
+                      and same_function(new, net, layout, candidate)]
+        if candidates:
+            mapping[net] = min(candidates, key=lambda candidate: (layout_loads[candidate], candidate))
+            reused.add(mapping[net])
+            continue
+        mapping[net] = f"{arguments.prefix}_net_{len(copies)}"
+        copies.append(net)
+        for source in new.inputs(net)[1].values():
+            loads[source] += 1
+
+    cells = []
+    new_nets = {net: mapping[net] for net in copies}
+    for index, net in enumerate(reversed(copies)):
         driver, output_pin = new.drivers[net]
         master, connections = new.instances[driver]
-        name = f"{arguments.prefix}_net_{len(new_nets)}"
-        new_nets[net] = name
-        pins = {output_pin: name}
+        pins = {output_pin: mapping[net]}
         for pin, source in sorted(connections.items()):
             if direction(library[master], pin) == "input":
-                pins[pin] = net_for(source)
-        cells.append((f"{arguments.prefix}_cell_{len(cells)}", master, pins))
-        return name
+                pins[pin] = mapping[source]
+        cells.append((f"{arguments.prefix}_cell_{index}", master, pins))
+    added_loads = Counter()
+    for net in order:
+        if loads[net] and mapping[net] in reused:
+            added_loads[mapping[net]] += loads[net]
 
-    reconnections = [(name, pin, net_for(new.instances[name][1][pin])) for name, pin in changed]
+    reconnections = [(name, pin, mapping[new.instances[name][1][pin]]) for name, pin in changed]
 
     def tcl(word):
         return "{" + word + "}"
@@ -335,7 +374,9 @@ def main():
 
     masters = Counter(master for _, master, _ in cells)
     print(f"eco: {len(cells)} cells copied ({', '.join(f'{count} {master}' for master, count in sorted(masters.items()))})")
-    print(f"eco: {len(new_nets)} new nets; base nets given new loads: {len(reused)} ({', '.join(sorted(reused))})")
+    print(f"eco: {len(new_nets)} new nets; base nets given new loads: {len(reused)}")
+    for net in sorted(reused):
+        print(f"eco:   {net}: {layout_loads[net]} loads, {added_loads[net]} added")
 
 
 if __name__ == "__main__":
