@@ -34,8 +34,8 @@ generators of the faulty copies are kept in ``tests/cases/``.
      - the flip-flop that drives ``det_valid`` holds its own value and has no
        reset (``unreset_output.py``)
    * - ``scan-shift``
-     - chain tracing on the placed, stitched netlist, then ``scan_shift_tb``
-       with shift at 25 MHz
+     - chain tracing on the placed, stitched netlist (for an ECO run the
+       routed netlist), then ``scan_shift_tb`` with shift at 25 MHz
      - a chain does not reproduce its ``scan_in`` exactly its length later,
        a scan flop is on no chain, or the chain lengths differ by more than
        one
@@ -52,7 +52,10 @@ generators of the faulty copies are kept in ``tests/cases/``.
    * - ``equivalence``
      - the synthesized IHP netlist against the RTL, the placed netlist
        against the synthesized one and the routed netlist against the
-       placed one (``equivalence-synthesized``, ``-placed``, ``-routed``)
+       placed one (``equivalence-synthesized``, ``-placed``, ``-routed``);
+       for an ECO run the ECO's synthesized netlist against the patched RTL
+       and its routed netlist against that synthesized netlist
+       (``equivalence-eco``)
      - the checker gives any exit status but 0 in any of the three proofs
      - in each netlist, one ``and2`` gate that feeds a flip-flop turned
        into an ``or2`` (``swap_gate.py``), and in the routed netlist also
@@ -60,7 +63,8 @@ generators of the faulty copies are kept in ``tests/cases/``.
        (``invert_delay_cell.py``)
    * - ``check-route``
      - the route and final stage logs, section by section between the
-       flow's marks before each global route
+       flow's marks before each global route; for an ECO run the global
+       route of the changed nets
      - any route that detailed routing follows ends with an edge over its
        capacity, or a section is missing
      - one overflow message after the route that follows the repairs
@@ -93,13 +97,21 @@ generators of the faulty copies are kept in ``tests/cases/``.
      - the slow model's ``det_valid`` arcs made 0.1 ns faster
        (``faster_liberty_arc.py``)
    * - ``check-release``
-     - the eight-lane netlist, final DEF and GDS against
-       ``runs/nushagak_sld.sha256``, which holds release 1.1's hashes
+     - a level's netlist, final DEF and GDS against ``runs/LEVEL.sha256``
+       (run main: release 1.1's eight-lane and release 1.2's four-lane
+       files) or ``runs/LEVEL_eco.sha256`` (the ECO run of release 1.3)
      - any of the three files differs from its hash, or is missing; a
        deliberate change of that layout updates the list in the commit of
        the run record that gives the reason
      - one ``sg13g2_buf_2`` of a copy of the netlist renamed
        ``sg13g2_buf_4``
+   * - ``eco-bench``
+     - one run of ``nushagak_sld_tb`` on the patched copy of the RTL and
+       bench in four-state simulation with the RTL's own assertions
+       (``ECO_BENCH_RUN``, by default ``+test=config``)
+     - the run does not end in ``BENCH PASS``, or an assertion fails
+     - planted by the ECO configurations: a copy allowed 2 cycles after an
+       active beat, which must fire the drift lane's clock-gate assertion
    * - ``check-gds-merge``
      - the GDS of both levels merged into one layout, and each kit cell
        against the kit's own layout

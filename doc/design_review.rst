@@ -689,3 +689,122 @@ gave H1 to H5. The work of the release gave H6 to H11.
        ``stopped_clock`` and ``handshake_resets``.
      - The mutant check of both levels' release runs: 28 of 30 at four
        lanes and 29 of 30 at eight (run record release_1_2).
+
+Release 1.3
+===========
+
+Release 1.3 corrects the status-clear fault F1 by an ECO on the released
+layouts of both levels. The plan of the ECO was read in the same way as
+the plans before it, which gave E1 to E5. E6 is a sentence of the
+specification that did not match the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An update with ``clear_status`` set loaded the sticky error bits
+       with the events that the line control registered at the edge before
+       the copy, so an event sampled one edge before the copying edge
+       survived the clear. With the default configuration and bit 15 of
+       the update set, a line starts in phase, sends beats 0 to 300 and
+       stops, and ``ring_update`` is pulsed during the stall. The 32-cycle
+       time-out at edge T returns P to 0 and the copy comes at T+1. The
+       status then reads a short line and a gap (sticky bits 7:3 = 00110)
+       with an applied count of 1 and a line count of 0, although no line
+       has started since the clear. A beat outside a line, or the 24th
+       extra beat of a long line, on the edge before the copy does the
+       same. No detection or line is affected.
+     - serious
+     - The clear loads 0 into the sticky bits, and events sampled at the
+       copying edge still join at the next edge. The line and hit counts
+       need no change, because a line start on the edge before a copy makes the
+       beat count non-zero, which holds the copy off, and a hit, counted
+       23 edges after its beat, comes at least two edges before a copy,
+       which waits 24 cycles after the last active beat. The ECO (run ``eco_status_clear`` at each level) gives each
+       of the five sticky-bit register inputs an o21ai and an inverter
+       from the resynthesized netlist and removes the dead gates. Neither
+       layout has spare cells, and each bit needs two product terms where
+       the removed AND-OR gate gives one, so no metal-only change can make
+       it.
+     - ``malformed``: a time-out, a beat outside a line and the 24th extra
+       beat at the edge before a clearing copy, each of which fails on
+       the released RTL, and the same events at the copying edge, which
+       are recorded. ``config``: a line start at a clearing copy, line
+       starts at the edge before the first possible copy, and a hit two
+       edges before a clearing copy. ``random``: ``clear_status`` in the
+       random configurations, and updates while the camera is stalled
+       after a line and in mid-line, each followed by a judged status
+       read. All three are bench runs of the ECO configurations at both
+       levels.
+   * - E1
+     - ``SIGNOFF_CONFIG`` and the netlist path followed the level, not the
+       run. A hand-off of the ECO run would extract the base DEF and ship
+       the ECO's GDS and netlist with the base's SPEF and Liberty, and
+       ``check-views`` and ``model-check`` would still pass, because the
+       status logic reaches no port. Synthesizing the patched copy would
+       overwrite the base netlist and fail ``check-release``, and an ECO
+       target that needs the final DEF would rerun the whole flow.
+     - serious
+     - The ECO run has its own synthesis folder and its own rules for its
+       database, DEF and GDS. Extraction, views, model check, the whole
+       run and the integration figures follow the ECO configuration.
+     - The views' SPEF against the ECO run's extraction, and
+       ``check-release`` passing after the ECO, in ``make signoff``.
+   * - E2
+     - A bench check on a lane's internal score fails sign-off's design
+       check (``fail bench/inside``), and a thirteenth bench run fails it
+       too (``13 runs (at most 12)``).
+     - serious
+     - The lane-gate condition of E6 is an RTL assertion in the patch,
+       with a planted fault. The new cases of F1 join existing runs.
+     - The design and bench checks of the ECO configurations.
+   * - E3
+     - The goal on rerouted nets was to be set from the patch, but an
+       incremental detailed route also reroutes neighbouring nets and
+       clock trunks, and its antenna rounds add more.
+     - serious
+     - Only the nets whose pins changed are routed (22 at eight lanes, 23
+       at four), in a session where every other net is held as special
+       wiring, and the result is spliced into the patched DEF.
+     - The ``[frozen]`` figures and the goals check in the release runs
+       of the ECO configurations.
+   * - E4
+     - The timing target asked for the final margin of 0.1 ns in both
+       modes at every corner, but that margin is a setup margin. The
+       fast-corner hold of release 1.2 is +0.060 ns at eight lanes and
+       +0.057 ns at four, on paths whose cells are locked.
+     - serious
+     - Setup at least 0.1 ns in the flow at slow, hold no worse than the
+       base's and at least 0.03 ns in the flow, and sign-off slack of 0
+       or better in both modes.
+     - The run record of ``eco_status_clear`` and the release runs of the
+       ECO configurations at both levels.
+   * - E5
+     - ``make test`` would keep coverage and mutants on the frozen
+       configurations, whose figures cannot change, and the sky130
+       reference would run the frozen bench on the patched netlist.
+     - serious
+     - Coverage and mutants run on the ECO configurations, and the sky130
+       design file names the patched RTL and bench.
+     - CI on a clean clone; ``make sky130-reference``.
+   * - E6
+     - The specification said that the score z of stage 7, the CFAR, the
+       maxima, the forwarded pixels and every tag see every edge. In the
+       RTL stage 7 and the lane's CFAR run on the lane's gated clock. The
+       ports cannot show it, because a lane is disabled only at a copy at
+       least 25 edges after its last active beat.
+     - minor
+     - The specification names the gated registers and gives the reason
+       (Nushagak-SLD streak and line detector, Scan and clock gating).
+       The patched RTL asserts, whenever a lane's clock gate closes, that
+       the score of stage 7, the CFAR's scores of stages 8 to 25 and its
+       window sums, and the candidate of stage 19 are 0.
+     - The assertion in every bench run of the ECO configurations. A
+       planted fault that allows a copy 2 cycles after an active beat
+       makes it fire.

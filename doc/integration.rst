@@ -770,6 +770,55 @@ A beat sampled at the west port appears at the east port exactly 23
 throughput). The testbench measures 23 cycles on the design and on the
 sky130 reference netlist.
 
+Camera interface conditions
+===========================
+
+The block has no backpressure and takes the stream as the chip's camera
+interface logic delivers it to each instance. The specification relies on
+the conditions below (Nushagak-SLD streak and line detector, Beats and
+lines, Malformed streams, Arithmetic and Configuration update). The chip
+must keep the first three. The last is a property of the data, which the
+chip should allow for when it uses the hits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Condition
+     - Kept by
+     - When it does not hold
+   * - A line is 512 beats on 512 consecutive cycles, with ``pix_valid``
+       high from the ``pix_line_start`` beat to the 512th beat.
+     - chip
+     - A cycle without a beat inside a line sets ``gap``, and the later
+       beats of that line report no hit, though they still update the
+       memories. Such a line does not prime. After 32 cycles without a
+       beat the line ends short. Beats after the 512th belong to no line.
+   * - A line start that cuts a line short follows at least three cycles
+       without a beat.
+     - chip
+     - With fewer, the new line is early. It is forwarded but writes no
+       memory and reports no hit. With three or more it is restarted,
+       loses only its beat 0 and cannot prime. A start after a whole line
+       of 512 beats, or after the 32-cycle time-out, is in phase and needs
+       no quiet cycles.
+   * - Lines start at least 544 cycles apart.
+     - chip
+     - An update is copied only when P is 0 and no active beat has come
+       for 24 cycles, so lines less than 536 cycles apart, start to start,
+       hold an update off until the camera pauses. Lines that follow one
+       another within a cycle are also compared across their boundary by
+       the column maximum.
+   * - The 18 columns at each tap edge (0 to 17 and 1,006 to 1,023) are
+       tested against twice the sum of the 16 reference cells on their
+       inner side.
+     - data
+     - Near a tap edge a streak is judged against its inner neighbours
+       only. The seam between the two taps lies at a tap edge of each
+       instance (Two instances and the ring), so a streak on or across it
+       is judged by each instance alone, and one instance may report it
+       while the other does not.
+
 Wrappers and the sky130 reference
 =================================
 
@@ -797,6 +846,65 @@ mapped cell or the SRAM and runs the top-level testbench on that netlist.
 At commit 97b0321 the netlist holds 53,432 instances of 190 cells, the 15
 SRAMs among them, and all 12 runs of the testbench pass on it, the
 sustained workload with a latency of 23 cycles.
+
+Erratum of releases 1.0 to 1.2
+==============================
+
+In parts built from the views of releases 1.0 to 1.2 (the eight-lane
+block, and the four-lane level of release 1.2) a clear of the status can
+leave a false error. An update with ``clear_status`` set loads the sticky
+bits at its copying edge with the events sampled at the edge before, which
+the specification clears (Nushagak-SLD streak and line detector,
+Configuration update). Detections, forwarded pixels, the ``early_line``
+bit and the line, hit and applied counts are not affected. An event
+sampled at the copying edge is recorded, as specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event at the edge before a clearing copy
+     - Bits left set
+   * - time-out of a line that stopped short
+     - ``short_line``, ``gap``
+   * - beat outside a line
+     - ``outside_beat``
+   * - extra beat of a long line
+     - ``long_line``
+
+The time-out is the common case. An update that reaches the core while
+the camera is stalled in mid-line waits for P to return to 0, so its copy
+comes at the edge after the time-out and the clear always leaves
+``short_line`` and ``gap`` set. A line that stops after beat 300, with a
+clearing update sent during the stall, reads sticky bits 7:3 as 00110
+with the applied count advanced and a line count of 0. The bits stay set
+until the next clear.
+
+A clear is exact when none of these events falls on the edge before its
+copy. That holds in either of two cases:
+
+* the line in progress at the ``ring_update`` edge, if any, and every line
+  after it until the copy are well formed, and every beat belongs to one
+  of them, as while the camera runs in phase at its line rate,
+* the camera has sent no beat for at least 32 ``clk_core`` cycles before
+  the ``ring_update`` edge and sends none until the copy, so that any
+  time-out has passed.
+
+Software on these parts issues clearing updates in one of these cases
+where it can. Otherwise, after a clearing update it captures the status
+until the applied count has advanced, which shows that the copy has been
+made. If ``short_line``, ``gap``, ``long_line`` or ``outside_beat`` then
+reads set, it sends a second clearing update in one of the two cases and
+reads the status again once that copy is seen. After a clear issued
+during a stall, a second clearing update sent while the camera stays
+stopped is exact. The second clear also discards any real event recorded
+between the two copies.
+
+Release 1.3 corrects the fault at both levels by an ECO on the released
+layouts, which loads 0 into the sticky bits at a clearing copy. The ECO
+places its new cells in free sites and keeps the ports, pins, outline and
+the place of every other cell. Parts built from its views need no
+workaround.
 
 Not checked at block level
 ==========================

@@ -576,8 +576,9 @@ sampled at the copying edge is processed with the new configuration. The
 configuration registers are clock-gated and change only at that edge.
 
 An update with ``clear_status`` set also clears the sticky error bits and the
-line and hit counts at the same edge. Every copy adds one to the applied
-update count.
+line and hit counts at the same edge. The clear is applied first, so an
+event sampled at the copying edge is recorded, and one sampled at the edge
+before it is cleared. Every copy adds one to the applied update count.
 
 Status
 ------
@@ -610,11 +611,23 @@ domain stays off the chains; the tester loads and reads it through
 Clock gates come from the wrapper ``clock_gate`` (IHP ``sg13g2_slgcp_1``,
 sky130 ``sky130_fd_sc_hd__sdlclkp_1``). They gate the active configuration
 registers, enabled at the copying edge, and each lane's registers, enabled
-while the configuration enables the lane. The sky130 SRAM wrapper also
-gates its read data register, enabled after a read. Every other register
-runs on the free clock. The score z of stage 7, the CFAR, the maxima, the
-forwarded pixels and every tag must see every edge in any case, since idle
-slots carry z = 0 and the ports show them in every cycle.
+while the configuration enables the lane. A lane's gated registers are
+all of its own: its copies of the beat tags and of the configuration fields
+that it uses, its stages 3 to 7 up to the score z, and its CFAR with the
+scores kept up to stage 25, the window sums and the stage 19 candidate.
+The sky130 SRAM wrapper also gates its read data register, enabled after a
+read. Every other register runs on the free clock, among them the line
+state and the tags of stages 1 and 2, the lane phases, the lane memories'
+wrappers, the drift and column maxima, the suppression tag and the
+forwarded pixels.
+
+The ports cannot tell a stopped lane from one that sees every edge. A lane
+is disabled only at a copy, which comes at least 25 edges after the last
+active beat. By then every slot in the lane's stages 7 to 25 carries
+z = 0, the window sums are 0 and stage 19 holds no candidate, as in a lane
+that sees every edge. While the lane is disabled its candidate is 0 either
+way, and its window sums are still exact when it is enabled again. The RTL
+asserts this condition in simulation whenever a lane's clock gate closes.
 
 Clock-domain crossings
 ======================

@@ -89,7 +89,9 @@ synchronizer, so the model copies at the first eligible edge from the second
 where any edge up to 8 cycles later gives the same result. A beat taken inside that spread fails
 the run. Where a reset cuts an update, the applied-update count, read once
 ``core_active`` is 1 and busy is 0, decides whether the model takes the new
-configuration.
+configuration. The cases that place a ``clear_status`` copy beside a fault, a
+line start or a hit also fail the run when the model's copy does not fall at
+the edge that the case aims at.
 
 Runs
 ====
@@ -126,17 +128,23 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        next; an update with a capture on one edge; then, with lines flowing,
        an update in mid-line followed by a refused one, back-to-back updates,
        a ``clear_status`` update after a beat outside a line, status reads
-       throughout, and an update copied on a line start when lines are 536
-       cycles apart. Last, a low threshold and a score floor inside the
+       throughout, and a ``clear_status`` update copied on a line start when
+       lines are 536 cycles apart, which must count that line. Lines 535
+       cycles apart then put every line start at the edge before the first
+       that could copy, and busy must still read 1 after three of them.
+       Next, a low threshold and a score floor inside the
        noise scores, so that the floor decides many columns, with the lane
        slopes reversed so that every lane shifts both ways. At four lanes
        the fields of lanes 4 to 7 are then set with only lane 0 enabled,
        and given slopes beyond the clamp while the other lanes come back,
        with every output compared bit-exact. A full capture checks
        ``absent_lanes`` (8 - ``LANES``) in bits 50:48 and zeros above. The
-       run ends with the counts cleared, a threshold and score floor of 0,
-       and lines until the hit count passes 16,384.
-     - R6, C5, D6
+       counts are then cleared, with a threshold and score floor of 0, and
+       lines follow until the hit count passes 16,384. Last, a track at +1
+       column per line is reported at column 1023 of beat 511, two edges
+       before a ``clear_status`` copy, which must remove it from the hit
+       count.
+     - R6, C5, D6; ``clear_status`` beside a line start and a hit
    * - ``malformed``
      - An early line at beat 300, a short line, a line start on the 33rd
        idle cycle (in phase), line starts after 31 and 3 idle cycles
@@ -146,10 +154,14 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        beat outside a line. Clean lines follow each case. Cycles without a
        beat carry random data. Sticky bits are cleared by updates between the
        cases and read back, and at the end each fault is sent alone and its
-       own bit is checked exactly. Last, a bright streak with a line timed
+       own bit is checked exactly. Then a bright streak with a line timed
        out at an idle count of 4 and a line restarted at a count of 5,
-       which differ only in bit 2 of the count.
-     - R7, R8, C3, C4
+       which differ only in bit 2 of the count. Last, ``clear_status``
+       updates copied at the edge after a time-out, after a beat outside a
+       line and after the 24th extra beat of a long line, whose faults the
+       clear must remove, and copied at a beat outside a line and at the
+       25th extra beat, which must be recorded.
+     - R7, R8, C3, C4; ``clear_status`` beside a fault
    * - ``priming``
      - A short first line and a line with a gap, neither of which may prime;
        a well-formed line that primes; lane ``LANES``/2 enabled and lane
@@ -214,8 +226,11 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        lines.
      - Normalization at the smallest noise estimate
    * - ``random``
-     - Random configurations (slopes beyond the clamp, reserved bits set),
-       scenes and malformed lines, with updates in mid-line and status reads.
+     - Random configurations (slopes beyond the clamp, reserved bits set,
+       ``clear_status`` in about half), scenes and malformed lines. Updates
+       come in mid-line and while the camera is stopped, once after a line
+       and once in mid-line, where the stop lasts until the status has been
+       read after the copy. Status is read before and after every update.
      - Bit-exact checking over a wider range of settings
 
 Reading of the specification
