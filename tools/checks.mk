@@ -263,7 +263,7 @@ equivalence-fault: $(NETLIST) $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/routed.v che
 # the router's messages, and the same check on a log with one overflow
 # message planted after repair
 .PHONY: check-route check-route-fault
-ROUTE_LOGS := $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/eco_route.log --require 'global route, changed nets',$(RUN_DIR)/route.log $(RUN_DIR)/final.log)
+ROUTE_LOGS := $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/eco_route.log --require 'global route$(comma) changed nets',$(RUN_DIR)/route.log $(RUN_DIR)/final.log)
 
 check-route: $(RUN_DIR)/final.def tools/route_overflow.py
 	python3 tools/route_overflow.py $(ROUTE_LOGS) | tee $(RUN_DIR)/check_route.log; \
@@ -286,4 +286,5 @@ eco-bench:
 	@mkdir -p $(ECO_BENCH)
 	printf '%s\n' $(IHP_RTL) $(IHP_MODELS) $(ECO_COPY)/tb/nushagak_model_pkg.sv $(ECO_COPY)/tb/nushagak_sld_tb.sv > $(ECO_BENCH)/files.f
 	$(POPPY) sim -f $(ECO_BENCH)/files.f -DFUNCTIONAL $(LEVEL_DEFINES) -nospecify --top nushagak_sld_tb --seed 1 $(ECO_BENCH_RUN) \
-	  > $(ECO_BENCH)/run.log 2>&1; status=$$?; tail -5 $(ECO_BENCH)/run.log; exit $$status
+	  > $(ECO_BENCH)/run.log 2>&1; status=$$?; \
+	  grep -m 20 -E 'error|ERROR|BENCH (PASS|FAIL)' $(ECO_BENCH)/run.log; exit $$status
