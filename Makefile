@@ -292,7 +292,7 @@ check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
 # two levels' GDS are then merged.
 ifeq ($(RUN),$(ECO_RUN))
 SIGNOFF_FULL := build/signoff/$(LEVEL)_eco_full
-LEVEL_RELEASE := check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff)
+LEVEL_RELEASE := check-release check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff)
 else ifeq ($(LEVEL),nushagak_sld)
 SIGNOFF_FULL := build/signoff/full
 LEVEL_RELEASE := check-views handoff sky130-signoff
