@@ -34,7 +34,7 @@ foreach net [split [string trim [read $file]] \n] {
 close $file
 select -type Inst -name eco_* -highlight 1
 
-save_image -area $area -width 1200 \
+save_image -area $area -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names true} \
