@@ -441,10 +441,14 @@ model-check-fault: model-check tests/cases/faster_liberty_arc.py
 # level's whole sign-off run of the same layout
 INTEGRATION := build/integration/$(LEVEL)/$(RUN)
 
+# An ECO run keeps the base run's chains, which its own scan shift check
+# traces again in the routed netlist.
+SCAN_CHAINS := $(if $(filter $(ECO_RUN),$(RUN)),$(BASE_RUN_DIR),$(RUN_DIR))/scan_chains.txt
+
 integration-figures: $(VIEW_LEF) checks/integration_figures.py
 	@mkdir -p $(INTEGRATION)
 	set -o pipefail; python3 checks/integration_figures.py --layout $(RUN_DIR)/final.def --lef $(VIEW_LEF) \
-	  --chains $(RUN_DIR)/scan_chains.txt --report $(SIGNOFF_FULL)/report.json --run "run $(RUN)" \
+	  --chains $(SCAN_CHAINS) --report $(SIGNOFF_FULL)/report.json --run "run $(RUN)" \
 	  | tee $(INTEGRATION)/figures.rst
 
 # GDS and checked views for the chip
