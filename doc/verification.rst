@@ -226,11 +226,16 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        lines.
      - Normalization at the smallest noise estimate
    * - ``random``
-     - Random configurations (slopes beyond the clamp, reserved bits set,
-       ``clear_status`` in about half), scenes and malformed lines. Updates
-       come in mid-line and while the camera is stopped, once after a line
-       and once in mid-line, where the stop lasts until the status has been
-       read after the copy. Status is read before and after every update.
+     - Random configurations (slopes beyond the clamp, reserved bits set),
+       scenes and malformed lines, with four updates in mid-line and a
+       status read before each. Four more updates follow, with
+       ``clear_status`` set in about half of them. The first and third come
+       in mid-line, the second while the camera is stopped after a line and
+       the fourth while it is stopped in mid-line, where the stop lasts until
+       the status has been read after the copy. Status is read before and
+       after each of these four. Their clears and stops are drawn from a
+       second generator seeded from ``+seed``, so that the draws of the
+       first four updates do not depend on them.
      - Bit-exact checking over a wider range of settings
 
 Reading of the specification

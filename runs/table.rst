@@ -310,3 +310,22 @@ Runs
      - 0
      - 5,570,589 and 3,819,535 um2 die
      - 60cf6f3
+   * - eco_status_clear, first whole sign-off at eight lanes (eco8_try1)
+     - whole sign-off, FAIL on fanout: one reused inverter at 10 loads
+     - +0.226 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 10 cells added, 6 removed
+     - edb0cd5
+   * - eco_status_clear, both levels (record eco_status_clear)
+     - whole sign-off of the ECO configurations, every check passed but
+       record (no row yet) and, at four lanes, the planted fault's message
+     - +0.226 and +0.197 (sign-off); +0.15 and +0.11 (flow)
+     - 0
+     - +0.060 and +0.058 (sign-off); +0.06 and +0.06 (flow)
+     - 0
+     - 0 and 0
+     - 10 cells added at each level, 6 and 5 removed, 28 nets rerouted
+     - 94e2890

@@ -227,24 +227,31 @@ clear, and updates while the camera is stalled.
    endtask
  
    task automatic check_sticky(logic [4:0] bits, string fault);
-@@ -1652,11 +1794,28 @@
-     word = set_field(word, 72, 8, pick(1, 255));
-     for (int lane = 0; lane < LANES; lane++)
-       word = set_slope(word, lane, pick(-128, 127));
-+    word = set_field(word, 15, 1, pick(0, 1));
+@@ -1655,8 +1797,35 @@
      return word;
    endfunction
  
++  // Clears and stalls come from a generator of their own, so that a change
++  // to them moves none of the draws of the configurations and lines.
++  int unsigned stall_state;
++
++  function automatic int stall_pick(int low, int high);
++    stall_state ^= stall_state << 13;
++    stall_state ^= stall_state >> 17;
++    stall_state ^= stall_state << 5;
++    return low + int'(stall_state % (high - low + 1));
++  endfunction
++
 +  // The camera stops, after a line or in mid-line, until the ring thread
 +  // has sent its update. The stall outlasts the update edge by more than the
 +  // synchronizer's spread, and in mid-line it often ends in a time-out.
 +  task automatic random_stall();
 +    if (stall_in_line)
-+      send_line(pick(1, 511), 0);
++      send_line(stall_pick(1, 511), 0);
 +    camera_stalled = 1;
 +    while (stall_wanted)
 +      idle(1);
-+    idle(pick(0, 60));
++    idle(stall_pick(0, 60));
 +    camera_stalled = 0;
 +  endtask
 +
@@ -257,26 +264,43 @@ clear, and updates while the camera is stalled.
      case (kind)
        1: send_line(pick(1, 511), pick(32, 60));
        2: begin
-@@ -1709,17 +1868,33 @@
-         send_lines(3);
+@@ -1685,7 +1854,9 @@
+     int seed_value = 1;
+     void'($value$plusargs("seed=%d", seed_value));
+     random_state = 32'h9e3779b9 ^ seed_value;
++    stall_state = 32'h7f4a7c15 ^ seed_value;
+     void'(pick(0, 1));
++    void'(stall_pick(0, 1));
+     scene_base = pick(10, 200);
+     scene_gradient = pick(-60, 60);
+     scene_noise = pick(0, 8);
+@@ -1725,6 +1896,50 @@
        end
-       begin
--        repeat (4) begin
+     join
+     check_status_quiet("after random traffic");
++
++    // Four more rounds follow, with a clear in about half. Rounds 1 and 3
++    // send their update while the camera is stopped, after a line in round
++    // 1 and in mid-line in round 3.
++    thread_done = 0;
++    fork
++      begin
++        while (!thread_done)
++          send_random_line();
++        send_lines(3);
++      end
++      begin
 +        for (int round = 0; round < 4; round++) begin
-           ring_align();
-           ring_wait(pick(1, 60));
-           read_status(word);
-           ring_write(random_config());
--          wait_mid_line();
--          ring_align();
--          ring_pulse_update();
--          if (pick(0, 1))
++          ring_align();
++          ring_wait(pick(1, 60));
++          read_status(word);
++          ring_write(set_field(random_config(), 15, 1, stall_pick(0, 1)));
 +          if (round % 2 == 1) begin
 +            stall_in_line = round == 3;
 +            stall_wanted = 1;
 +            wait (camera_stalled);
 +            ring_align();
-             ring_pulse_update();
++            ring_pulse_update();
 +            ring_wait(2);
 +            if (!stall_in_line)
 +              stall_wanted = 0;
@@ -287,16 +311,21 @@ clear, and updates while the camera is stalled.
 +            if (pick(0, 1))
 +              ring_pulse_update();
 +          end
-           wait_not_busy();
++          wait_not_busy();
 +
 +          // a stall in mid-line lasts until this read, so that no later
 +          // fault hides what the clear left
 +          read_status(word);
 +          stall_wanted = 0;
-         end
-         thread_done = 1;
-       end
-@@ -1765,6 +1940,9 @@
++        end
++        thread_done = 1;
++      end
++    join
++    check_status_quiet("after the stalled-camera rounds");
+   endtask
+ 
+   // the applied count tells whether an update cut by a reset was taken
+@@ -1765,6 +1980,9 @@
      lines_sent = 0;
      traffic_beat = -1;
      random_idle = 0;
