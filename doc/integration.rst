@@ -17,6 +17,20 @@ and pin order on an outline of its own (Nushagak-SLD floorplan, Four-lane
 level). Its hand-off views are built and checked by the same targets with
 ``LEVEL=nushagak_sld_l4``.
 
+From release 1.3 the views of both levels are built from their ECO runs
+(run ``eco_status_clear``, which carries the status-clear fix of the
+erratum below) with ``make handoff RUN=eco_status_clear``, under the same
+names and in the same folders as before. The ECO keeps the outline, the
+pins, the placement of every base cell and the clock tree, so the
+figures below, which were taken on the base layouts, hold for the ECO
+layouts as well: ``make integration-figures RUN=eco_status_clear`` gives
+the same outline, pins, chains and port figures. On the ECO layouts the
+model check's worst optimism is 0.010 ns at eight lanes and 0.007 ns at
+four (VIEWS PASS, MODEL CHECK PASS at both levels), and each abstract has
+the same pins, shapes and obstructions as release 1.2's. Only the order
+of its PIN blocks differs, with the supply pins first, because the ECO's
+database is read back from its DEF.
+
 The eight-lane figures are those of run main at commit 97b0321, whose
 whole sign-off run in ``build/signoff/full`` passed. The model check and
 the figure script confirmed that the layout they read is the one that

@@ -2,6 +2,70 @@
 Nushagak-SLD release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 carries both IHP levels with one functional fix, made as an
+ECO on the layouts of release 1.2. An update with ``clear_status`` set
+kept an error event that was registered at the edge before its copy, so a
+clear issued while the camera was stalled, or just after a beat that was
+not active, left a false ``short_line`` and ``gap``, ``outside_beat`` or
+``long_line`` bit. The release is the commit that the README names; no
+tag marks it.
+
+What changed
+------------
+
+* The RTL loads 0 into the sticky error bits at a clearing copy. The
+  change is a patch in ``eco/status_clear/``, which make applies to a copy
+  of the frozen RTL, so make still rebuilds both layouts of release 1.2,
+  which stay held to their hashes.
+* Each level's layout is patched by a scripted ECO (run
+  ``eco_status_clear``): five sticky-bit inputs get an ``o21ai`` and an
+  inverter each, copied from the resynthesized netlist, the gates that no
+  longer drive anything are removed (six at eight lanes, five at four),
+  and only the 28 nets whose pins changed are routed again. Ports, pins,
+  pin order, outline, the place of every other cell and the clock tree
+  are those of release 1.2, as the ECO configurations' ``[frozen]``
+  tables check.
+* Timing, power, IR drop and area are those of release 1.2 within a few
+  picoseconds, microwatts and square microns (run record
+  eco_status_clear).
+* The testbench has cases for every event at and beside a clearing copy,
+  and random runs that clear the status and update with the camera
+  stalled, after release 1.2's random stimulus. The RTL asserts in
+  simulation that a lane's clock gate closes only on an idle lane, which
+  the corrected specification relies on.
+* The ECO configurations ``signoff/nushagak_sld_eco.toml`` and
+  ``signoff/nushagak_sld_l4_eco.toml`` are the released design. ``make
+  test`` runs coverage and mutants on them, and the sky130 reference is
+  synthesized from the patched copy.
+
+Building the views
+------------------
+
+``make handoff RUN=eco_status_clear`` and ``make handoff
+RUN=eco_status_clear LEVEL=nushagak_sld_l4`` build the views of release
+1.3 into ``build/handoff/nushagak_sld/`` and
+``build/handoff/nushagak_sld_l4/``, under the names of release 1.2. Each
+is extracted from its ECO layout. The abstracts have the same pins,
+shapes and obstructions as release 1.2's, with the supply pins' blocks
+first.
+
+Erratum and workaround
+----------------------
+
+Parts built from the views of releases 1.0 to 1.2 keep the fault. The
+integration notes (Nushagak-SLD integration, Erratum of releases 1.0 to
+1.2) give the events that it leaves set and the software workaround.
+
+Open items and limitations
+--------------------------
+
+The open items of release 1.2 stand, with the same mutant survivors. The
+floorplan check and the early sign-off run judge the base layouts, since
+an ECO run has no placed database of its own.
+
 Release 1.2
 ===========
 
