@@ -769,9 +769,11 @@ specification that did not match the RTL.
        incremental detailed route also reroutes neighbouring nets and
        clock trunks, and its antenna rounds add more.
      - serious
-     - Only the nets whose pins changed are routed (22 at eight lanes, 23
-       at four), in a session where every other net is held as special
-       wiring, and the result is spliced into the patched DEF.
+     - Only the nets whose pins changed are routed, in a session where
+       every other net is held as special wiring, and the result is
+       spliced into the patched DEF. The goal counts the patch's 28 nets
+       at each level: 10 new, 12 or 13 with new pins, and 6 or 5 output
+       nets of removed gates.
      - The ``[frozen]`` figures and the goals check in the release runs
        of the ECO configurations.
    * - E4
@@ -805,6 +807,7 @@ specification that did not match the RTL.
        The patched RTL asserts, whenever a lane's clock gate closes, that
        the score of stage 7, the CFAR's scores of stages 8 to 25 and its
        window sums, and the candidate of stage 19 are 0.
-     - The assertion in every bench run of the ECO configurations. A
-       planted fault that allows a copy 2 cycles after an active beat
-       makes it fire.
+     - The assertion in the simulator's bench run of the patched copy
+       (``make eco-bench``). A planted fault of the ECO configurations
+       that allows a copy 2 cycles after an active beat makes it fire
+       there.
