@@ -345,6 +345,16 @@ draws a new set: 30 mutants over all modules and 20 more in control logic.
      - 29 of 30 caught (96.7%)
      - 17 of 20 caught (85%)
      - 4
+   * - Whole run of the ECO configuration, patched RTL and first bench
+       patch, commit 94e2890 (run record eco_status_clear)
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4
+   * - Release run of the ECO configuration, release 1.3, commit 583e8a9
+       (run record release_1_3)
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4, those of release 1.2
 
 The run of release 1.1 also passed design, bench and coverage (lines 100%,
 branches 99.0%). Three of its mutants were proved equivalent and replaced.
@@ -442,8 +452,20 @@ lanes.
      - 28 of 30 caught (93.3%)
      - 19 of 20 caught (95%)
      - 3
+   * - Whole run of the four-lane ECO configuration, first bench patch,
+       commit 94e2890 (run record eco_status_clear)
+     - 28 of 30 caught (93.3%)
+     - 18 of 20 caught (90%)
+     - 4: release 1.2's three and ``s1_line_begin`` inverted in the lane
+       shift, which the changed random stimulus no longer caught
+   * - Release run of the four-lane ECO configuration, release 1.3,
+       commit 583e8a9 (run record release_1_3)
+     - 28 of 30 caught (93.3%)
+     - 19 of 20 caught (95%)
+     - 3, those of release 1.2
 
-Coverage in each of these runs: lines 100%, branches 98.1% (203 of 207). The four
+Coverage in each of these runs: lines 100%, branches 98.1% (203 of 207;
+204 of 208 on the patched RTL, whose lane-gate check adds a branch). The four
 branches not taken include the upper pairs of the drift maximum, which an
 absent lane can never win.
 

@@ -329,3 +329,13 @@ Runs
      - 0 and 0
      - 10 cells added at each level, 6 and 5 removed, 28 nets rerouted
      - 94e2890
+   * - release 1.3, release runs of both ECO configurations and make signoff on a new clean clone
+     - SIGNOFF PASS at both levels, release and whole; every base and ECO
+       file rebuilt byte for byte
+     - +0.226 and +0.197 (sign-off)
+     - 0
+     - +0.060 and +0.058 (sign-off)
+     - 0
+     - 0 and 0; extra rules clean
+     - 5,570,589 and 3,819,535 um2 die
+     - 583e8a9
