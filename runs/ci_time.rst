@@ -54,3 +54,18 @@ four variables, it printed "ci: all steps passed" after 848 s (14 min
 8 s), on an otherwise idle machine. A clean clone of commit 785cf06 had
 passed in 979 s while the four-lane release run and the clean-clone
 ``make signoff`` ran beside it.
+
+Release 1.3
+-----------
+
+CI now runs the lock, design and bench checks of both base configurations
+and coverage and mutants on both ECO configurations, rebuilds both base
+layouts and holds them to their hashes, applies each level's ECO through
+its GDS and hash check, and runs the ECO layouts' sign-off layout, timing
+and frozen checks, their equivalence chains, four-state and scan shift,
+and the GDS merge of the ECO GDS files. On a clean clone of commit afaa3ed
+outside the checkout, with an empty ``HOME`` and the same four variables,
+it printed "ci: all steps passed" after 1,238 s (20 min 38 s), on an
+otherwise idle machine; ``make test`` took about 9 minutes of it. A clean
+clone of commit 08807b2 had passed in 1,875 s while both release runs, the
+extra DRC rules and the clean-clone ``make signoff`` ran beside it.

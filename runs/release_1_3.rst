@@ -162,6 +162,10 @@ No rule broke, so nothing was fixed. The runs took longer than release
 CI on a clean clone
 -------------------
 
+On a clean clone of commit afaa3ed, which changes only documents after
+the release, with build/ absent and an empty HOME, ``.ci/run`` passed in 1,238 s on an otherwise idle machine (run
+record ci_time, Release 1.3).
+
 ``.ci/run`` on a new clone of commit 08807b2 (the code of the release;
 the commits after it change documents only), with build/ absent and an
 empty HOME, passed in 1,875 s, with both release runs, the extra DRC
