@@ -128,7 +128,11 @@ module config_control #(
   assign active_config.lane_enable = MAX_LANES'(lane_enable);
   assign active_config.slope = (MAX_LANES * 8)'(slope);
 
-  // sticky errors and counts, cleared before the events of the same edge
+  // sticky errors and counts, cleared at the copying edge
+  // The events arrive one edge after they were sampled, so the clear drops
+  // those of the edge before the copy, and events sampled at the copying
+  // edge join at the next edge. No line start or hit arrives at a copy,
+  // which comes 25 edges or more after the last active beat.
   assign clear = config_copy & shadow_clear_status;
 
   assign events = {outside_beat_event, long_line_event, gap_event, short_line_event, early_line_event};
@@ -141,7 +145,7 @@ module config_control #(
       line_count <= '0;
       hit_count <= '0;
     end else if (clear) begin
-      errors <= events;
+      errors <= '0;
       line_count <= 16'(line_start_event);
       hit_count <= 16'(hit_increment);
     end else begin

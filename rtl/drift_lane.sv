@@ -257,4 +257,29 @@ module drift_lane #(
       .s19_candidate (s19_candidate)
   );
 
+`ifndef SYNTHESIS
+  // checks
+  // The lane clock stops only at a copy 25 edges or more after the last
+  // active beat. Stages 7 to 25 then hold a score of 0 and no candidate, so
+  // the stopped lane looks at the ports like one that sees every edge.
+  logic lane_running;
+  logic stages_idle;
+
+  always_comb begin
+    stages_idle = s7_score == '0 && s19_candidate == '0;
+    stages_idle &= u_cfar.right_window == '0 && u_cfar.left_window == '0;
+    for (int stage = 8; stage <= 25; stage++) begin
+      stages_idle &= u_cfar.score[stage] == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_running <= lane_enable;
+    if (reset_n & ~test_mode & lane_running & ~lane_enable) begin
+      assert (stages_idle)
+      else $error("lane %0d: clock gate closed with a score or a candidate in stages 7 to 25", LANE);
+    end
+  end
+`endif
+
 endmodule
