@@ -1,4 +1,4 @@
-CHECKS := $(patsubst build/flow%,build/checks%,$(BUILD))$(if $(filter $(ECO_RUN),$(RUN)),/$(RUN))
+CHECKS := $(patsubst build/flow%,build/checks%,$(BUILD))$(if $(IS_ECO),/$(RUN))
 
 # the level's files and defines, for simulation and the equivalence reference
 IHP_RTL = $(RTL)
@@ -55,9 +55,9 @@ four-state-fault: $(NETLIST) tb/four_state_tb.sv
 SCAN_SHIFT := $(CHECKS)/scan_shift
 
 # the chains as placed, or for an ECO run as routed
-SCAN_SHIFT_DEF := $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/final.def,$(RUN_DIR)/placed.def)
+SCAN_SHIFT_DEF := $(if $(IS_ECO),$(RUN_DIR)/final.def,$(RUN_DIR)/placed.def)
 
-$(SCAN_SHIFT)/placed.v: $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/final.def,$(RUN_DIR)/placed.odb) checks/def_to_verilog.tcl
+$(SCAN_SHIFT)/placed.v: $(if $(IS_ECO),$(RUN_DIR)/final.def,$(RUN_DIR)/placed.odb) checks/def_to_verilog.tcl
 	@mkdir -p $(@D)
 	DEF=$(SCAN_SHIFT_DEF) VERILOG=$@ $(OPENROAD) -exit checks/def_to_verilog.tcl > $(SCAN_SHIFT)/def_to_verilog.log 2>&1
 
@@ -219,7 +219,7 @@ equivalence_fault = $(1); status=$$?; tail -3 $(2)/eqcheck.out; \
 
 # An ECO run has no placed netlist: its routed netlist is proved against its
 # own synthesized netlist, which is proved against the patched RTL.
-ifeq ($(RUN),$(ECO_RUN))
+ifdef IS_ECO
 equivalence: equivalence-synthesized equivalence-eco
 else
 equivalence: equivalence-synthesized equivalence-placed equivalence-routed
@@ -263,7 +263,7 @@ equivalence-fault: $(NETLIST) $(SCAN_SHIFT)/placed.v $(EQUIVALENCE)/routed.v che
 # the router's messages, and the same check on a log with one overflow
 # message planted after repair
 .PHONY: check-route check-route-fault
-ROUTE_LOGS := $(if $(filter $(ECO_RUN),$(RUN)),$(RUN_DIR)/eco_route.log --require 'global route$(comma) changed nets',$(RUN_DIR)/route.log $(RUN_DIR)/final.log)
+ROUTE_LOGS := $(if $(IS_ECO),$(RUN_DIR)/eco_route.log --require 'global route$(comma) changed nets',$(RUN_DIR)/route.log $(RUN_DIR)/final.log)
 
 check-route: $(RUN_DIR)/final.def tools/route_overflow.py
 	python3 tools/route_overflow.py $(ROUTE_LOGS) | tee $(RUN_DIR)/check_route.log; \
@@ -276,15 +276,18 @@ check-route-fault: $(RUN_DIR)/final.def tools/route_overflow.py tools/overflow_l
 	fi
 	@grep 'FAIL .*after repair' $(RUN_DIR)/check_route_fault.log
 
-# One bench run in the simulator on the patched copy, with the RTL's own
-# checks, for the planted faults of the ECO configurations
-ECO_BENCH := $(CHECKS)/eco_bench
-ECO_BENCH_RUN ?= +test=config
+# One bench run in the simulator on the level's RTL and bench, with the
+# RTL's own checks, for the planted faults of the sign-off configurations
+BENCH_SIM := $(CHECKS)/bench_sim
+BENCH_SIM_RUN ?= +test=config
+BENCH_SIM_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
 
-.PHONY: eco-bench
-eco-bench:
-	@mkdir -p $(ECO_BENCH)
-	printf '%s\n' $(IHP_RTL) $(IHP_MODELS) $(ECO_COPY)/tb/nushagak_model_pkg.sv $(ECO_COPY)/tb/nushagak_sld_tb.sv > $(ECO_BENCH)/files.f
-	$(POPPY) sim -f $(ECO_BENCH)/files.f -DFUNCTIONAL $(LEVEL_DEFINES) -nospecify --top nushagak_sld_tb --seed 1 $(ECO_BENCH_RUN) \
-	  > $(ECO_BENCH)/run.log 2>&1; status=$$?; \
-	  grep -m 20 -E 'error|ERROR|BENCH (PASS|FAIL)' $(ECO_BENCH)/run.log; exit $$status
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_SIM)
+	printf '%s\n' $(IHP_RTL) $(IHP_MODELS) $(BENCH_SIM_FILES) > $(BENCH_SIM)/files.f
+	$(POPPY) sim -f $(BENCH_SIM)/files.f -DFUNCTIONAL $(LEVEL_DEFINES) -nospecify --top nushagak_sld_tb --seed 1 $(BENCH_SIM_RUN) \
+	  > $(BENCH_SIM)/run.log 2>&1; status=$$?; \
+	  grep -E 'error|ERROR|BENCH (PASS|FAIL)' $(BENCH_SIM)/run.log; \
+	  if [ $$status -eq 0 ] && ! grep -q '^BENCH PASS' $(BENCH_SIM)/run.log; then status=1; fi; \
+	  exit $$status

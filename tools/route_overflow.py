@@ -7,7 +7,7 @@ import sys
 MARK = re.compile(r"^route: (.+)$")
 OVERFLOW = re.compile(r"\[(?:INFO|WARNING|ERROR) (GRT-9010|GRT-1276|GRT-1288|GRT-0232|GRT-0118)\]")
 TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)")
-REQUIRED = ["global route, first", "global route, after repair"]
+REQUIRED = ["global route, first", "global route, after repair", "global route, after final repair"]
 
 
 def sections(path):
