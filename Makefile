@@ -23,18 +23,24 @@ endif
 RUN_DIR := $(BUILD)/$(RUN)
 STAMPS := $(RUN_DIR)/stamps
 
-# The status-clear ECO of release 1.3 patches a copy of the RTL and bench,
+# An ECO patches a copy of the RTL and bench with the patches in eco/ECO,
 # synthesizes it in the ECO run's own folder and patches the base run's
-# final database. The base run stays as the frozen design builds it.
-ECO := status_clear
-ECO_RUN := eco_$(ECO)
+# final database (make gds ECO=NAME RUN=eco_NAME). The base run stays as the
+# frozen design builds it. Release 1.3's status clear was the last ECO run.
+ECO ?=
+ECO_RUN := $(if $(ECO),eco_$(ECO),)
 ECO_COPY := build/eco/$(ECO)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 BASE_RUN_DIR := $(BUILD)/main
+ifneq ($(ECO_RUN),)
 ifeq ($(RUN),$(ECO_RUN))
+IS_ECO := 1
+endif
+endif
+ifdef IS_ECO
 SYNTH_IHP := $(RUN_DIR)/synth_ihp
-DESIGN := designs/$(LEVEL)_eco.json
-SIGNOFF_CONFIG := signoff/$(LEVEL)_eco.toml
+DESIGN := designs/$(LEVEL)_$(ECO_RUN).json
+SIGNOFF_CONFIG := signoff/$(LEVEL)_$(ECO_RUN).toml
 else
 SYNTH_IHP := $(BUILD)/synth_ihp
 DESIGN := designs/$(LEVEL).json
@@ -70,6 +76,7 @@ $(1): $(filter build/%,$(2)) FORCE
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
+ifneq ($(ECO),)
 # the patched copy of the RTL and bench
 $(eval $(call stamp,$(ECO_COPY)/inputs.hash,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES),))
 
@@ -85,6 +92,7 @@ $(ECO_COPY)/rtl/%.sv $(ECO_COPY)/tb/%.sv: $(ECO_COPY)/patched ;
 
 .PHONY: eco-copy
 eco-copy: $(ECO_COPY)/patched
+endif
 
 # synthesis
 $(eval $(call stamp,$(SYNTH_IHP)/inputs.hash,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl,))
@@ -99,14 +107,15 @@ $(SYNTH_SKY130)/nushagak_sld.v: $(SYNTH_SKY130)/inputs.hash
 synth: $(NETLIST)
 synth-sky130: $(SYNTH_SKY130)/nushagak_sld.v
 
-ifneq ($(RUN),$(ECO_RUN))
+ifndef IS_ECO
 # layout stages, each from the database of the one before
 $(eval $(call stamp,$(STAMPS)/floorplan,$(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_swap,$(RUN_DIR)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/power,$(RUN_DIR)/scan_swap.odb flow/power.tcl flow/settings/power.tcl flow/libraries.tcl))
 $(eval $(call stamp,$(STAMPS)/global_place,$(RUN_DIR)/power.odb flow/global_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_stitch,$(RUN_DIR)/global_place.odb flow/scan_stitch.tcl flow/settings/scan.tcl flow/libraries.tcl))
-$(eval $(call stamp,$(STAMPS)/place,$(RUN_DIR)/scan_stitch.odb flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,$(STAMPS)/spares,$(RUN_DIR)/scan_stitch.odb flow/spares.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl $(LEVEL_SETTINGS) flow/libraries.tcl))
+$(eval $(call stamp,$(STAMPS)/place,$(RUN_DIR)/spares.odb flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 
 $(RUN_DIR)/floorplan.odb: $(STAMPS)/floorplan $(NETLIST)
 	FLOW_RUN=$(RUN_DIR) NETLIST=$(NETLIST) \
@@ -124,7 +133,10 @@ $(RUN_DIR)/global_place.odb: $(STAMPS)/global_place $(RUN_DIR)/power.odb
 $(RUN_DIR)/scan_stitch.odb: $(STAMPS)/scan_stitch $(RUN_DIR)/global_place.odb
 	FLOW_RUN=$(RUN_DIR) $(call layout,flow/scan_stitch.tcl,$(RUN_DIR)/scan_stitch.log)
 
-$(RUN_DIR)/placed.odb: $(STAMPS)/place $(RUN_DIR)/scan_stitch.odb
+$(RUN_DIR)/spares.odb: $(STAMPS)/spares $(RUN_DIR)/scan_stitch.odb
+	FLOW_RUN=$(RUN_DIR) $(call layout,flow/spares.tcl,$(RUN_DIR)/spares.log)
+
+$(RUN_DIR)/placed.odb: $(STAMPS)/place $(RUN_DIR)/spares.odb
 	FLOW_RUN=$(RUN_DIR) $(call layout,flow/place.tcl,$(RUN_DIR)/place.log)
 
 $(eval $(call stamp,$(STAMPS)/cts,$(RUN_DIR)/placed.odb flow/cts.tcl $(FLOW_CORNERS)))
@@ -215,10 +227,11 @@ eco-picture: $(RUN_DIR)/final.def flow/eco_picture.tcl
 # the eight-lane block and doc/images/layout_LEVEL.png for another level
 README_PICTURE := $(if $(filter nushagak_sld,$(LEVEL)),layout,layout_$(LEVEL))
 
-readme-picture: $(RUN_DIR)/final.def flow/picture.tcl
+# with the spare clusters highlighted
+readme-picture: $(RUN_DIR)/final.def flow/spare_picture.tcl
 	@mkdir -p doc/images
-	FLOW_RUN=$(RUN_DIR) PICTURE_STAGE=final PICTURE_NAME=$(README_PICTURE) PICTURE_WIDTH=800 PICTURE_FOLDER=doc/images \
-	  $(call picture,flow/picture.tcl,$(RUN_DIR)/readme_picture.log)
+	FLOW_RUN=$(RUN_DIR) PICTURE_NAME=$(README_PICTURE) PICTURE_WIDTH=800 PICTURE_FOLDER=doc/images QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui flow/spare_picture.tcl > $(RUN_DIR)/readme_picture.log 2>&1
 
 # floorplan and scan targets, and the same check on a copy with one macro moved
 check-floorplan: $(RUN_DIR)/placed.odb
@@ -260,11 +273,38 @@ check-grid-fault: $(RUN_DIR)/final.def
 	fi
 	@grep 'FAIL' $(RUN_DIR)/check_grid_fault.log
 
-# A level's netlist, final DEF and GDS against their released hashes: the
-# base run's files of the release that first carried the layout, and the
-# ECO run's files of release 1.3. A deliberate change of a layout updates
-# its list in the commit of the run record that gives the reason.
-RELEASED := runs/$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),_eco).sha256
+# spare-cell field of the final layout, and the same check on a copy without
+# the cluster that matters most and on a copy with one spare output on a
+# logic net
+SPARE_MIX := inv_1=inv0+inv1,nand2_1=nand0+nand1,nor2_1=nor0+nor1,o21ai_1=o21ai,a21oi_1=a21oi,mux2_1=mux,xor2_1=xor,buf_1=buf,dfrbpq_1=flop,tielo=tielo0+tielo1,tiehi=tiehi0+tiehi1
+SPARE_CHECK = python3 checks/spares.py --netlist $(NETLIST) --mix $(SPARE_MIX) \
+  $(addprefix --lef ,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+
+.PHONY: check-spares check-spares-fault
+check-spares: $(RUN_DIR)/final.def $(NETLIST) checks/spares.py
+	$(SPARE_CHECK) $(RUN_DIR)/final.def | tee $(RUN_DIR)/check_spares.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-spares-fault: $(RUN_DIR)/final.def $(NETLIST) checks/spares.py tests/cases/remove_spare_cluster.py \
+  tests/cases/connect_spare_output.py
+	python3 tests/cases/remove_spare_cluster.py $(RUN_DIR)/final.def $(RUN_DIR)/removed_cluster.def
+	@if $(SPARE_CHECK) $(RUN_DIR)/removed_cluster.def > $(RUN_DIR)/check_spares_removed.log; then \
+	  echo "check-spares passed a field without one cluster"; exit 1; \
+	fi
+	grep 'FAIL distance [1-9][0-9]* of [0-9]* cells over 200 um from a spare cluster' $(RUN_DIR)/check_spares_removed.log
+	python3 tests/cases/connect_spare_output.py $(RUN_DIR)/final.def $(RUN_DIR)/connected_spare.def
+	@if $(SPARE_CHECK) $(RUN_DIR)/connected_spare.def > $(RUN_DIR)/check_spares_connected.log; then \
+	  echo "check-spares passed a spare output on a logic net"; exit 1; \
+	fi
+	grep 'FAIL loads 1 of [0-9]* spare outputs on nets with other pins' $(RUN_DIR)/check_spares_connected.log
+	grep '^  spare_[a-z][0-9][0-9]_inv0 Y on net ' $(RUN_DIR)/check_spares_connected.log
+
+# A level's netlist, final DEF and GDS against the hashes of the release
+# that last changed its layout, and for an ECO run against its own list. A
+# deliberate change of a layout updates its list in the commit of the run
+# record that gives the reason.
+RELEASED := runs/$(LEVEL)$(if $(IS_ECO),_$(ECO_RUN)).sha256
 RELEASE_FAULT := $(patsubst build/flow%,build/checks%,$(RUN_DIR))/release_fault
 
 .PHONY: check-release check-release-fault
@@ -285,41 +325,31 @@ check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
 	grep '^$(RUN_DIR)/final.def: OK$$' $(RELEASE_FAULT)/check.log
 
 # The whole sign-off of every level on its final layout, about half an hour
-# each. At a level the project's own checks come first, then the level's
-# hand-off views with their checks, then the whole sign-off run; the
-# eight-lane block also holds its files to release 1.1's hashes and judges
-# the sky130 reference. Both levels run even when the first fails, and the
-# two levels' GDS are then merged.
-ifeq ($(RUN),$(ECO_RUN))
-SIGNOFF_FULL := build/signoff/$(LEVEL)_eco_full
-LEVEL_RELEASE := check-release check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff)
+# each. At a level the layout is held to its hashes and the project's own
+# checks come first, then the level's hand-off views with their checks, then
+# the whole sign-off run; the eight-lane block also judges the sky130
+# reference. Both levels run even when the first fails, and the two levels'
+# GDS are then merged.
+ifdef IS_ECO
+SIGNOFF_FULL := build/signoff/$(LEVEL)_$(ECO_RUN)_full
 else ifeq ($(LEVEL),nushagak_sld)
 SIGNOFF_FULL := build/signoff/full
-LEVEL_RELEASE := check-views handoff sky130-signoff
 else
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
-LEVEL_RELEASE := check-views handoff
 endif
+LEVEL_RELEASE := check-release check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff)
 
-# From release 1.3 the released design is each level's ECO run. Both base
-# layouts are rebuilt and held to their hashes first, then each ECO is
-# applied, checked and signed off, and the ECO runs' GDS are merged.
-.PHONY: signoff-level base-level
+.PHONY: signoff-level
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) base-level LEVEL=$$level || status=1; \
+	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
 	done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) signoff-level LEVEL=$$level RUN=$(ECO_RUN) || status=1; \
-	done; \
-	$(MAKE) check-gds-merge check-gds-merge-fault RUN=$(ECO_RUN) || status=1; \
+	$(MAKE) check-gds-merge check-gds-merge-fault || status=1; \
 	exit $$status
 
-base-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-release
-
-signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-route checks $(LEVEL_RELEASE) \
-  $(if $(filter $(ECO_RUN),$(RUN)),,check-floorplan)
+signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-route check-spares checks $(LEVEL_RELEASE) \
+  $(if $(IS_ECO),,check-floorplan)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
 
 # Hand-off views of the final layout, one corner a session, named after the
@@ -330,7 +360,7 @@ VIEWS := $(RUN_DIR)/views
 VIEW_LEF := $(VIEWS)/$(LEVEL).lef
 VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
 VIEWS_FAULT = $(CHECKS)/views_fault
-HANDOFF := build/handoff/$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),,_$(RUN))
+HANDOFF := build/handoff/$(LEVEL)$(if $(filter main,$(RUN)),,_$(RUN))
 
 $(eval $(call stamp,$(STAMPS)/views,$(RUN_DIR)/final.def flow/views.tcl constraints/nushagak_sld_views.sdc $(CONSTRAINTS)))
 
@@ -339,7 +369,7 @@ $(eval $(call stamp,$(STAMPS)/views,$(RUN_DIR)/final.def flow/views.tcl constrai
 # is extracted again, whatever the dates. Sign-off extracts the layout that
 # its configuration names: run main's for the level's configuration, the
 # ECO run's for the ECO configuration.
-VIEW_SIGNOFF := build/signoff/handoff_$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),_eco)
+VIEW_SIGNOFF := build/signoff/handoff_$(LEVEL)$(if $(IS_ECO),_$(ECO_RUN))
 
 $(eval $(call stamp,$(STAMPS)/extraction,$(RUN_DIR)/final.def $(SIGNOFF_CONFIG)))
 
@@ -443,7 +473,7 @@ INTEGRATION := build/integration/$(LEVEL)/$(RUN)
 
 # An ECO run keeps the base run's chains, which its own scan shift check
 # traces again in the routed netlist.
-SCAN_CHAINS := $(if $(filter $(ECO_RUN),$(RUN)),$(BASE_RUN_DIR),$(RUN_DIR))/scan_chains.txt
+SCAN_CHAINS := $(if $(IS_ECO),$(BASE_RUN_DIR),$(RUN_DIR))/scan_chains.txt
 
 integration-figures: $(VIEW_LEF) checks/integration_figures.py
 	@mkdir -p $(INTEGRATION)
@@ -457,6 +487,7 @@ handoff: $(RUN_DIR)/$(LEVEL).gds check-views model-check
 	cp $(RUN_DIR)/$(LEVEL).gds $(HANDOFF)/
 	cp $(addprefix $(VIEWS)/$(LEVEL),.lef .v _power.v _func.sdc _shift.sdc) $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) $(HANDOFF)/
+	python3 flow/spare_list.py $(RUN_DIR)/final.def $(HANDOFF)/$(LEVEL)_spares.txt
 
 clean:
 	rm -rf $(BUILD)
@@ -506,20 +537,16 @@ include tools/checks.mk
 
 # function at every level: the README's test command
 .PHONY: test test-level
-# The frozen configurations keep their lock, design and bench checks. The
-# ECO configurations, the released design from 1.3 on, also take coverage
-# and mutants.
 test:
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) test-level LEVEL=$$level || status=1; \
-	  $(MAKE) test-level LEVEL=$$level RUN=$(ECO_RUN) || status=1; \
 	done; \
 	exit $$status
 
-test-level: $(if $(filter $(ECO_RUN),$(RUN)),eco-copy)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $(filter $(ECO_RUN),$(RUN)),$(comma)coverage$(comma)mutants) \
-	  --out build/signoff/test_$(LEVEL)$(if $(filter $(ECO_RUN),$(RUN)),_eco)
+test-level: $(if $(IS_ECO),eco-copy)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/test_$(LEVEL)$(if $(IS_ECO),_$(ECO_RUN))
 
 # flow slack against sign-off slack at the worst endpoints of the functional
 # mode, for a finished run and the sign-off run of its layout; it reads only

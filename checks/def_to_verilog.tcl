@@ -15,4 +15,22 @@ foreach master [[ord::get_db] getLibs] {
     }
   }
 }
+# The spare cells stand for no RTL: their inputs are tied and their outputs
+# open, which the spare check measures. They are left out with their tie
+# nets, since a spare register has no partner in the equivalence proof.
+set block [ord::get_db_block]
+set spares 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[a-z][0-9]{2}_[a-z0-9]+$} [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr spares
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_[a-z][0-9]{2}_tie(lo|hi)[0-9]_out$} [$net getName]] && ![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "def_to_verilog: $spares spare cells left out"
+
 write_verilog -remove_cells $physical $::env(VERILOG)

@@ -1,22 +1,22 @@
 {
   "top": "nushagak_sld",
   "files": [
-    "build/eco/status_clear/rtl/nushagak_pkg.sv",
-    "build/eco/status_clear/rtl/synchronizer.sv",
-    "build/eco/status_clear/rtl/reset_synchronizer.sv",
-    "build/eco/status_clear/rtl/sky130/sram_2p_512x32.sv",
-    "build/eco/status_clear/rtl/sky130/clock_gate.sv",
-    "build/eco/status_clear/rtl/delay_line.sv",
-    "build/eco/status_clear/rtl/line_control.sv",
-    "build/eco/status_clear/rtl/column_integrator.sv",
-    "build/eco/status_clear/rtl/noise_estimator.sv",
-    "build/eco/status_clear/rtl/lane_cfar.sv",
-    "build/eco/status_clear/rtl/drift_lane.sv",
-    "build/eco/status_clear/rtl/drift_maximum.sv",
-    "build/eco/status_clear/rtl/column_maximum.sv",
-    "build/eco/status_clear/rtl/ring_interface.sv",
-    "build/eco/status_clear/rtl/config_control.sv",
-    "build/eco/status_clear/rtl/nushagak_sld.sv"
+    "rtl/nushagak_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/sky130/sram_2p_512x32.sv",
+    "rtl/sky130/clock_gate.sv",
+    "rtl/delay_line.sv",
+    "rtl/line_control.sv",
+    "rtl/column_integrator.sv",
+    "rtl/noise_estimator.sv",
+    "rtl/lane_cfar.sv",
+    "rtl/drift_lane.sv",
+    "rtl/drift_maximum.sv",
+    "rtl/column_maximum.sv",
+    "rtl/ring_interface.sv",
+    "rtl/config_control.sv",
+    "rtl/nushagak_sld.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,8 +46,8 @@
   "bench": {
     "top": "nushagak_sld_tb",
     "files": [
-      "build/eco/status_clear/tb/nushagak_model_pkg.sv",
-      "build/eco/status_clear/tb/nushagak_sld_tb.sv"
+      "tb/nushagak_model_pkg.sv",
+      "tb/nushagak_sld_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/status_clear/tb/nushagak_model_pkg.sv",
+  "model": "tb/nushagak_model_pkg.sv",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],

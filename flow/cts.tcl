@@ -283,6 +283,17 @@ clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm clk_ring] g
   -sink_clustering_max_diameter $cluster_diameter \
   -max_skew $max_skew
 set_propagated_clock [all_clocks]
+
+# The spare registers are kept from repair only now, because the tree
+# builder stops on a dont_touch register.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    set_dont_touch $inst
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare registers kept from repair"
 detailed_placement
 estimate_parasitics -placement
 

@@ -22,9 +22,28 @@ corner_wires $platform $rc_factors
 set rules $platform/IHP_rcx_patterns.rules
 set slow_rules $run/slow_wires.rules
 corner_rules $rules [dict get $rc_factors slow] $slow_rules
-puts "route: global route, final repair on extracted wires"
+# The repair mends hold misses only, but an SRAM input keeps a margin: its
+# hold is steep in slew, and sign-off read one 0.013 ns under the flow's
+# figure. The plain uncertainty is back before the final timing.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $final_sram_hold_margin}] $sram_clock_pins
+
+puts "route: global route, final repair on extracted wires, replaced below"
 repair_on_extracted_wires $final_setup_margin $final_hold_margin $slow_rules $final_power_recovery
 global_connect
+set_clock_uncertainty -hold 0.05 $sram_clock_pins
+
+# The repair reroutes the nets it touches incrementally. A long net that
+# crosses between the channels by the west passage or the east strip can
+# then leave a gcell at a corner of the wall one or two tracks over its
+# adjusted capacity, so the whole netlist is routed again, as in the route
+# stage, and detailed routing follows that route.
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+puts "route: global route, after final repair"
+global_route -verbose -congestion_report_file $run/final_congestion.rpt
+detailed_route -output_drc $run/final_route_drc.rpt -verbose 1
 extract_corners $rules $rc_factors $run/final
 
 set report $run/final_timing.txt

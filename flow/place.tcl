@@ -3,7 +3,7 @@ source [settings floorplan]
 source [settings place]
 set run $::env(FLOW_RUN)
 
-read_db $run/scan_stitch.odb
+read_db $run/spares.odb
 source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

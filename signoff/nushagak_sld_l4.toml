@@ -93,3 +93,18 @@ workload = "test=workload"
 # the extra rules run on one core and take over an hour at this size
 [decks]
 extra_rules = false
+
+# the released status clear, which loads the events of the clearing edge
+# into the sticky bits, planted back into the RTL
+[[fault]]
+name = "released_status_clear"
+build = "sed -i \"/else if (clear)/,/end else/s/errors <= '0;/errors <= events;/\" rtl/config_control.sv"
+fails = "bench"
+
+# a copy that may come 2 cycles after an active beat, which closes a lane's
+# clock gate on a busy lane
+[[fault]]
+name = "lane_gate_on_busy_lane"
+build = "sed -i 's/QUIET_CYCLES = 24/QUIET_CYCLES = 2/' rtl/nushagak_pkg.sv"
+command = "make bench-sim LEVEL=nushagak_sld_l4"
+says = "clock gate closed with a score or a candidate"

@@ -1,10 +1,12 @@
 # Global route capacity kept back by layer. Metal4 keeps back less than
 # Metal5, because it is the upper of the two vertical layers and carries the
-# crossings of the channels round the wall. Metal3 keeps back 0.4: at 0.5
+# crossings of the channels round the wall. Metal3 keeps back 0.35: at 0.5
 # the horizontal tracks of the integrator's region above its RAMs were full
-# after repair (one edge over by one track), while detailed routing there
-# ends clean in a few passes.
-set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.1 Metal5 0.15}
+# after repair (one edge over by one track), and at 0.4 the corner of the
+# four-lane wall's east end beside the noise RAM's pins, where the crossings
+# turn into the strip, went one track over with the spare field in place.
+# Detailed routing there ends clean in a few passes.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.1 Metal5 0.15}
 
 # vertical layers closed in the gaps between the columns of the wall
 set wall_gap_layers {Metal2 Metal4}
@@ -32,3 +34,6 @@ set final_power_recovery 1
 # this layout those 112 buffers overflowed the integrator's region on their
 # incremental route. The route stage leaves no endpoint under 0.03 ns.
 set final_hold_margin -0.001
+
+# hold margin of the SRAM inputs in the final repair
+set final_sram_hold_margin 0.03
