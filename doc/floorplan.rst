@@ -328,7 +328,7 @@ Signals and clocks are routed on Metal2 to Metal5. Metal2 and Metal4, the
 vertical layers, are closed in the 5 um gaps between the SRAM columns of
 the wall, so that no signal crosses the wall and the crossings between the
 channels go round by the west passage and the east strip. Global routing
-keeps back 65% of Metal2, 50% of Metal3, 10% of Metal4 and 15% of Metal5.
+keeps back 65% of Metal2, 35% of Metal3, 10% of Metal4 and 15% of Metal5.
 After the global route, setup and hold are repaired again at both corners,
 antenna diodes (``sg13g2_antennanp``) are added with a 10% margin, and the
 rows are filled with ``sg13g2_fill_*`` cells before detailed routing. Decap
@@ -354,6 +354,140 @@ hold WNS, both corners, extracted (flow)    +0.06 ns
 No gcell edge is over capacity at the end of any global route. The
 tightest area is at 95% of what detailed routing can fill after the first
 route and at 103% after repair (run record power_recovery).
+
+Spare cells
+-----------
+
+From release 2.0 the layout carries a field of spare cells, so that a fix
+of a few gates can later be made in the metal layers alone. The cells are
+grouped in clusters. Each cluster holds the gates that a small fix needs
+and one register, and four tie cells that hold every input:
+
+==================  =====  =========================================
+Cell                Count  Role in the cluster
+==================  =====  =========================================
+``sg13g2_inv_1``    2      ``inv0``, ``inv1``
+``sg13g2_nand2_1``  2      ``nand0``, ``nand1``
+``sg13g2_nor2_1``   2      ``nor0``, ``nor1``
+``sg13g2_o21ai_1``  1      ``o21ai``
+``sg13g2_a21oi_1``  1      ``a21oi``
+``sg13g2_mux2_1``   1      ``mux``
+``sg13g2_xor2_1``   1      ``xor``
+``sg13g2_buf_1``    1      ``buf``
+``sg13g2_dfrbpq_1`` 1      ``flop``, a reset flop without scan
+``sg13g2_tielo``    2      ``tielo0``, ``tielo1``
+``sg13g2_tiehi``    2      ``tiehi0``, ``tiehi1``
+==================  =====  =========================================
+
+The gates and the register have 25 inputs, the register's clock and reset
+among them. They are shared out in turn over the four ties, so that no tie
+drives more than 7 pins against the kit's fanout limit of 8. The outputs
+are left open. A cluster covers 176.0 um2 in two rows of about 28 um, the
+register and the larger gates below and the rest above. Every instance is
+named ``spare_CLUSTER_ROLE`` (for example ``spare_a07_nand1``), so that an
+ECO script finds a cluster's cells by a query on their names. The clusters
+are numbered from south to north and from west to east.
+
+The mix covers the gates of release 1.3's status-clear patch (an
+``o21ai`` and an inverter for each bit) and the commonest two-input
+functions. The register is a plain reset flop, because a scan flop off the
+chains would fail the floorplan check and the scan-chain tracing. A fix
+that takes a spare register adds a register that is on no scan chain, and
+its ECO record must say so.
+
+Spare area
+~~~~~~~~~~
+
+The field takes 1 to 1.5% of the synthesized standard-cell area. At eight
+lanes that area is 999,636 um2 (60,262 cells), which allows 57 to 85
+clusters; at four lanes it is 558,739 um2 (32,837 cells), which allows 32
+to 47.
+
+Spread
+~~~~~~
+
+Every placed standard cell lies within 200 um (Manhattan) of a cluster's
+centre. The clusters are laid out for a reach *R* of 195 um, because the
+coverage is judged on a grid of sample points 5 um apart. Along each
+channel of height *h* they stand in two staggered rows, each a distance
+*a* in from the channel's edge, with *p* between neighbours in a row. A
+point at the channel's edge midway between two clusters of the nearer row
+is *a* + *p*/2 from them, and a point midway between the rows is
+(*h* - 2\ *a* + *p*/2)/2 from the nearest cluster of either row. Both equal
+*R* when
+
+.. math::
+
+   a = \frac{h - R}{3}, \qquad p = 2\,(R - a)
+
+The channel's length is cut into the fewest equal steps of at most *p*:
+the row nearer the south edge has a cluster in the middle of each step,
+and the other row one at each step's ends, kept 20 um inside the core.
+
+==============================  ============  ============
+Channel rows                    Eight lanes   Four lanes
+==============================  ============  ============
+channel height *h*              461 um        298 to 303 um
+rows in from the edges *a*      88.5 um       34.4 to 35.9 um
+steps *p* along the channel     208.8 um      301.3 um
+clusters per channel            14 + 15       8 + 9
+clusters in the channel rows    58            34
+==============================  ============  ============
+
+Beyond the rows' reach lie the west passage and the east strip beside the
+wall and beside the SRAM rows, and a free slot. There the script adds
+clusters one at a time, each at the candidate site on a 20 um grid that
+reaches the most sample points still open, counting a point the more, the
+fewer candidates reach it. A cluster whose points all lie in reach of
+others is then taken out again. Only sample points that the field must
+reach count: those within 60 um of a cell of the global placement or
+100 um of a port, and every point of the passage and the strip beside the
+wall, whose crossings between the channels take repair buffers later. An
+area that stays empty, such as the west passage beside an SRAM row at
+eight lanes, gets no cluster.
+
+No cluster stands in an SRAM's halo or pin band: candidate sites keep
+20 um from every SRAM and from the core's edges, and the rows stand at
+least 34 um from the channels' edges. No cluster stands within 80 um, in x
+and in y, of an end corner of the wall, where the crossings turn and
+global routing is tightest. A row cluster that would is moved along its
+row, away from the corner.
+
+==============================  ============  ============
+Field                           Eight lanes   Four lanes
+==============================  ============  ============
+clusters in the channel rows    58            34
+clusters beyond the rows        13            12
+clusters                        71            46
+spare instances                 1,136         736
+spare area                      12,495.8 um2  8,095.9 um2
+share of the synthesized area   1.25%         1.45%
+farthest cell from a cluster    194.07 um     196.89 um
+==============================  ============  ============
+
+Figures of flow run main at release 2.0, read by ``make check-spares``.
+
+Stage
+~~~~~
+
+``flow/spares.tcl`` runs after the scan chains are stitched on the global
+placement and before detailed placement. It creates each cluster's cells
+at its site on the two nearest rows, ties their inputs, connects their
+supplies and sets them fixed. Gates and ties, and the tie nets, are set
+``dont_touch`` at once. The tree builder stops on a ``dont_touch``
+register, so the spare registers are set ``dont_touch`` in the clock tree
+stage, after the tree is built. No later repair resizes, moves or removes
+a spare. Decap cells are not added, because they break the kit's rule
+M1.b.
+
+``make check-spares`` reads the final DEF and measures the spare area, the
+distance from every placed standard cell to its nearest cluster, each
+cluster's cells against the mix, the ties and their loads, the loads on
+spare outputs and the fixed status (Nushagak-SLD own checks). The netlists
+of the equivalence chain leave the spare cells out, as they leave out the
+fill, since a spare register has no partner in the reference. The proof
+therefore covers every cell but the spares, and the spare check's tie and
+load figures stand in for them.
 
 Four-lane level
 ===============
