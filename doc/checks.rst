@@ -52,7 +52,8 @@ generators of the faulty copies are kept in ``tests/cases/``.
    * - ``equivalence``
      - the synthesized IHP netlist against the RTL, the placed netlist
        against the synthesized one and the routed netlist against the
-       placed one (``equivalence-synthesized``, ``-placed``, ``-routed``);
+       placed one (``equivalence-synthesized``, ``-placed``, ``-routed``),
+       both layout netlists without the spare cells;
        for an ECO run the ECO's synthesized netlist against the patched RTL
        and its routed netlist against that synthesized netlist
        (``equivalence-eco``)
@@ -66,7 +67,8 @@ generators of the faulty copies are kept in ``tests/cases/``.
        flow's marks before each global route; for an ECO run the global
        route of the changed nets
      - any route that detailed routing follows ends with an edge over its
-       capacity, or a section is missing
+       capacity, or a section is missing, the full route after the final
+       repair (``global route, after final repair``) among them
      - one overflow message after the route that follows the repairs
        (``tools/overflow_log.py``)
    * - ``check-floorplan``
@@ -79,6 +81,17 @@ generators of the faulty copies are kept in ``tests/cases/``.
      - one SRAM moved out of its slot (``move_macro.py``); at four lanes
        also one pin moved 5 um and one configuration cell moved 300 um
        west (``move_pin_and_cell.py``)
+   * - ``check-spares``
+     - the spare-cell field of the final DEF against the synthesized
+       netlist's area and the cluster's mix
+     - the spare area is outside 1 to 1.5% of the synthesized
+       standard-cell area, a placed standard cell is more than 200 um
+       from the nearest cluster, a cluster differs from the mix, a spare
+       input is not tied within its cluster, a tie has more than 8
+       loads, a spare output has a load, or a spare is not FIXED
+     - the cluster whose loss leaves a cell farthest away left out
+       (``remove_spare_cluster.py``), and the first cluster's ``inv0``
+       output on a logic net (``connect_spare_output.py``)
    * - ``check-views``
      - the hand-off views read back with the kit and held to the final DEF
      - a port, pin shape, obstruction or annotated net differs from the
@@ -98,20 +111,24 @@ generators of the faulty copies are kept in ``tests/cases/``.
        (``faster_liberty_arc.py``)
    * - ``check-release``
      - a level's netlist, final DEF and GDS against ``runs/LEVEL.sha256``
-       (run main: release 1.1's eight-lane and release 1.2's four-lane
-       files) or ``runs/LEVEL_eco.sha256`` (the ECO run of release 1.3)
+       (run main: release 2.0's files of both levels), or for an ECO run
+       against that run's own list
      - any of the three files differs from its hash, or is missing; a
        deliberate change of that layout updates the list in the commit of
        the run record that gives the reason
      - one ``sg13g2_buf_2`` of a copy of the netlist renamed
        ``sg13g2_buf_4``
-   * - ``eco-bench``
-     - one run of ``nushagak_sld_tb`` on the patched copy of the RTL and
-       bench in four-state simulation with the RTL's own assertions
-       (``ECO_BENCH_RUN``, by default ``+test=config``)
-     - the run does not end in ``BENCH PASS``, or an assertion fails
-     - planted by the ECO configurations: a copy allowed 2 cycles after an
-       active beat, which must fire the drift lane's clock-gate assertion
+   * - ``bench-sim``
+     - one run of ``nushagak_sld_tb`` on the level's RTL and bench in
+       four-state simulation with the RTL's own assertions
+       (``BENCH_SIM_RUN``, by default ``+test=config``)
+     - the simulator exits with an error, or the log holds no ``BENCH
+       PASS``, since the simulator exits 0 on a bench that prints ``BENCH
+       FAIL``
+     - planted by the base configurations: a copy allowed 2 cycles after
+       an active beat, which must fire the drift lane's clock-gate
+       assertion (``lane_gate_on_busy_lane``). Release 1.3 ran this check
+       as ``eco-bench`` on its patched copy.
    * - ``check-gds-merge``
      - the GDS of both levels merged into one layout, and each kit cell
        against the kit's own layout
@@ -161,7 +178,8 @@ Scan shift
 ----------
 
 The placed database is written out as Verilog by OpenROAD from the DEF that
-the placement stage leaves beside it, with filler and decap cells left out.
+the placement stage leaves beside it, with filler, decap and spare cells
+left out.
 ``checks/scan_chains.py`` then follows each chain from ``scan_in[i]``
 through the scan input (SCD) of every scan flop, across any buffers and
 inverters that repair has put on the chain, to ``scan_out[i]``. It counts the
@@ -244,6 +262,15 @@ merges or renames a register, these two proofs fail and must then match
 registers by behaviour, as the proof against the RTL does. The two antenna
 diodes of the routed netlist only load their nets and are left out by the
 checker.
+
+From release 2.0 both layout netlists are written without the spare cells
+and their tie nets, as they are written without the fill. A spare stands
+for nothing in the RTL, and a spare register would have no partner in the
+netlist before it. The netlist writer reports the count that it leaves out,
+1,136 spare cells at eight lanes and 736 at four. The chain therefore
+proves every cell but the spares, and ``make check-spares`` stands in for
+them: every spare input is tied and no spare output has a load, so no
+spare reaches a function that the proofs compare.
 
 Every proof runs with both clocks, ``clk_core`` and ``clk_ring``, named.
 The checker refuses inputs in its working folder and paths through a
@@ -365,6 +392,93 @@ common, 19 of them generated, and no name differs in content, so the levels
 keep the names that the stream gives them. The fault target failed with
 five ``CLASH`` lines and on the truncated copy with ``Unexpected
 end-of-file``. The check takes about 6 s and the fault target about 11 s.
+
+Spare cells
+-----------
+
+``make check-spares`` runs ``checks/spares.py`` on the level's final DEF,
+with the synthesized netlist and the LEF of the kit's cells and of the
+SRAM. It finds the spares by their names (``spare_CLUSTER_ROLE``) and
+holds the field to the rules of the floorplan (Floorplan, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Measure
+     - Passes when
+   * - area
+     - The spares cover 1 to 1.5% of the standard-cell area of the
+       synthesized netlist.
+   * - distance
+     - The centre of every placed standard cell, spares, fill and decap
+       cells aside, lies within 200 um (Manhattan) of the nearest cluster's
+       centre, the centre of the box round the cluster's cells.
+   * - types
+     - Each cluster holds exactly the cells of the mix, each in the role
+       that takes its cell, and every instance named ``spare_`` follows
+       the naming rule.
+   * - ties
+     - Every input of a spare gate or register is on one net, driven by
+       one tie cell of its own cluster, with no cell but spares on it, and
+       no tie drives more than 8 inputs.
+   * - loads
+     - No output of a spare gate or register is on a net with another pin.
+   * - status
+     - Every spare is FIXED.
+
+The check prints one line for each measure and ends with ``SPARES PASS``
+or ``SPARES FAIL``. A file that does not read, a cell that the LEF lacks,
+a DEF section whose count differs from its header, or a layout without
+spares fails it.
+
+``make check-spares-fault`` writes two copies of the final DEF. In the
+first, ``remove_spare_cluster.py`` takes out the cluster whose loss leaves
+a cell farthest from the others, with its pins and the nets that only its
+cells held, and the check must fail on distance. In the second,
+``connect_spare_output.py`` puts the output of the first cluster's
+``inv0`` on a signal net of the nearest logic cell, and the check must fail
+on loads and name that inverter.
+
+The figures below are of flow run main at release 2.0, whose netlist,
+final DEF and GDS the level's hash list holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Eight lanes
+     - Four lanes
+   * - clusters and spare cells
+     - 71 clusters, 1,136 cells
+     - 46 clusters, 736 cells
+   * - area
+     - 12,495.8 um2, 1.25% of 999,636.4 um2
+     - 8,095.9 um2, 1.45% of 558,739.0 um2
+   * - distance
+     - 0 of 76,540 cells over 200 um, the farthest 194.07 um from a08
+     - 0 of 43,572 cells over 200 um, the farthest 196.89 um from a19
+   * - types
+     - 0 of 71 clusters differ from the mix
+     - 0 of 46 clusters differ from the mix
+   * - ties
+     - 0 faults over 1,775 spare inputs, at most 7 loads on a tie
+     - 0 faults over 1,150 spare inputs, at most 7 loads on a tie
+   * - loads
+     - 0 of 852 spare outputs loaded
+     - 0 of 552 spare outputs loaded
+   * - status
+     - 0 of 1,136 spares not FIXED
+     - 0 of 736 spares not FIXED
+   * - fault, cluster left out
+     - a01 left out, 17 cells over 200 um, the farthest
+       ``scan_in_6__input15937`` 411.75 um from a15
+     - a00 left out, 16 cells over 200 um, the farthest
+       ``scan_in_5__input10268`` 404.91 um from a08
+   * - fault, spare output connected
+     - 1 of 852 spare outputs loaded, ``spare_a00_inv0``
+     - 1 of 552 spare outputs loaded, ``spare_a00_inv0``
 
 Results
 -------

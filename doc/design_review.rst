@@ -807,7 +807,110 @@ specification that did not match the RTL.
        The patched RTL asserts, whenever a lane's clock gate closes, that
        the score of stage 7, the CFAR's scores of stages 8 to 25 and its
        window sums, and the candidate of stage 19 are 0.
-     - The assertion in the simulator's bench run of the patched copy
-       (``make eco-bench``). A planted fault of the ECO configurations
-       that allows a copy 2 cycles after an active beat makes it fire
-       there.
+     - The assertion in one bench run in the simulator, which a planted
+       fault that allows a copy 2 cycles after an active beat makes fire.
+       Release 1.3 ran it as ``make eco-bench`` on the patched copy, with
+       the fault in the ECO configurations. From release 2.0 it runs as
+       ``make bench-sim`` on the base RTL, with the fault in the base
+       configurations.
+
+Release 2.0
+===========
+
+Release 2.0 is the next base revision of both IHP levels. It carries the
+status-clear fix of release 1.3 in the RTL and the testbench, and adds a
+field of spare cells, so that a later fix of a few gates can be made in the
+metal layers alone. One reading of its plan against the requirements and
+the project at release 1.3 gave S1 to S7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The planned cluster (two inverters, two NAND2, two NOR2, an o21ai,
+       an a21oi, a mux, an XOR2, a buffer and a reset flop) has 25
+       inputs. One tie-low and one tie-high at the kit's fanout limit of 8
+       hold 16 of them, so every cluster fails sign-off's electrical
+       check, or repair buffers the tie nets.
+     - serious
+     - Each cluster has four ties, two low and two high. The inputs are
+       shared out over them, and no tie drives more than 7 pins.
+     - ``make check-spares`` at both levels, with no fault over 1,775
+       spare inputs at eight lanes and 1,150 at four and at most 7 loads
+       on a tie against the limit of 8; sign-off's electrical check in
+       the release runs.
+   * - S2
+     - A spare scan flop stands on no chain. The floorplan check and the
+       chain tracing of the scan shift check both fail on a scan flop
+       off the chains, so CI fails at the placed DEF, and a later ECO's
+       scan shift fails on its final DEF.
+     - serious
+     - The spare register is a plain reset flop, ``sg13g2_dfrbpq_1``. A
+       fix that takes it adds a register off the chains, and its ECO
+       record says so.
+     - ``make check-floorplan`` and ``make scan-shift`` at both levels in
+       CI.
+   * - S3
+     - The layout proofs of the equivalence chain pair registers one to
+       one, and a spare flop has no partner in the netlist before it, so
+       the chain ends in a failure. Nothing supported the plan's claim of
+       equivalence with the spares in the netlist.
+     - serious
+     - The netlists that the chain compares leave out the spare cells and
+       their tie nets, as they leave out the fill. The proof covers every
+       cell but the spares, and the spare check, which shows every spare
+       input tied and no spare output loaded, stands in for them.
+     - ``make equivalence`` at both levels in CI, equivalent at every
+       step with 1,136 spare cells left out at eight lanes and 736 at
+       four; the tie and load figures of ``make check-spares``, and its
+       fault case with a spare output on a logic net, which fails with 1
+       of 852 spare outputs loaded (1 of 552 at four lanes).
+   * - S4
+     - Spares set ``dont_touch`` before the clock tree stop the tree
+       builder at the spare flops. Without ``dont_touch``, the repairs of
+       the clock tree, route and final stages can resize or remove them,
+       and the planned check read only their fixed status.
+     - serious
+     - Gates, ties and tie nets are set ``dont_touch`` when the spare
+       stage creates them after global placement, and the flops in the
+       clock tree stage once the tree is built. The spare check holds
+       each spare's cell type and status on the final DEF.
+     - The clock tree stage's count of spare registers kept from repair
+       (71 at eight lanes, 46 at four); ``make check-spares`` on the final
+       DEF in CI and in ``make signoff``, with all 1,136 and 736 spares
+       FIXED and no cluster differing from the mix.
+   * - S5
+     - The plan wrote release 1.3's results, +0.15 ns setup and +0.04 ns
+       hold, as targets. The flow closes to a final setup margin of 0.1 ns
+       and hold of 0.03 ns, and sign-off reads up to 0.091 ns less on some
+       endpoints, so a clean layout could miss those figures, which could
+       not then be relaxed.
+     - serious
+     - The limits stay the lock's, slack of 0 or better at sign-off, and
+       the flow's margins stay as in release 1.3. The run record compares
+       the worst paths with release 1.3's and gives the cause of any loss
+       over 0.05 ns.
+     - The release runs of both levels; run record base_revision_2_0.
+   * - S6
+     - Decap cells placed ahead of the fillers break the kit's DRC rule
+       M1.b, as the floorplan already records (Floorplan, Routing), and
+       DRC must be clean without a waiver.
+     - serious
+     - No decap cells are added.
+     - Sign-off's DRC and the kit's extra rules on the GDS of both levels
+       (the release runs, run record release_2_0).
+   * - S7
+     - Once the ECO configurations leave, ``make test``, CI and ``make
+       eco-bench`` still name ``RUN=eco_status_clear``, and ``eco-bench``
+       is the lane-gate fault's own command.
+     - minor
+     - The targets take the base configurations, the planted faults move
+       into them, and ``make bench-sim``, one bench run of the base RTL in
+       the simulator, is the lane-gate fault's command.
+     - CI on a clean clone.

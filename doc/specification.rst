@@ -608,6 +608,13 @@ holds the SRAM enables low. ``scan_en`` selects shift. The ``clk_ring``
 domain stays off the chains; the tester loads and reads it through
 ``ring_in`` and ``ring_out``. No chain ends on a synchronizer's first stage.
 
+From release 2.0 the layout also holds a field of spare cells for later
+metal-only fixes (Nushagak-SLD floorplan, Spare cells). Their inputs are
+tied and their outputs open, so they take no part in the function. The
+spare registers are plain reset flops with clock, reset and data tied, and
+are on no chain. A fix that uses one adds a register that scan does not
+reach.
+
 Clock gates come from the wrapper ``clock_gate`` (IHP ``sg13g2_slgcp_1``,
 sky130 ``sky130_fd_sc_hd__sdlclkp_1``). They gate the active configuration
 registers, enabled at the copying edge, and each lane's registers, enabled

@@ -238,6 +238,11 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
        first four updates do not depend on them.
      - Bit-exact checking over a wider range of settings
 
+The ``clear_status`` cases of ``config``, ``malformed`` and ``random``
+came with the status-clear fix of release 1.3, which applied them as a
+patch to a copy of the testbench. From release 2.0 they are part of the
+testbench, and still run within the same twelve runs.
+
 Reading of the specification
 ============================
 
@@ -278,7 +283,10 @@ Assertions in the RTL
 
 Three immediate assertions in the RTL check the memory enables that carry
 no value to a port, so that an enable held on, which would only cost power,
-fails a bench run. A failed assertion fails the run.
+fails a bench run. A fourth checks the drift lane's clock gate, whose
+closing the ports cannot show, because a lane is disabled only at a copy at
+least 25 edges after its last active beat. A failed assertion fails the
+run.
 
 .. list-table::
    :header-rows: 1
@@ -294,23 +302,65 @@ fails a bench run. A failed assertion fails the run.
    * - column integrator
      - An active beat that is not priming writes exactly one history
        memory.
+   * - drift lane
+     - When the lane's clock gate closes outside reset and scan mode, the
+       score of stage 7, the CFAR's scores of stages 8 to 25 and its
+       window sums, and the candidate of stage 19 are 0 (Nushagak-SLD
+       streak and line detector, Scan and clock gating).
 
-Each was seen to fail on a copy of the RTL with a fault planted by hand,
-in all twelve runs: the first with the line control's read enable held at 1
-and with the boxcar memory's read-ahead enable held at 1, the second with
-the history read enable stripped of its slot term, and the third with the
-history write enable stripped of its slot term. Each run stops at the first
-failed assertion, so these runs report no data mismatch. With the read
-enable held at 0, or with the slot not advanced on a write, every run failed
-by data. The sign-off command's mutant check reads the RTL without
-assertions, so these checks do not count for it.
+Each of the first three was seen to fail on a copy of the RTL with a fault
+planted by hand, in all twelve runs: the first with the line control's read
+enable held at 1 and with the boxcar memory's read-ahead enable held at 1,
+the second with the history read enable stripped of its slot term, and the
+third with the history write enable stripped of its slot term. Each run
+stops at the first failed assertion, so these runs report no data mismatch.
+With the read enable held at 0, or with the slot not advanced on a write,
+every run failed by data. A planted fault of the sign-off configurations
+makes the lane-gate assertion fire (see Planted faults). The sign-off
+command's mutant check reads the RTL without assertions, so these checks
+do not count for it.
+
+Planted faults
+==============
+
+From release 2.0 the sign-off configuration of each level holds two
+planted faults, which the sign-off command's fault check applies to a copy
+of the project. In release 1.3 the same two faults stood in the ECO
+configurations and acted on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Change
+     - Expected result
+   * - ``released_status_clear``
+     - The clear loads the events of the copying edge into the sticky
+       bits again, as the RTL of releases 1.0 to 1.2 did.
+     - The bench check fails.
+   * - ``lane_gate_on_busy_lane``
+     - ``QUIET_CYCLES`` at 2, so that a copy, and with it a lane's clock
+       gate, can come 2 cycles after an active beat.
+     - ``make bench-sim`` fails with the lane-gate assertion's message,
+       ``clock gate closed with a score or a candidate``.
+
+``make bench-sim`` runs ``config`` (``BENCH_SIM_RUN``) once in the
+simulator on the level's RTL and testbench, with the RTL's assertions. It
+fails unless the log holds ``BENCH PASS``, because the simulator exits 0
+on a run that prints ``BENCH FAIL``. Release 1.3 ran the same bench run on
+its patched copy as ``make eco-bench``.
 
 Coverage and mutants
 ====================
 
-The sign-off command's coverage and mutant checks pass on the RTL. The
-mutant draw follows the text of each expression, so the RTL of release 1.1
-draws a new set: 30 mutants over all modules and 20 more in control logic.
+The sign-off command's coverage and mutant checks pass on the RTL. From
+release 2.0 ``make test`` runs them at both levels, with the lock, design
+and bench checks, on the base configurations, whose RTL and testbench hold
+the status-clear fix. In release 1.3 they ran on the ECO configurations.
+The mutant draw follows the text of each expression, so the RTL of release
+1.1 draws a new set: 30 mutants over all modules and 20 more in control
+logic.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +402,10 @@ draws a new set: 30 mutants over all modules and 20 more in control logic.
      - 4
    * - Release run of the ECO configuration, release 1.3, commit 583e8a9
        (run record release_1_3)
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4, those of release 1.2
+   * - ``make test`` on the base configuration, release 2.0
      - 29 of 30 caught (96.7%)
      - 17 of 20 caught (85%)
      - 4, those of release 1.2
@@ -410,7 +464,9 @@ reset while maxima above 0 are in flight (``alpha`` and ``score_floor`` at
 0), and the check that a cycle without a beat carries no detection
 catches the mutant. The function checks of the working tree after commit
 1e14380 show it caught by that run, with coverage at lines 100% and
-branches 99.0% (207 of 209).
+branches 99.0% (207 of 209). The RTL of release 1.3's patch, which
+release 2.0 carries, reaches lines 100% and branches 99.0% (208 of 210),
+since its lane-gate check adds a branch.
 
 Release 1.0's survivors in the collision logic and the warm-up decrement
 are not in the new draw. The four survivors above are limits of what the
@@ -463,11 +519,16 @@ lanes.
      - 28 of 30 caught (93.3%)
      - 19 of 20 caught (95%)
      - 3, those of release 1.2
+   * - ``make test`` on the four-lane base configuration, release 2.0
+     - 28 of 30 caught (93.3%)
+     - 19 of 20 caught (95%)
+     - 3, those of release 1.2
 
 Coverage in each of these runs: lines 100%, branches 98.1% (203 of 207;
-204 of 208 on the patched RTL, whose lane-gate check adds a branch). The four
-branches not taken include the upper pairs of the drift maximum, which an
-absent lane can never win.
+204 of 208 on the patched RTL of release 1.3 and on the RTL of release
+2.0, whose lane-gate check adds a branch). The four branches not taken
+include the upper pairs of the drift maximum, which an absent lane can
+never win.
 
 Three survivors of the draw of commit 2fbe36b can be seen at the ports.
 The cases added for them stand at the end of the runs ``stopped_clock``
