@@ -32,6 +32,12 @@ set pin_band_depth 15.0
 set pin_band_density 70
 set min_channel 150.0
 
+# Each pin stands at its offset from its edge's reference line, as the pin
+# placer first put it for release 1.1. Placed anew, the pins followed the
+# changed netlist of release 2.0 (clk_core moved 5.88 um), and the abstract
+# must not change.
+source flow/settings/pins.tcl
+
 # pins by edge; ranges are filled in by the floorplan from the slot map
 set pin_sides {
   west  {clk_core rst_core_n pix_valid pix_line_start pix_data[*]}

@@ -1,12 +1,13 @@
 # Global route capacity kept back by layer. Metal4 keeps back less than
 # Metal5, because it is the upper of the two vertical layers and carries the
-# crossings of the channels round the wall. Metal3 keeps back 0.35: at 0.5
+# crossings of the channels round the wall. Metal3 keeps back 0.3: at 0.5
 # the horizontal tracks of the integrator's region above its RAMs were full
-# after repair (one edge over by one track), and at 0.4 the corner of the
-# four-lane wall's east end beside the noise RAM's pins, where the crossings
-# turn into the strip, went one track over with the spare field in place.
-# Detailed routing there ends clean in a few passes.
-set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.1 Metal5 0.15}
+# after repair (one edge over by one track). With the spare field in place,
+# at 0.4 the corner of the four-lane wall's east end beside the noise RAM's
+# pins went one track over, and at 0.35 two edges of channel B below the
+# eight-lane block's history RAMs. Detailed routing there ends clean in a
+# few passes.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 
 # vertical layers closed in the gaps between the columns of the wall
 set wall_gap_layers {Metal2 Metal4}

@@ -44,7 +44,7 @@ set config_region_density 0.5
 # that block's offset from its edge's reference line, which is the bottom
 # of the wall for the west edge, the core's middle line for the east edge
 # and the core's east edge for the north and south edges.
-source flow/settings/nushagak_sld_l4/pins.tcl
+source flow/settings/pins.tcl
 
 # pins by edge, and the ranges that the floorplan check holds them to
 set pin_sides {
