@@ -134,6 +134,14 @@ south          ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``  below the 
 
 Pins on the east and west edges are on Metal3, those on the north and
 south edges on Metal4. Signals and clocks are routed on Metal2 to Metal5.
+Up to release 1.3 the pin placer chose each pin's place within its range.
+From release 2.0 every pin stands at the offset from its edge's reference
+line that the placer gave it in release 1.1
+(``flow/settings/pins.tcl``, written by ``flow/pin_offsets.py``), the
+table that the four-lane level has used from the start, because the pin
+placer follows the netlist and would have moved the pins of the changed
+RTL (``clk_core`` by 5.88 um). The floorplan check holds every pin to its
+offset.
 
 Power grid
 ----------
@@ -328,7 +336,7 @@ Signals and clocks are routed on Metal2 to Metal5. Metal2 and Metal4, the
 vertical layers, are closed in the 5 um gaps between the SRAM columns of
 the wall, so that no signal crosses the wall and the crossings between the
 channels go round by the west passage and the east strip. Global routing
-keeps back 65% of Metal2, 35% of Metal3, 10% of Metal4 and 15% of Metal5.
+keeps back 65% of Metal2, 30% of Metal3, 10% of Metal4 and 15% of Metal5.
 After the global route, setup and hold are repaired again at both corners,
 antenna diodes (``sg13g2_antennanp``) are added with a 10% margin, and the
 rows are filled with ``sg13g2_fill_*`` cells before detailed routing. Decap
@@ -462,7 +470,7 @@ clusters                        71            46
 spare instances                 1,136         736
 spare area                      12,495.8 um2  8,095.9 um2
 share of the synthesized area   1.25%         1.45%
-farthest cell from a cluster    194.07 um     196.89 um
+farthest cell from a cluster    194.07 um     196.83 um
 ==============================  ============  ============
 
 Figures of flow run main at release 2.0, read by ``make check-spares``.

@@ -2,6 +2,69 @@
 Nushagak-SLD release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is a new base revision of both IHP levels. It carries the
+status-clear fix of release 1.3 in the RTL and the testbench, so the
+design is one source again, and adds a field of spare cells to both
+layouts, so that a later fix of a few gates can be made in the metal
+layers alone. The outline, pins, pin order, slot map, power grid, clock
+structure, constraints and port budgets are those of release 1.3. The
+release is the commit that the README names; no tag marks it.
+
+What changed
+------------
+
+* The RTL loads 0 into the sticky error bits at a clearing copy, and the
+  drift lane asserts in simulation that its clock gate closes only on an
+  idle lane. The testbench's clearing and stalled-camera cases are part of
+  its twelve runs. These were release 1.3's patches, and the reason for a
+  change after RTL freeze is the erratum of releases 1.0 to 1.2.
+* Both layouts are built anew from that RTL, with 71 spare clusters at
+  eight lanes and 46 at four (1.25% and 1.45% of the synthesized
+  standard-cell area), every placed cell within 200 um of one. A cluster
+  holds two inverters, two NAND2, two NOR2, an o21ai, an a21oi, a 2:1 mux,
+  an XOR2, a buffer and a reset flop without scan, with four tie cells for
+  its inputs (Nushagak-SLD floorplan, Spare cells).
+* ``make check-spares`` holds the field to its area, reach, mix, ties,
+  open outputs and fixed status. ``make handoff`` writes
+  ``LEVEL_spares.txt`` with the name, cell and place of every spare.
+* The eight-lane pins stand at release 1.1's places from a table, as the
+  four-lane pins always have, so that the changed netlist cannot move
+  them.
+* The final stage routes the whole netlist again after its repair, Metal3
+  keeps back 30% of its tracks in global routing instead of 40%, and the
+  SRAM inputs keep 0.03 ns of hold in the final repair (run record
+  base_revision_2_0).
+* The planted faults, coverage and mutants run on the base configurations
+  ``signoff/nushagak_sld.toml`` and ``signoff/nushagak_sld_l4.toml``,
+  which are the released design again. The ECO configurations, the patch
+  folder and the ECO hash lists have left the head; the ECO scripts stay
+  as the project's ECO method, last run for release 1.3.
+* The hash lists ``runs/nushagak_sld.sha256`` and
+  ``runs/nushagak_sld_l4.sha256`` hold the 2.0 netlists, final DEFs and
+  GDS files.
+
+Building the views
+------------------
+
+``make handoff`` and ``make handoff LEVEL=nushagak_sld_l4`` build the
+views of release 2.0 into ``build/handoff/nushagak_sld/`` and
+``build/handoff/nushagak_sld_l4/``, under the names of release 1.3, with
+the spare list beside them. Each abstract has the pins, pin order, shapes
+and obstructions of release 1.2, and those of release 1.3 in another
+order. The antenna figures of 25 and 43 pins differ, because they
+describe the new wiring inside the block.
+
+Erratum
+-------
+
+Release 2.0 carries the status-clear fix in its base layouts. Parts built
+from the views of releases 1.0 to 1.2 keep the fault, with the workaround
+in the integration notes (Nushagak-SLD integration, Erratum of releases
+1.0 to 1.2). Release 1.3 fixed it by an ECO and builds from its commit.
+
 Release 1.3
 ===========
 

@@ -339,3 +339,44 @@ Runs
      - 0 and 0; extra rules clean
      - 5,570,589 and 3,819,535 um2 die
      - 583e8a9
+   * - trial20, first spare field at both levels (record base_revision_2_0)
+     - spare stage; every free sample point of the core covered
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - 75 and 51 clusters, 1.32% and 1.60% of the synthesized area (limit
+       1.5%)
+     - after 19be364
+   * - main, first 2.0 layouts (record base_revision_2_0)
+     - GDS; spare check FAIL (a cell 204.81 and 217.89 um from a
+       cluster), check-route FAIL in the final repair's incremental route
+       (1 edge by 1 track, 2 edges by 3 tracks)
+     - +0.15 and +0.11 (flow)
+     - 0
+     - +0.07 and +0.06 (flow)
+     - 1 and 2 edges in the final repair
+     - 0 and 0
+     - 67 and 42 clusters, 1.18% and 1.32%
+     - after 19be364
+   * - trial_nospare, the same netlists without spare cells
+     - GDS; the final repair's incremental route overflows as above
+     - +0.20 and +0.20 (flow)
+     - 0
+     - +0.06 and +0.07 (flow)
+     - 1 edge by 1 track, 3 edges by 6 tracks
+     - 0 and 0
+     - no spares
+     - after 19be364
+   * - main, cb583c6 (record base_revision_2_0)
+     - GDS, every own check passed; eight lanes release run SIGNOFF PASS;
+       four lanes release run FAIL on record (cell area 3.2% over 1.2's
+       row); eight-lane pins moved from release 1.3's
+     - +0.183 and +0.209 (sign-off)
+     - 0
+     - +0.050 and +0.065 (sign-off)
+     - 0
+     - 0 and 0
+     - 71 and 46 clusters, 1.25% and 1.45%
+     - cb583c6
