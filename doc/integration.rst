@@ -17,37 +17,40 @@ and pin order on an outline of its own (Nushagak-SLD floorplan, Four-lane
 level). Its hand-off views are built and checked by the same targets with
 ``LEVEL=nushagak_sld_l4``.
 
-From release 1.3 the views of both levels are built from their ECO runs
-(run ``eco_status_clear``, which carries the status-clear fix of the
-erratum below) with ``make handoff RUN=eco_status_clear``, under the same
-names and in the same folders as before. The ECO keeps the outline, the
-pins, the placement of every base cell and the clock tree, so the
-figures below, which were taken on the base layouts, hold for the ECO
-layouts as well: ``make integration-figures RUN=eco_status_clear`` gives
-the same outline, pins, chains and port figures. On the ECO layouts the
-model check's worst optimism is 0.010 ns at eight lanes and 0.007 ns at
-four (VIEWS PASS, MODEL CHECK PASS at both levels), and each abstract has
-the same pins, shapes and obstructions as release 1.2's. Only the order
-of its PIN blocks differs, with the supply pins first, because the ECO's
-database is read back from its DEF.
+From release 2.0 the views of both levels are built from run ``main`` of
+the level with ``make handoff`` and ``make handoff LEVEL=nushagak_sld_l4``.
+Run main of both levels at commit c0e0cbc is the base revision of release
+2.0. Its RTL carries the status-clear fix of the erratum below, and its
+layouts carry a field of spare cells (Spare cells). The outline, the pins
+and their order, the supply straps and the port budgets are those of
+release 1.3. Each abstract has the pins, pin order, shapes and obstructions
+of release 1.2's. The antenna figures of 25 pins at eight lanes and of 43
+at four differ, because they describe the new wiring inside the block.
 
-The eight-lane figures are those of run main at commit 97b0321, whose
-whole sign-off run in ``build/signoff/full`` passed. The model check and
-the figure script confirmed that the layout they read is the one that
-this sign-off run signed. The four-lane section names its own runs.
-``make model-check`` and ``make integration-figures`` print the figures as
-tables, so that they can be taken again from a new layout.
+The figures below are those of run main at commit c0e0cbc, and each names
+the check that gave it. The sign-off figures come from the whole sign-off
+run of each level, ``build/signoff/full`` at eight lanes and
+``build/signoff/nushagak_sld_l4_full`` at four, and both runs passed. The
+figures of the timing models come from the model check of ``make handoff``,
+on the level's own extraction in ``build/signoff/handoff_LEVEL``, whose
+SPEF files equal those of the whole sign-off run apart from their date
+line. The model check confirmed that this extraction is of the run's final
+DEF, and the figure script that the whole sign-off run signed the same DEF.
+A figure that was not taken again on these layouts names the run that it
+comes from. ``make model-check`` and ``make integration-figures`` print the
+figures as tables, so that they can be taken again from a new layout.
 
 Views
 =====
 
 ``make views`` writes the views of the final layout of a run into
 ``build/flow/RUN/views/`` (``RUN`` is ``main`` unless given). ``make
-handoff`` checks them, holds the timing models to the routed block, and
-copies the views with the GDS into ``build/handoff/LEVEL/``. Each Liberty
-model and SPEF file is written in a session of its own, with only that
-corner's libraries loaded, on sign-off's extraction of that corner
-(``signoff run --only parasitics`` into ``build/signoff/handoff_LEVEL/``).
+handoff`` checks them, holds the timing models to the routed block, copies
+the views with the GDS into ``build/handoff/LEVEL/`` and writes the list of
+spare cells beside them. Each Liberty model and SPEF file is written in a
+session of its own, with only that corner's libraries loaded, on sign-off's
+extraction of that corner (``signoff run --only parasitics`` into
+``build/signoff/handoff_LEVEL/``).
 
 Every file is named after the level, and the views of the four-lane level
 name the cell ``nushagak_sld_l4`` throughout: the LEF macro, the Liberty
@@ -98,6 +101,8 @@ level have the same contents under the name ``nushagak_sld_l4``.
    * - ``nushagak_sld_func.sdc``, ``nushagak_sld_shift.sdc``
      - Constraints of the functional and scan shift modes, written flat,
        with the registers that the port budgets refer to named
+   * - ``nushagak_sld_spares.txt``
+     - Spare cells of the layout with their cells and places (Spare cells)
 
 The models are written from ``constraints/nushagak_sld_views.sdc``, which
 is the functional constraint set without driving cells on the inputs,
@@ -175,18 +180,18 @@ block's own clock pin.
   synchronizer.
 * Latest and earliest output are the clock-to-output delays.
 
-A model figure fails when it is optimistic against the block's by more
-than 0.025 ns, half the hold uncertainty of ``clk_core``. The check also
-fails on a port path that the block has and the model lacks, or the other
-way round, and on a port path that ends in the other clock's domain.
-``make model-check-fault`` makes the slow model's ``det_valid`` arcs
-0.1 ns faster (``tests/cases/faster_liberty_arc.py``) and passes only if
-the check then fails on that port. On this layout it failed with the
-latest output 0.104 ns optimistic.
+A model figure fails when it is optimistic against the block's by more than
+0.025 ns, half the hold uncertainty of ``clk_core``. The check also fails
+on a port path that the block has and the model lacks, or the other way
+round, and on a port path that ends in the other clock's domain. ``make
+model-check-fault`` makes the slow model's ``det_valid`` arcs 0.1 ns faster
+(``tests/cases/faster_liberty_arc.py``) and passes only if the check then
+fails on that port. On the layout of run main at commit c0e0cbc the check
+failed on that model with the latest output 0.104 ns optimistic.
 
 The table gives the worst figure of each group of ports for the model and
-for the block (``make model-check``, run main, commit 97b0321, parasitics
-of the whole sign-off run).
+for the block (``make handoff``, run main, commit c0e0cbc, on the level's
+extraction ``build/signoff/handoff_nushagak_sld``).
 
 .. list-table::
    :header-rows: 1
@@ -198,83 +203,83 @@ of the whole sign-off run).
      - Fast
    * - ``pix_*``
      - setup
-     - 1.588 / 1.588
-     - 1.001 / 1.001
-     - 0.679 / 0.679
+     - 1.504 / 1.504
+     - 0.967 / 0.967
+     - 0.649 / 0.649
    * - ``pix_*``
      - hold
-     - 1.774 / 1.774
-     - 1.097 / 1.097
-     - 0.717 / 0.717
+     - 1.756 / 1.756
+     - 1.084 / 1.084
+     - 0.707 / 0.707
    * - ``rst_core_n``
      - recovery
-     - 0.849 / 0.848
-     - 0.487 / 0.487
-     - 0.301 / 0.301
+     - -0.208 / -0.209
+     - -0.147 / -0.148
+     - -0.107 / -0.108
    * - ``scan_in*``
      - setup
-     - -0.409 / -0.418
-     - -0.291 / -0.299
-     - -0.217 / -0.224
+     - -0.401 / -0.401
+     - -0.253 / -0.252
+     - -0.168 / -0.168
    * - ``scan_in*``
      - hold
-     - 1.734 / 1.734
-     - 1.087 / 1.086
-     - 0.726 / 0.726
+     - 1.732 / 1.731
+     - 1.084 / 1.084
+     - 0.713 / 0.713
    * - ``det_*``
      - latest output
-     - 5.112 / 5.107
-     - 3.082 / 3.082
-     - 1.967 / 1.966
+     - 3.747 / 3.745
+     - 2.305 / 2.304
+     - 1.501 / 1.499
    * - ``det_*``
      - earliest output
-     - 2.639 / 2.639
-     - 1.645 / 1.644
-     - 1.086 / 1.086
+     - 2.688 / 2.688
+     - 1.672 / 1.671
+     - 1.096 / 1.095
    * - ``scan_out*``
      - latest output
-     - 4.714 / 4.713
-     - 2.898 / 2.897
-     - 1.876 / 1.875
+     - 4.457 / 4.456
+     - 2.719 / 2.718
+     - 1.736 / 1.735
    * - ``scan_out*``
      - earliest output
-     - 2.863 / 2.862
-     - 1.756 / 1.756
-     - 1.146 / 1.146
+     - 2.779 / 2.778
+     - 1.720 / 1.720
+     - 1.132 / 1.132
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - setup
-     - 4.056 / 4.065
-     - 2.448 / 2.449
-     - 1.503 / 1.502
+     - 5.302 / 5.312
+     - 2.949 / 2.955
+     - 1.706 / 1.709
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - hold
-     - 0.476 / 0.471
-     - 0.311 / 0.308
-     - 0.220 / 0.218
+     - 0.073 / 0.066
+     - 0.111 / 0.103
+     - 0.134 / 0.127
    * - ``rst_ring_n``
      - recovery
-     - -0.330 / -0.322
-     - -0.256 / -0.250
-     - -0.204 / -0.199
+     - -0.297 / -0.288
+     - -0.229 / -0.220
+     - -0.182 / -0.175
    * - ``ring_out``
      - latest output
-     - 2.406 / 2.396
-     - 1.490 / 1.482
-     - 0.962 / 0.956
+     - 2.278 / 2.264
+     - 1.440 / 1.428
+     - 0.957 / 0.947
    * - ``ring_out``
      - earliest output
-     - 2.070 / 2.062
-     - 1.273 / 1.267
-     - 0.832 / 0.828
+     - 1.954 / 1.943
+     - 1.228 / 1.218
+     - 0.827 / 0.820
 
-Port by port, the model was at most 0.010 ns optimistic at slow (setup of
-``ring_capture``), 0.008 ns at typical and 0.007 ns at fast, within the
-tolerance at every corner. The models and the SPEF view are written from
-sign-off's own extraction of the layout
+Port by port, the model was at most 0.011 ns optimistic at slow (earliest
+output of ``ring_out``), 0.010 ns at typical and 0.008 ns at fast (setup of
+``ring_capture`` at both), within the tolerance at every corner. The models
+and the SPEF view are written from sign-off's own extraction of the layout
 (``build/signoff/handoff_nushagak_sld``), one corner a session. On the
-layout of release 1.0, models written from the flow's extraction, whose
-net capacitance was 3% above sign-off's, had given a slow earliest output
-of ``ring_out`` 0.033 ns late, over the tolerance.
+layout of release 1.0, models written from the flow's extraction, whose net
+capacitance was 3% above sign-off's, had given a slow earliest output of
+``ring_out`` 0.033 ns late, over the tolerance.
 
 The figures of ``scan_in`` and ``scan_out`` are those of the functional
 mode, in which ``scan_en`` is held low. The agreement at the fast corner
@@ -284,11 +289,10 @@ arcs, since both sessions add the same drivers.
 
 Measured against the block, the setup and hold arcs of the models already
 include the 5% derates, while the clock-to-output arcs do not. The chip
-must therefore time the models with 5% derates on cell delays, as
-sign-off demands at every level. Read without derates, the models'
-outputs were up to 0.238 ns optimistic at slow (latest output of
-``det_pixel[0]``), 0.146 ns at typical and 0.093 ns at fast, and their
-inputs up to 0.016 ns.
+must therefore time the models with 5% derates on cell delays, as sign-off
+demands at every level. Read without derates, the models' outputs were up
+to 0.211 ns optimistic at slow (latest output of ``scan_out[2]``), 0.129 ns
+at typical and 0.082 ns at fast, and their inputs up to 0.019 ns.
 
 The model writer leaves out path exceptions given with ``-through`` or
 ``-to``. In the block's constraints these are the bounds on the crossings
@@ -309,13 +313,14 @@ asynchronous there.
 Placement
 =========
 
-The outline is 2,983.20 x 1,867.32 um (5.57 mm2), with its origin at the
-south-west corner. Every pin centre lies on a multiple of 0.48 um in x
-(north and south pins) or 0.42 um in y (east and west pins) from the
-origin, as do the block's routing tracks on Metal1 to Metal5. The outline
-is 6,215 tracks wide and 4,446 tracks high, so mirrored placements keep
-the pins on the same grid. The chip must place the origin on a multiple of
-0.48 um in x and 0.42 um in y, on a track grid of the same pitches.
+The outline is 2,983.20 x 1,867.32 um (5.57 mm2) in run main at commit
+c0e0cbc, as in release 1.3, with its origin at the south-west corner. Every
+pin centre lies on a multiple of 0.48 um in x (north and south pins) or
+0.42 um in y (east and west pins) from the origin, as do the block's
+routing tracks on Metal1 to Metal5. The outline is 6,215 tracks wide and
+4,446 tracks high, so mirrored placements keep the pins on the same grid.
+The chip must place the origin on a multiple of 0.48 um in x and 0.42 um in
+y, on a track grid of the same pitches.
 
 The block may be placed in R0, MY, MX or R180. These keep the direction of
 every layer, so the block's wiring and its TopMetal2 straps keep the
@@ -352,8 +357,9 @@ the mirror as follows.
      - south
      - north
 
-In R0 the pins are placed as below (``make integration-figures``, run
-main, commit 97b0321). MY maps x to 2,983.20 - x and MX maps y to
+In R0 the pins are placed as below (``make integration-figures``, run main,
+commit c0e0cbc, whole sign-off run ``build/signoff/full``). They stand
+where they stood in release 1.3. MY maps x to 2,983.20 - x and MX maps y to
 1,867.32 - y.
 
 .. list-table::
@@ -411,11 +417,12 @@ update in both. A captured status word leaves the second instance first,
 bit 0 first, followed by that of the first instance.
 
 The direct link from ``ring_out`` to ``ring_in`` meets setup easily, since
-at slow the latest output and the setup add up to 6.46 ns of the 40 ns
-period. For hold the link has 0.61 ns at fast (earliest output
-0.832 ns less hold 0.220 ns, model figures). The skew of ``clk_ring``
-between the two instances and the chip's hold uncertainty must stay within
-it.
+at slow the latest output of ``ring_out`` and the setup of ``ring_in`` add
+up to 3.94 ns of the 40 ns period. For hold the link has 0.95 ns at fast,
+the earliest output of ``ring_out`` of 0.827 ns less the hold of
+``ring_in`` of -0.122 ns (model figures of ``make handoff``, run main,
+commit c0e0cbc). The skew of ``clk_ring`` between the two instances and
+the chip's hold uncertainty must stay within it.
 
 Clocks
 ======
@@ -443,11 +450,10 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's
 registers. The chip's tree must therefore clock its registers on the
-block's ports later than the block's clock pin by the mean insertion
-below.
+block's ports later than the block's clock pin by the mean insertion below.
 The table gives the insertion from the clock pin without derates, for the
-block's own registers and SRAM clock pins and as the models give it
-(``make model-check``, run main, commit 97b0321).
+block's own registers and SRAM clock pins and as the models give it (model
+check of ``make handoff``, run main, commit c0e0cbc).
 
 .. list-table::
    :header-rows: 1
@@ -458,40 +464,40 @@ block's own registers and SRAM clock pins and as the models give it
      - Typical
      - Fast
    * - ``clk_core`` registers, least / mean / most
-     - 2.13 / 2.24 / 2.77
-     - 1.33 / 1.40 / 1.83
-     - 0.87 / 0.92 / 1.27
+     - 2.09 / 2.20 / 2.83
+     - 1.31 / 1.38 / 1.89
+     - 0.86 / 0.92 / 1.34
    * - ``clk_core`` SRAM clock pins
-     - 1.55 to 1.63
-     - 0.95 to 1.02
-     - 0.62 to 0.67
+     - 1.51 to 1.64
+     - 0.93 to 1.02
+     - 0.60 to 0.67
    * - SRAM clock lead against the register mean
-     - 0.60 to 0.69
-     - 0.38 to 0.44
-     - 0.26 to 0.30
+     - 0.56 to 0.70
+     - 0.36 to 0.45
+     - 0.25 to 0.31
    * - ``clk_ring`` registers, least / mean / most
-     - 0.92 / 1.02 / 1.20
-     - 0.61 / 0.67 / 0.82
-     - 0.42 / 0.47 / 0.60
+     - 0.83 / 0.94 / 1.28
+     - 0.55 / 0.64 / 0.92
+     - 0.40 / 0.47 / 0.69
    * - ``clk_core`` in the model, least to most
-     - 1.55 to 2.77
-     - 0.96 to 1.83
-     - 0.62 to 1.27
+     - 1.51 to 2.83
+     - 0.93 to 1.89
+     - 0.60 to 1.34
    * - ``clk_ring`` in the model, least to most
-     - 0.93 to 1.21
-     - 0.62 to 0.83
-     - 0.42 to 0.61
+     - 0.84 to 1.29
+     - 0.56 to 0.93
+     - 0.41 to 0.70
 
 The SRAM clock pins are clocked early on purpose, because the SRAM inputs
 need a long hold. The clock tree aims each SRAM 0.65 ns at the slow corner
 ahead of the registers around it (``sram_clock_lead`` in
 ``flow/settings/cts.tcl``), and against the mean of all registers the lead
-comes to 0.60 to 0.69 ns. The chip has nothing to do for it. Note that the
+comes to 0.56 to 0.70 ns. The chip has nothing to do for it. Note that the
 least insertion of ``clk_core`` in the models is that of the SRAM clock
 pins, so a chip tree must balance against the register mean, not against
 the model's least insertion. The insertion at the block's registers matches
-the mean clock arrival that sign-off reports (2.24, 1.40 and 0.92 ns for
-``clk_core``, 1.02, 0.67 and 0.47 ns for ``clk_ring``).
+the mean clock arrival that the whole sign-off run reports (2.20, 1.38 and
+0.92 ns for ``clk_core``, 0.94, 0.64 and 0.47 ns for ``clk_ring``).
 
 Port budgets
 ============
@@ -622,10 +628,10 @@ applied-update count of the status word, read once ``core_active`` is 1.
 Power
 =====
 
-The block has one supply pair. The SRAM supplies ``VDD!`` and
-``VDDARRAY!`` join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``.
-The supply pins are the block's TopMetal2 straps (``make
-integration-figures``, run main, commit 97b0321).
+The block has one supply pair. The SRAM supplies ``VDD!`` and ``VDDARRAY!``
+join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. The supply pins
+are the block's TopMetal2 straps (``make integration-figures``, run main,
+commit c0e0cbc).
 
 .. list-table::
    :header-rows: 1
@@ -657,14 +663,15 @@ held at the supply, so the chip must connect all 18 straps of each rail.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (whole sign-off run, run main, commit 97b0321)
+   * - Figure (whole sign-off run ``build/signoff/full``, run main, commit
+       c0e0cbc)
      - Value
    * - Power of the sustained workload, typical corner, functional mode
-     - 237.2 mW (SRAMs 116.9 mW, clock 23.5 mW), about 198 mA at 1.20 V
+     - 238.1 mW (SRAMs 116.9 mW, clock 24.1 mW), about 198 mA at 1.20 V
    * - Static IR drop, ``VDD``
-     - 0.44% (5.33 mV)
+     - 0.39% (4.66 mV)
    * - Static IR drop, ``VSS``
-     - 0.42% (5.02 mV)
+     - 0.41% (4.87 mV)
 
 The power comes from the activity of the testbench's workload run, which
 has no cell delays, so glitch power is left out.
@@ -676,10 +683,11 @@ The block is delivered without metal or active fill. Its rows are closed
 with filler cells. The chip's fill step must fill over the block together
 with the rest of the chip, on the merged GDS, because the abstract covers
 Metal1 to TopMetal1 and a fill tool that reads it would leave the block
-empty. The kit's density rules were not run on the block alone. The
-kit's extra DRC rules found nothing on either level's released GDS (run
-record release_1_2). The chip's own DRC run, density included, must cover
-the block.
+empty. The kit's density rules were not run on the block alone. The kit's
+extra DRC rules found nothing on either level's GDS of release 1.2 (run
+record release_1_2). They were not taken again on the GDS of release 2.0,
+whose whole sign-off runs checked the kit's standard rules only. The chip's
+own DRC run, density included, must cover the block.
 
 Cell names in the GDS
 =====================
@@ -713,20 +721,19 @@ enclosures.
        ``VIA_via6_7_6000_10000_5_3_1960_1960``,
        ``VIA_via6_7_6000_7430_3_3_1960_1960``
    * - ``nushagak_sld`` only
-     - ``nushagak_sld``, ``VIA_Via4_XY``,
-       ``VIA_via6_7_6000_4370_2_3_1960_1960``,
+     - ``nushagak_sld``, ``VIA_via6_7_6000_4370_2_3_1960_1960``,
        ``VIA_via6_7_6000_7380_3_3_1960_1960``
    * - ``nushagak_sld_l4`` only
-     - ``nushagak_sld_l4``, ``VIA_Via2_XX``,
+     - ``nushagak_sld_l4``, ``VIA_Via2_XX``, ``VIA_Via4_XY``,
        ``VIA_via6_7_6000_2090_1_3_1960_1960``
 
-``make check-gds-merge`` (Own checks, GDS merge) found every
-cell that both levels name equal in both, and every kit cell equal to the
-kit's own layout, on the GDS of release 1.1 and of the four-lane run main.
-A merge of the two levels can therefore keep either copy of a shared name.
-A merge that adds the content of same-named cells together, as KLayout does
-when it reads both files into one layout, doubles the shapes of those cells
-instead.
+The table is that of the GDS files of run main of both levels at commit
+c0e0cbc. ``make check-gds-merge`` (Own checks, GDS merge) found on them
+every one of the 254 cell names that both levels hold equal in both, and
+every kit cell equal to the kit's own layout. A merge of the two levels can
+therefore keep either copy of a shared name. A merge that adds the content
+of same-named cells together, as KLayout does when it reads both files into
+one layout, doubles the shapes of those cells instead.
 
 The chip's own GDS, streamed from its DEF in the same way, generates cells
 under the same scheme, and a via array of its grid can take one of these
@@ -740,10 +747,13 @@ Scan
 
 Eight chains on ``clk_core`` carry every flip-flop of the core domain.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0, 2, 4 and 6
-hold 1,298 flops and chains 1, 3, 5 and 7 hold 1,299, 10,388 in all, and no
-chain inverts (``make integration-figures`` and ``make scan-shift``, run
-main, commit 97b0321). The flip-flops of the ``clk_ring`` domain stay off
-the chains and are loaded and read through ``ring_in`` and ``ring_out``.
+hold 1,298 flops and chains 1, 3, 5 and 7 hold 1,299, 10,388 in all (``make
+integration-figures``, run main, commit c0e0cbc). No chain inverted in the
+scan shift simulation of release 1.3 (run record release_1_3), which was
+not run again on the layout of release 2.0. The flip-flops of the
+``clk_ring`` domain stay off the chains and are loaded and read through
+``ring_in`` and ``ring_out``. The spare flip-flops are on no chain (Spare
+cells).
 
 .. list-table::
    :header-rows: 1
@@ -770,19 +780,123 @@ the chains and are loaded and read through ``ring_in`` and ``ring_out``.
      - ``nushagak_sld_shift.sdc``
 
 ``scan_mode`` passes ``rst_core_n`` around its synchronizer, opens every
-clock gate and holds the SRAM enables low. The tester holds
-``rst_core_n`` high through shift. One constraint set covers shift and
-capture, because ``scan_en`` is a timed input there and not a constant.
-In the whole sign-off run the scan shift mode had a worst setup slack of
-+5.831 ns at slow and a worst hold slack of +0.070 ns at fast.
+clock gate and holds the SRAM enables low. The tester holds ``rst_core_n``
+high through shift. One constraint set covers shift and capture, because
+``scan_en`` is a timed input there and not a constant. In the whole
+sign-off run ``build/signoff/full`` the scan shift mode had a worst setup
+slack of +6.148 ns at slow and a worst hold slack of +0.067 ns at fast.
+
+Spare cells
+===========
+
+From release 2.0 both levels carry a field of spare cells, so that a fix of
+a few gates can be made later in the metal and via layers alone
+(Nushagak-SLD floorplan, Spare cells). The spares stand in clusters, and
+every cluster holds the same mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Roles
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``inv0``, ``inv1``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``nand0``, ``nand1``
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``nor0``, ``nor1``
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - ``o21ai``
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``a21oi``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``mux``
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``xor``
+   * - ``sg13g2_buf_1``
+     - 1
+     - ``buf``
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - ``flop``, a flip-flop with reset and without scan
+   * - ``sg13g2_tielo``
+     - 2
+     - ``tielo0``, ``tielo1``
+   * - ``sg13g2_tiehi``
+     - 2
+     - ``tiehi0``, ``tiehi1``
+
+The 25 inputs of the gates and the flip-flop, its clock and reset among
+them, are shared out in turn over the four tie cells of the cluster, so
+that no tie drives more than 7 of them. The outputs are left open. The
+field of each level is given below (``make check-spares`` on the final
+layout of run main, commit c0e0cbc).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Field
+     - ``nushagak_sld``
+     - ``nushagak_sld_l4``
+   * - Clusters
+     - 71, ``a00`` to ``a70``
+     - 46, ``a00`` to ``a45``
+   * - Spare instances
+     - 1,136
+     - 736
+   * - Spare area
+     - 12,495.8 um2
+     - 8,095.9 um2
+   * - Share of the synthesized standard-cell area
+     - 1.25% of 999,636 um2
+     - 1.45% of 558,739 um2
+   * - Farthest placed standard cell from a cluster centre, Manhattan
+     - 194.07 um
+     - 196.83 um
+
+Every placed standard cell of both levels lies within 200 um (Manhattan) of
+a cluster centre. Each spare is named ``spare_CLUSTER_ROLE`` with a role of
+the mix, for example ``spare_a07_nand1``. The clusters are numbered from
+south to north, and from west to east among clusters at the same height.
+``LEVEL_spares.txt`` in the hand-off folder lists every spare on a line of
+its own with its name, cell, the x and y of its lower left corner in um,
+its orientation and its placement status, which is ``FIXED`` for all of
+them.
+
+A metal-only change takes a spare of the cell it needs from a cluster near
+the logic that it changes. It disconnects the inputs of that spare from the
+cluster's tie nets and connects them and the spare's output to the logic.
+Only metal and via layers change. The spare cells are ``FIXED`` and
+``dont_touch`` in the database, so a repair step never moves, resizes or
+removes them. Each tie must keep at most 8 loads, the kit's fanout limit. A
+fix that uses the spare flip-flop adds a register that is on no scan chain,
+and its clock and reset must be wired along with its data input, since the
+field ties them like every other spare input.
+
+The equivalence chain of the project leaves the spare cells out, as it
+leaves out the fill, because a spare flip-flop has no partner in the
+reference. A change that uses a spare must therefore prove its new logic
+equal to its reference in a run of its own. No ECO has used a spare cell
+yet.
 
 Latency
 =======
 
 A beat sampled at the west port appears at the east port exactly 23
 ``clk_core`` cycles later on both kits (Nushagak-SLD interface, Latency and
-throughput). The testbench measures 23 cycles on the design and on the
-sky130 reference netlist.
+throughput). The testbench measures 23 cycles on the design (whole sign-off
+runs of both levels, run main, commit c0e0cbc) and on the sky130 reference
+netlist (Wrappers and the sky130 reference).
 
 Camera interface conditions
 ===========================
@@ -857,9 +971,12 @@ both kits.
 The sky130 build is synthesis only. ``make synth-sky130`` writes its
 netlist, and ``make sky130-reference`` checks that every instance is a
 mapped cell or the SRAM and runs the top-level testbench on that netlist.
-At commit 97b0321 the netlist holds 53,432 instances of 190 cells, the 15
-SRAMs among them, and all 12 runs of the testbench pass on it, the
-sustained workload with a latency of 23 cycles.
+The RTL and testbench of release 2.0 equal, file for file, the patched
+copy from which release 1.3 synthesized the reference. That netlist holds
+53,839 instances of 184 cells, the 15 SRAMs among them, and all 12 runs of
+the testbench pass on it, the sustained workload with a latency of 23
+cycles (``make sky130-reference``, run record release_1_3). The reference
+was not synthesized again at commit c0e0cbc.
 
 Erratum of releases 1.0 to 1.2
 ==============================
@@ -914,11 +1031,10 @@ during a stall, a second clearing update sent while the camera stays
 stopped is exact. The second clear also discards any real event recorded
 between the two copies.
 
-Release 1.3 corrects the fault at both levels by an ECO on the released
-layouts, which loads 0 into the sticky bits at a clearing copy. The ECO
-places its new cells in free sites and keeps the ports, pins, outline and
-the place of every other cell. Parts built from its views need no
-workaround.
+Release 1.3 fixed the fault at both levels by an ECO on the released
+layouts, which loads 0 into the sticky bits at a clearing copy. Release 2.0
+carries the same fix in the RTL and in the base layouts of both levels.
+Parts built from the views of release 1.3 or 2.0 need no workaround.
 
 Not checked at block level
 ==========================
@@ -936,6 +1052,8 @@ Not checked at block level
 * Placement in a rotated orientation.
 * Timing between the two instances, which the chip closes with the models
   or with the netlists and SPEF files.
+* The spare cells in the equivalence proof, which covers every other cell
+  (Spare cells).
 
 Four-lane level
 ===============
@@ -947,25 +1065,19 @@ are those of the eight-lane block. It differs in its outline, the
 coordinates of its pins and straps, its clock insertion, its port timing
 and its power, which are given below.
 
-The figures are those of run main, whose final DEF (sha256 31ec4604...)
-and GDS (c4b376ef...) are the layout of the level's first full pass at
-commit 2fbe36b, rebuilt unchanged at commit d7cdd04. The whole sign-off
-run of that layout, ``build/signoff/nushagak_sld_l4_full``, passed (run
-record l4_first_pass), and passed again with the figures below in the
-whole and release runs of release 1.2 (run record release_1_2). ``make handoff LEVEL=nushagak_sld_l4`` at commit
-34c9c59 wrote the views and checked them (VIEWS PASS and MODEL CHECK
-PASS) on the level's own extraction in
-``build/signoff/handoff_nushagak_sld_l4``, whose SPEF files equal those of
-the whole sign-off run apart from their date line. The model check and
-``make integration-figures LEVEL=nushagak_sld_l4`` confirmed that the
-layout they read is the one that these sign-off runs signed.
+The figures are those of run main at commit c0e0cbc, whose final DEF
+(sha256 ef24165b...) and GDS (e1c97fb7...) are the layout of release 2.0 at
+this level, of its views from ``make handoff LEVEL=nushagak_sld_l4`` (VIEWS
+PASS and MODEL CHECK PASS) and of its whole sign-off run
+``build/signoff/nushagak_sld_l4_full``, which passed.
 
 Timing models
 -------------
 
 The table gives the worst figure of each group of ports for the model and
-for the block, in ns, as in Timing models against the block (``make
-model-check LEVEL=nushagak_sld_l4``, run main, commit 34c9c59).
+for the block, in ns, as in Timing models against the block (``make handoff
+LEVEL=nushagak_sld_l4``, run main, commit c0e0cbc, on the level's
+extraction).
 
 .. list-table::
    :header-rows: 1
@@ -977,107 +1089,110 @@ model-check LEVEL=nushagak_sld_l4``, run main, commit 34c9c59).
      - Fast
    * - ``pix_*``
      - setup
-     - 2.056 / 2.056
-     - 1.248 / 1.249
-     - 0.787 / 0.787
+     - 1.651 / 1.652
+     - 1.015 / 1.016
+     - 0.671 / 0.671
    * - ``pix_*``
      - hold
-     - 1.634 / 1.634
-     - 1.026 / 1.025
-     - 0.693 / 0.693
+     - 1.730 / 1.729
+     - 1.070 / 1.069
+     - 0.706 / 0.705
    * - ``rst_core_n``
      - recovery
-     - 0.887 / 0.886
-     - 0.518 / 0.518
-     - 0.313 / 0.313
+     - -0.418 / -0.420
+     - -0.277 / -0.278
+     - -0.183 / -0.183
    * - ``scan_in*``
      - setup
-     - 0.010 / 0.008
-     - -0.098 / -0.097
-     - -0.118 / -0.120
+     - -0.105 / -0.112
+     - -0.159 / -0.162
+     - -0.171 / -0.174
    * - ``scan_in*``
      - hold
-     - 1.518 / 1.517
-     - 0.965 / 0.964
-     - 0.652 / 0.651
+     - 1.443 / 1.443
+     - 0.926 / 0.925
+     - 0.639 / 0.638
    * - ``det_*``
      - latest output
-     - 4.248 / 4.246
-     - 2.580 / 2.579
-     - 1.680 / 1.679
+     - 4.293 / 4.291
+     - 2.615 / 2.613
+     - 1.682 / 1.681
    * - ``det_*``
      - earliest output
-     - 2.418 / 2.418
-     - 1.512 / 1.510
-     - 1.001 / 1.001
+     - 2.529 / 2.529
+     - 1.580 / 1.579
+     - 1.042 / 1.041
    * - ``scan_out*``
      - latest output
-     - 4.550 / 4.550
-     - 2.763 / 2.763
-     - 1.758 / 1.758
+     - 4.342 / 4.341
+     - 2.654 / 2.653
+     - 1.700 / 1.699
    * - ``scan_out*``
      - earliest output
-     - 2.478 / 2.477
-     - 1.536 / 1.536
-     - 1.006 / 1.006
+     - 2.611 / 2.611
+     - 1.639 / 1.639
+     - 1.075 / 1.075
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - setup
-     - 3.353 / 3.358
-     - 1.990 / 1.995
-     - 1.226 / 1.232
+     - 3.496 / 3.510
+     - 2.131 / 2.143
+     - 1.337 / 1.347
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - hold
-     - 0.027 / 0.020
-     - 0.032 / 0.024
-     - 0.038 / 0.032
+     - 0.082 / 0.066
+     - 0.074 / 0.060
+     - 0.071 / 0.060
    * - ``rst_ring_n``
      - recovery
-     - 0.057 / 0.064
-     - 0.016 / 0.022
-     - -0.001 / 0.005
+     - 0.122 / 0.135
+     - 0.044 / 0.056
+     - 0.013 / 0.023
    * - ``ring_out``
      - latest output
-     - 0.994 / 0.985
-     - 0.628 / 0.620
-     - 0.418 / 0.411
+     - 1.291 / 1.274
+     - 0.810 / 0.795
+     - 0.530 / 0.518
    * - ``ring_out``
      - earliest output
-     - 0.867 / 0.860
-     - 0.543 / 0.537
-     - 0.367 / 0.361
+     - 1.126 / 1.111
+     - 0.702 / 0.689
+     - 0.465 / 0.455
 
-Port by port, the model was at most 0.007 ns optimistic at slow (hold of
-``scan_in[2]``), 0.007 ns at typical (earliest output of ``ring_out``) and
-0.006 ns at fast (recovery of ``rst_ring_n``), within the tolerance of
-0.025 ns at every corner. Read without derates, the models' outputs were
-up to 0.216 ns optimistic at slow (latest output of ``scan_out[0]``),
-0.131 ns at typical and 0.083 ns at fast, and their inputs up to
-0.014 ns, so these models too must be timed with the 5% derates. The check
-found no port path that ends in the other clock's domain at any corner.
-On this layout ``make model-check-fault LEVEL=nushagak_sld_l4`` made the
-check fail with the latest output of ``det_valid`` 0.104 ns optimistic.
+Port by port, the model was at most 0.014 ns optimistic at slow, 0.013 ns
+at typical and 0.010 ns at fast, each time at the earliest output of
+``ring_out``, within the tolerance of 0.025 ns at every corner. Read
+without derates, the models' outputs were up to 0.206 ns optimistic at slow
+(latest output of ``scan_out[1]``), 0.125 ns at typical and 0.080 ns at
+fast, and their inputs up to 0.018 ns, so these models too must be timed
+with the 5% derates. The check found no port path that ends in the other
+clock's domain at any corner. With the slow model's ``det_valid`` arcs
+made 0.1 ns faster, as in ``make model-check-fault LEVEL=nushagak_sld_l4``,
+the check failed on this layout with the latest output of ``det_valid``
+0.104 ns optimistic.
 
 Against the eight-lane models, the setup of ``pix_*`` is larger, for the
-reason given under the port budgets below. The hold and clock-to-output
-figures of the ring ports are smaller, because the tree of ``clk_ring`` is
-shorter (clock table below).
+reason given under the port budgets below. The clock-to-output figures of
+``ring_out`` are smaller, because the tree of ``clk_ring`` is shorter
+(clock table below).
 
 Placement
 ---------
 
-The outline is 2,470.56 x 1,546.02 um (3.82 mm2), with its origin at the
-south-west corner. It is 5,147 tracks wide at 0.48 um and 3,681 tracks
-high at 0.42 um, and every pin centre lies on these grids. The rule of
-Placement for the chip's origin and track grid therefore holds, and so do
-the four orientations and the pin sides of its table. MY maps x to
-2,470.56 - x and MX maps y to 1,546.02 - y. The abstract covers Metal1 to
-TopMetal1 over the whole outline, so the chip may route over the block on
-TopMetal2 only, between the supply straps.
+The outline is 2,470.56 x 1,546.02 um (3.82 mm2) in run main at commit
+c0e0cbc, as in release 1.3, with its origin at the south-west corner. It
+is 5,147 tracks wide at 0.48 um and 3,681 tracks high at 0.42 um, and
+every pin centre lies on these grids. The rule of Placement for the chip's
+origin and track grid therefore holds, and so do the four orientations and
+the pin sides of its table. MY maps x to 2,470.56 - x and MX maps y to
+1,546.02 - y. The abstract covers Metal1 to TopMetal1 over the whole
+outline, so the chip may route over the block on TopMetal2 only, between
+the supply straps.
 
 In R0 the pins are placed as below (``make integration-figures
-LEVEL=nushagak_sld_l4``, run main, views of commit 34c9c59). Along each
-edge they keep the order and spacing of the eight-lane block, at the
-offsets given in the floorplan description (Nushagak-SLD floorplan,
+LEVEL=nushagak_sld_l4``, run main, commit c0e0cbc, whole sign-off run
+``build/signoff/nushagak_sld_l4_full``), where they stood in release 1.3.
+Along each edge they keep the order and spacing of the eight-lane block, at
+the offsets given in the floorplan description (Nushagak-SLD floorplan,
 Four-lane level, Pins). The north and south pins keep their distance from
 the east edge.
 
@@ -1112,10 +1227,10 @@ the east edge.
 Clocks
 ------
 
-The clocks, their periods and their uncertainties are those of Clocks.
-The table gives the insertion from the clock pin without derates, as
-there (``make model-check LEVEL=nushagak_sld_l4``, run main, commit
-34c9c59).
+The clocks, their periods and their uncertainties are those of Clocks. The
+table gives the insertion from the clock pin without derates, as there
+(model check of ``make handoff LEVEL=nushagak_sld_l4``, run main, commit
+c0e0cbc).
 
 .. list-table::
    :header-rows: 1
@@ -1126,55 +1241,57 @@ there (``make model-check LEVEL=nushagak_sld_l4``, run main, commit
      - Typical
      - Fast
    * - ``clk_core`` registers, least / mean / most
-     - 1.90 / 2.01 / 2.12
-     - 1.18 / 1.26 / 1.31
-     - 0.78 / 0.84 / 0.88
+     - 2.02 / 2.09 / 2.22
+     - 1.27 / 1.32 / 1.38
+     - 0.84 / 0.88 / 0.91
    * - ``clk_core`` SRAM clock pins
-     - 1.26 to 1.44
-     - 0.77 to 0.88
-     - 0.50 to 0.58
+     - 1.38 to 1.51
+     - 0.85 to 0.93
+     - 0.55 to 0.62
    * - SRAM clock lead against the register mean
-     - 0.57 to 0.75
-     - 0.38 to 0.49
-     - 0.26 to 0.34
+     - 0.58 to 0.71
+     - 0.39 to 0.47
+     - 0.27 to 0.33
    * - ``clk_ring`` registers, least / mean / most
-     - 0.34 / 0.37 / 0.39
-     - 0.22 / 0.24 / 0.25
-     - 0.16 / 0.17 / 0.18
+     - 0.39 / 0.40 / 0.41
+     - 0.25 / 0.26 / 0.27
+     - 0.17 / 0.18 / 0.19
    * - ``clk_core`` in the model, least to most
-     - 1.26 to 2.12
-     - 0.78 to 1.32
-     - 0.50 to 0.88
+     - 1.38 to 2.23
+     - 0.85 to 1.38
+     - 0.55 to 0.91
    * - ``clk_ring`` in the model, least to most
-     - 0.35 to 0.40
-     - 0.23 to 0.26
-     - 0.16 to 0.19
+     - 0.40 to 0.43
+     - 0.26 to 0.28
+     - 0.18 to 0.20
 
 The SRAM clock pins lead the registers on purpose, as at eight lanes, and
-the least insertion of ``clk_core`` in the models is again that of the
-SRAM clock pins. A chip tree must therefore balance against the register
-mean. The means match the clock arrival that sign-off reports (2.01, 1.26
-and 0.84 ns for ``clk_core``, 0.37, 0.24 and 0.17 ns for ``clk_ring``).
-The tree of ``clk_ring`` is about a third as long as at eight lanes, with a
-mean of 0.37 ns against 1.02 ns at slow.
+the least insertion of ``clk_core`` in the models is again that of the SRAM
+clock pins. A chip tree must therefore balance against the register mean.
+The means match the clock arrival that the whole sign-off run reports
+(2.09, 1.32 and 0.88 ns for ``clk_core``, 0.40, 0.26 and 0.18 ns for
+``clk_ring``). The tree of ``clk_ring`` is less than half as long as at
+eight lanes, with a mean of 0.40 ns against 0.94 ns at slow.
 
 Port budgets
 ------------
 
 The locked limits of this level give the port budgets of the eight-lane
 block, so the table of Port budgets holds unchanged. Its delays count from
-the mean insertion above, 2.01 ns after the edge at the clock pin at slow.
+the mean insertion above, 2.09 ns after the edge at the clock pin at slow.
 
 One input reaches an SRAM control pin through logic. ``pix_valid`` drives
 the read enable ``B_MEN`` of the boxcar SRAM
-(``u_core.u_integrator.u_boxcar_ram``) through a group of five gates east
-of the pin and seven more beside it, and this is the worst functional
-setup path of the level, +0.198 ns at slow (run record l4_worst_path). Its
-setup at the port is therefore set by the SRAM's setup and early clock,
-not by a register's. The table gives the setup that each pixel input needs
-before the ``clk_core`` edge at the block's clock pin, without the chip's
-uncertainty (block figures of ``make model-check LEVEL=nushagak_sld_l4``,
-run main, commit 34c9c59, which the models match within 0.001 ns).
+(``u_core.u_integrator.u_boxcar_ram``) through its input buffer, six
+repeating inverters and twelve cells of logic. In the whole sign-off run
+this path had +0.512 ns of setup slack at slow, second only to the level's
+worst path of +0.279 ns, and it was the worst functional setup path at
+typical and fast. Its setup at the port is therefore set by the SRAM's
+setup and early clock, not by a register's. The table gives the setup that
+each pixel input needs before the ``clk_core`` edge at the block's clock
+pin, without the chip's uncertainty (block figures of the model check of
+``make handoff LEVEL=nushagak_sld_l4``, run main, commit c0e0cbc, which the
+models match within 0.001 ns).
 
 .. list-table::
    :header-rows: 1
@@ -1184,32 +1301,34 @@ run main, commit 34c9c59, which the models match within 0.001 ns).
      - Typical
      - Fast
    * - ``pix_valid``
-     - 2.056
-     - 1.249
-     - 0.787
+     - 1.652
+     - 1.016
+     - 0.671
    * - ``pix_line_start``
-     - 2.006
-     - 1.216
-     - 0.764
-   * - ``pix_data[15:0]``, largest (``pix_data[14]``)
-     - -1.069
-     - -0.691
-     - -0.474
+     - 1.605
+     - 1.002
+     - 0.669
+   * - ``pix_data[15:0]``, largest (``pix_data[4]``)
+     - -1.060
+     - -0.668
+     - -0.453
 
-``pix_valid`` needs the largest setup at every corner, against 1.588 ns at
-slow for the pixel inputs of the eight-lane block. The budget meets it
-with the slack of its path. At slow, an input that changes 3.1 ns after
-the edge at the registers (2.108 ns after the edge at the clock pin, with
-the 5% derate) and must be stable 2.056 ns before the next edge leaves
-0.428 ns of the 7.692 ns period, and the uncertainty of 0.23 ns leaves
-0.198 ns of that. A chip that times the port with the model instead of the
-budget must hold ``pix_valid`` to these setups.
+``pix_valid`` needs the largest setup at every corner, against 1.504 ns at
+slow for the pixel inputs of the eight-lane block. The budget meets it with
+the slack of its path. At slow, sign-off's reference register is clocked
+2.198 ns after the edge at the clock pin, with the 5% derate. An input that
+changes 3.1 ns after that and must be stable 1.652 ns before the next edge
+leaves 0.742 ns of the 7.692 ns period, and the uncertainty of 0.23 ns
+leaves 0.512 ns of that, the slack of the path. A chip that times the port
+with the model instead of the budget must hold ``pix_valid`` to these
+setups.
 
 The reference register that the written constraints name for the port
-budgets (``u_core.u_pixel_delay.stage[93]``) is not the one that sign-off
-chose (``u_core.u_config.status_hold[14]``), since both pick a register
-whose clock arrival is next to the mean. Their arrivals differ by about
-2 ps at slow, which the budgets above can absorb.
+budgets (``u_core.g_lane[2].u_lane.u_accumulator_ram.dout_q[16]``) is not
+the one that sign-off chose (``dout_q[21]`` of the same wrapper), since
+both pick a register whose clock arrival is next to the mean. The two hang
+on different leaf buffers of the tree, and the difference of their arrivals
+was not measured on this layout.
 
 Resets
 ------
@@ -1226,8 +1345,7 @@ Power
 
 The SRAM supplies join ``VDD`` and ``VSS`` inside the block as at eight
 lanes. The supply pins are the block's TopMetal2 straps (``make
-integration-figures LEVEL=nushagak_sld_l4``, run main, views of commit
-34c9c59).
+integration-figures LEVEL=nushagak_sld_l4``, run main, commit c0e0cbc).
 
 .. list-table::
    :header-rows: 1
@@ -1252,41 +1370,42 @@ straps of each rail.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (whole sign-off run, run record l4_first_pass, commit 2fbe36b)
+   * - Figure (whole sign-off run ``build/signoff/nushagak_sld_l4_full``,
+       run main, commit c0e0cbc)
      - Value
    * - Power of the sustained workload, typical corner, functional mode
-     - 146.04 mW, about 122 mA at 1.20 V
+     - 146.15 mW, about 122 mA at 1.20 V
    * - SRAMs (11)
      - 78.13 mW
    * - Sequential cells
-     - 42.95 mW
+     - 42.92 mW
    * - Clock network
-     - 13.72 mW
+     - 13.51 mW
    * - Combinational cells, fill included
-     - 11.24 mW
+     - 11.59 mW
    * - Static IR drop, ``VDD``
-     - 0.52% (6.21 mV)
+     - 0.46% (5.58 mV)
    * - Static IR drop, ``VSS``
-     - 0.43% (5.16 mV)
+     - 0.54% (6.42 mV)
 
-The groups are those of ``make power-breakdown LEVEL=nushagak_sld_l4`` on
-that run, whose totals match sign-off's within 0.5 mW. The activity comes
-from the workload run of the testbench without cell delays, as at eight
-lanes, so glitch power is left out. The requirements set no power limit
-for this level.
+The groups are those that the whole sign-off run reports. The activity
+comes from the workload run of the testbench without cell delays, as at
+eight lanes, so glitch power is left out. The requirements set no power
+limit for this level.
 
 Scan
 ----
 
 Eight chains on ``clk_core`` carry every flip-flop of the core domain.
 Chains 0, 2, 4 and 6 hold 746 flops and chains 1, 3, 5 and 7 hold 747,
-5,972 in all (``make integration-figures LEVEL=nushagak_sld_l4``, run
-main). The scan shift simulation passed through every chain with no wrong
-bit, so no chain inverts (run record l4_first_pass). The modes and rules
-of Scan hold, with ``nushagak_sld_l4_func.sdc`` and
-``nushagak_sld_l4_shift.sdc`` as the constraint sets. In the whole
-sign-off run the scan shift mode had a worst setup slack of +5.464 ns at
-slow and a worst hold slack of +0.057 ns at fast.
+5,972 in all (``make integration-figures LEVEL=nushagak_sld_l4``, run main,
+commit c0e0cbc). No chain inverted in the scan shift simulation of release
+1.3 (run record release_1_3), which was not run again on the layout of
+release 2.0. The modes and rules of Scan hold, with
+``nushagak_sld_l4_func.sdc`` and ``nushagak_sld_l4_shift.sdc`` as the
+constraint sets. In the whole sign-off run the scan shift mode had a worst
+setup slack of +5.726 ns at slow and a worst hold slack of +0.063 ns at
+fast.
 
 Configuration ring
 ------------------
@@ -1307,24 +1426,21 @@ status at four lanes). A four-lane instance that is sent the eight-lane
 defaults follows no positive drift.
 
 The direct link from ``ring_out`` of the first instance to ``ring_in`` of
-the second meets setup easily, since at slow the latest output and the
-setup add up to 4.35 ns of the 40 ns period. Its hold margin is small at
-this level. At fast the earliest output of ``ring_out`` is 0.367 ns and
-the hold of ``ring_in`` 0.038 ns (model figures, 0.361 and 0.032 ns for
-the block), which leaves the link 0.33 ns, against 0.61 ns at eight lanes.
-The skew of ``clk_ring`` between the two instances, with the second
-instance clocked later, and the chip's hold uncertainty must stay within
-it. With the block's hold uncertainty of 0.05 ns, the clock pin of the
-second instance may lag that of the first by at most 0.28 ns at fast,
-unless the chip adds delay on the link.
+the second meets setup easily, since at slow the latest output of
+``ring_out`` and the setup of ``ring_in`` add up to 1.44 ns of the 40 ns
+period. Its hold margin is small at this level. At fast the earliest output
+of ``ring_out`` is 0.465 ns and the hold of ``ring_in`` 0.071 ns (model
+figures of ``make handoff LEVEL=nushagak_sld_l4``, run main, commit
+c0e0cbc, 0.455 and 0.060 ns for the block), which leaves the link 0.39 ns,
+against 0.95 ns at eight lanes. The skew of ``clk_ring`` between the two
+instances, with the second instance clocked later, and the chip's hold
+uncertainty must stay within it. With the block's hold uncertainty of
+0.05 ns, the clock pin of the second instance may lag that of the first by
+at most 0.34 ns at fast, unless the chip adds delay on the link.
 
 Not checked at this level
 -------------------------
 
-Every item of Not checked at block level holds at four lanes as well,
-except the kit's extra DRC rules, which found nothing on this layout's GDS
-(run record release_1_2). In addition, at this level:
-
-* The hold of the path from ``pix_valid`` to ``B_MEN`` and its setup at
-  the typical corner were not broken down (run record l4_worst_path).
-* There is no sky130 reference, which is built with eight lanes only.
+Every item of Not checked at block level holds at four lanes as well. In
+addition, this level has no sky130 reference, which is built with eight
+lanes only.

@@ -142,3 +142,63 @@ utilization after routing           68.5%           67.9%
 
 The four-lane level's worst hold in the flow is the SRAM input that the
 final repair holds to 0.03 ns (``A_DIN[24]`` of lane 0).
+
+Sign-off against release 1.3
+----------------------------
+
+The whole sign-off runs of run main at c0e0cbc (``signoff run --record``,
+``build/signoff/full`` and ``build/signoff/nushagak_sld_l4_full``) both
+ended in SIGNOFF PASS and wrote the level's rows of ``runs/signoff.csv``.
+Each mode's worst path, over the corners, against release 1.3's release
+runs:
+
+==================  ============  ============  ============  ============
+Mode, check         8 lanes, 1.3  8 lanes, 2.0  4 lanes, 1.3  4 lanes, 2.0
+==================  ============  ============  ============  ============
+functional, setup   +0.226        +0.185        +0.197        +0.279
+functional, hold    +0.060        +0.067        +0.058        +0.020
+shift, setup        +5.877        +6.148        +5.051        +5.726
+shift, hold         +0.070        +0.067        +0.058        +0.063
+==================  ============  ============  ============  ============
+
+Slacks in ns. No mode's worst path lost more than 0.05 ns. The eight-lane
+functional setup lost 0.041 ns, on the same integrator path as before
+(``u_integrator.s3_slot[0]`` to ``s4_boxcar[8]``), and the four-lane
+functional hold 0.038 ns, at the SRAM input that the final repair now
+holds to 0.03 ns in the flow (``A_DIN[24]`` of lane 0, +0.020 ns at the
+slow corner). On the first eight-lane layout with pins placed anew, the
+shift mode's worst setup path had lost 0.124 ns (+5.753 ns), on the
+crossing from ``u_ring.shadow_clear_status`` into the hit count: the fix
+adds the five sticky bits to the clear's loads, and the clear net took two
+more inverters. That path has a bound of 7.692 ns and 5.75 ns to spare, so
+nothing was tried; on the final layout it is +6.148 ns.
+
+==================================  ============  ============
+Figure (whole runs)                 Eight lanes   Four lanes
+==================================  ============  ============
+power, workload, typical            238.11 mW     146.15 mW
+SRAM power                          116.91 mW     78.13 mW
+static IR drop, VDD / VSS           0.39 / 0.41%  0.46 / 0.54%
+port skew, functional / shift       0.138 / 0.628 0.128 / 0.131
+clock skew, all registers           0.738 ns      0.208 ns
+placed cells, spares included       77,456        43,889
+utilization after routing           67.9%         67.2%
+wire length                         4,248,050 um  2,637,478 um
+==================================  ============  ============
+
+Release 1.3's release runs gave 237.16 and 146.04 mW, port skew 0.091 /
+0.534 and 0.098 / 0.112 ns. The eight-lane shift skew comes from the
+configuration registers behind their clock gate, as in 1.3 (README, Open
+items); it stays within its bound of 1.2 ns.
+
+Abstracts
+---------
+
+``make handoff`` wrote both levels' views at c0e0cbc (VIEWS PASS and
+MODEL CHECK PASS, largest optimism 0.011 ns at eight lanes and 0.014 ns
+at four). Against release 1.3's abstracts each has the same size, pin
+names, directions, layers and shapes, and the same obstructions. The PIN
+blocks stand in release 1.2's order, since the database is no longer read
+back from a DEF. The antenna figures of 25 pins at eight lanes and 43 at
+four differ, because they describe the block's own wiring on each pin's
+net, which the new layout changed.
