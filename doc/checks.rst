@@ -457,8 +457,8 @@ final DEF and GDS the level's hash list holds.
      - 12,495.8 um2, 1.25% of 999,636.4 um2
      - 8,095.9 um2, 1.45% of 558,739.0 um2
    * - distance
-     - 0 of 76,540 cells over 200 um, the farthest 194.07 um from a08
-     - 0 of 43,572 cells over 200 um, the farthest 196.89 um from a19
+     - 0 of 76,320 cells over 200 um, the farthest 194.07 um from a50
+     - 0 of 43,153 cells over 200 um, the farthest 196.83 um from a19
    * - types
      - 0 of 71 clusters differ from the mix
      - 0 of 46 clusters differ from the mix
@@ -473,7 +473,7 @@ final DEF and GDS the level's hash list holds.
      - 0 of 736 spares not FIXED
    * - fault, cluster left out
      - a01 left out, 17 cells over 200 um, the farthest
-       ``scan_in_6__input15937`` 411.75 um from a15
+       ``scan_in_6__input15906`` 411.75 um from a15
      - a00 left out, 16 cells over 200 um, the farthest
        ``scan_in_5__input10268`` 404.91 um from a08
    * - fault, spare output connected
