@@ -371,21 +371,21 @@ of a few gates can later be made in the metal layers alone. The cells are
 grouped in clusters. Each cluster holds the gates that a small fix needs
 and one register, and four tie cells that hold every input:
 
-==================  =====  =========================================
-Cell                Count  Role in the cluster
-==================  =====  =========================================
-``sg13g2_inv_1``    2      ``inv0``, ``inv1``
-``sg13g2_nand2_1``  2      ``nand0``, ``nand1``
-``sg13g2_nor2_1``   2      ``nor0``, ``nor1``
-``sg13g2_o21ai_1``  1      ``o21ai``
-``sg13g2_a21oi_1``  1      ``a21oi``
-``sg13g2_mux2_1``   1      ``mux``
-``sg13g2_xor2_1``   1      ``xor``
-``sg13g2_buf_1``    1      ``buf``
-``sg13g2_dfrbpq_1`` 1      ``flop``, a reset flop without scan
-``sg13g2_tielo``    2      ``tielo0``, ``tielo1``
-``sg13g2_tiehi``    2      ``tiehi0``, ``tiehi1``
-==================  =====  =========================================
+===================  =====  =========================================
+Cell                 Count  Role in the cluster
+===================  =====  =========================================
+``sg13g2_inv_1``     2      ``inv0``, ``inv1``
+``sg13g2_nand2_1``   2      ``nand0``, ``nand1``
+``sg13g2_nor2_1``    2      ``nor0``, ``nor1``
+``sg13g2_o21ai_1``   1      ``o21ai``
+``sg13g2_a21oi_1``   1      ``a21oi``
+``sg13g2_mux2_1``    1      ``mux``
+``sg13g2_xor2_1``    1      ``xor``
+``sg13g2_buf_1``     1      ``buf``
+``sg13g2_dfrbpq_1``  1      ``flop``, a reset flop without scan
+``sg13g2_tielo``     2      ``tielo0``, ``tielo1``
+``sg13g2_tiehi``     2      ``tiehi0``, ``tiehi1``
+===================  =====  =========================================
 
 The gates and the register have 25 inputs, the register's clock and reset
 among them. They are shared out in turn over the four ties, so that no tie

@@ -179,7 +179,7 @@ Figure (whole runs)                 Eight lanes   Four lanes
 power, workload, typical            238.11 mW     146.15 mW
 SRAM power                          116.91 mW     78.13 mW
 static IR drop, VDD / VSS           0.39 / 0.41%  0.46 / 0.54%
-port skew, functional / shift       0.138 / 0.628 0.128 / 0.131
+port skew, functional / shift       0.14 / 0.63   0.13 / 0.13
 clock skew, all registers           0.738 ns      0.208 ns
 placed cells, spares included       77,456        43,889
 utilization after routing           67.9%         67.2%
