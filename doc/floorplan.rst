@@ -172,15 +172,16 @@ route_offset). No strap now covers the outer edge of column 1 or column 4.
 The vias from the rails to TopMetal1 are two cuts wide. The full width of
 the strap blocked the Metal2 tracks under every strap, and global routing
 overflowed there by 4 to 12 tracks. Sign-off judges the drop against 3% per
-rail, fed at the TopMetal2 pins. In run main the worst rail dropped 0.23%
-(2.8 mV) at the 266 mW of the workload (run record signoff_full).
+rail, fed at the TopMetal2 pins. In the whole sign-off run of release 2.0
+the worst rail, VSS, dropped 0.41% (4.87 mV) at the 238.11 mW of the
+workload (run record base_revision_2_0).
 
 Scan
 ----
 
 Every flop clocked by ``clk_core`` is swapped for the scan flop of the
 same drive after the floorplan and before the power grid, keeping its
-instance name. The 339 flops of the ``clk_ring`` domain stay plain. After
+instance name. The 342 flops of the ``clk_ring`` domain stay plain. After
 global placement the flops are split into eight vertical bands of equal
 count. Each chain runs north along the west half of its band and south
 along the east half, so that both of its ends lie near the south edge,
@@ -191,15 +192,16 @@ stage has its last two flops exchanged. ``scan_en`` reaches every scan
 enable, and placement repair buffers it into a tree. ``scan_mode`` is held
 by case analysis in both modes.
 
-In run placement_62 the eight chains hold 1,321 or 1,322 flops each,
-10,574 in all.
+In run main of release 2.0 (commit c0e0cbc) the eight chains hold 1,298
+or 1,299 flops each, 10,388 in all. The spare registers are plain flops
+and on no chain.
 
 Placement
 ---------
 
 ``make place`` places the block at 62%. The figures below are those of
-the release 1.1 layout, read from the placement of flow run main (run
-record release_1_1, Figures of the floorplan document).
+the release 2.0 layout, read from the placement of flow run main at
+commit c0e0cbc (run record base_revision_2_0).
 
 =========================================  ===========================
 Figure                                     Value
@@ -207,7 +209,7 @@ Figure                                     Value
 core                                       2,922.72 x 1,806.84 um
 outline                                    2,983.20 x 1,867.32 um (5.57 mm2)
 channels                                   464 um
-utilization after placement                66.4%
+utilization after placement                66.7%, spares included
 worst setup slack, slow corner, ideal      +0.21 ns
 total negative slack                       0 ns
 =========================================  ===========================
@@ -220,17 +222,21 @@ clocks are to arrive 0.5 to 0.8 ns early once the clock tree is built,
 which is not counted here.
 
 Cell density by region (``flow/density.tcl``, cell area over row area),
-measured on the same placement (run record release_1_1):
+measured on the same placement (``make picture``, run main at c0e0cbc):
 
 =====================  ========
 Region                 Density
 =====================  ========
-north lanes            0.413
-middle wall channels   0.473
-south lanes            0.400
-west passage           0.005
-east strip             0.005
+north lanes            0.397
+middle wall channels   0.489
+south lanes            0.399
+west passage           0.012
+east strip             0.015
 =====================  ========
+
+The spare clusters count as cells here. Those in the west passage and the
+east strip beside the wall account for most of the rise there from
+release 1.1's 0.005.
 
 The placer leaves the west passage and the east strip almost empty. The
 input registers, the integrator arithmetic and the output stages are
@@ -262,7 +268,7 @@ balances each tree on its own, so ``sg13g2_buf_2`` buffers are added at the
 head of every tap and gate until its mean register latency is within
 0.04 ns of the latest one.
 
-``clk_ring`` gets its own tree from its pin on the north edge. Its 339
+``clk_ring`` gets its own tree from its pin on the north edge. Its 342
 registers lie at the north end of the east strip.
 
 SRAM clocks
@@ -298,36 +304,36 @@ within 0.1 ns of the target.
 Figures
 ~~~~~~~
 
-Figures of the release 1.1 layout (run record release_1_1). Latencies and
-leads are those of the tree on estimated wires in flow run main, slacks
-those of the flow on extracted wires, and the last five are from the
-release sign-off run.
+Figures of the release 2.0 layout, run main at commit c0e0cbc (run record
+base_revision_2_0). Latencies and leads are those of the tree on
+estimated wires, slacks those of the flow on extracted wires, and the last
+five are from the whole sign-off run ``build/signoff/full``.
 
 =========================================  ===========================
 Figure                                     Value
 =========================================  ===========================
-clock buffers built by the tree builder    2,391
-buffers balancing taps and gates           45
-tap and gate mean latency, slow            2.41 to 2.50 ns
+clock buffers built by the tree builder    2,430
+buffers balancing taps and gates           47
+tap and gate mean latency, slow            2.38 to 2.46 ns
 register latency, slow                     not reported by this run
-SRAM clock lead, slow                      0.585 to 0.813 ns
-worst setup slack, slow, extracted         +0.15 ns
-worst hold slack, both corners, extracted  +0.06 ns
-mean latency at sign-off, slow             2.24 ns
-port skew at sign-off, functional          0.091 ns
-port skew at sign-off, shift               0.534 ns
-clock skew at sign-off, all registers      0.636 ns
-clock pin slew at sign-off, typical        50 ps
+SRAM clock lead, slow                      0.607 to 0.829 ns
+worst setup slack, slow, extracted         +0.12 ns
+worst hold slack, both corners, extracted  +0.07 ns
+mean latency at sign-off, slow             2.20 ns
+port skew at sign-off, functional          0.138 ns
+port skew at sign-off, shift               0.628 ns
+clock skew at sign-off, all registers      0.738 ns
+clock pin slew at sign-off, typical        49 ps
 =========================================  ===========================
 
 The functional port skew is well within the bound of 0.5 ns that sign-off
 allows where SRAMs sit on port paths. In the shift mode every scan flop
-counts as a port register, and the skew of 0.534 ns (bound 1.2 ns) comes
+counts as a port register, and the skew of 0.628 ns (bound 1.2 ns) comes
 from the configuration registers that were placed in channel B, which the
-configuration gate's tree reaches across the SRAM wall. The three
-SRAMs at the east end of the rows (lanes 3 and 7, history 0) take their
-clock from the east strip taps and lead by 0.585 to 0.613 ns, within
-0.1 ns of the target.
+configuration gate's tree reaches across the SRAM wall (0.534 ns in
+release 1.1). The two SRAMs at the east end of the lane rows (lanes 3 and
+7) take their clock from the east strip taps and lead by 0.607 and
+0.635 ns, within 0.1 ns of the target.
 
 Routing
 -------
@@ -345,23 +351,27 @@ timing once more on extracted wires and writes the final database, DEF and
 netlist. ``flow/gds.py`` streams the final DEF with the cells' and the
 SRAMs' own layouts into ``nushagak_sld.gds``.
 
-Figures of the release 1.1 layout, from flow run main and the release
-sign-off run (run record release_1_1):
+Figures of the release 2.0 layout, from flow run main at commit c0e0cbc
+and its whole sign-off run (run record base_revision_2_0):
 
 ==========================================  ==========================
 Figure                                      Value
 ==========================================  ==========================
-global route overflow, first and repaired   none
+global route overflow, every route          none
 detailed route markers                      0
 antenna violations                          0
-utilization after routing (sign-off)        67.4%
-setup WNS, slow, extracted (flow)           +0.15 ns
-hold WNS, both corners, extracted (flow)    +0.06 ns
+utilization after routing (sign-off)        67.9%
+setup WNS, slow, extracted (flow)           +0.12 ns
+hold WNS, both corners, extracted (flow)    +0.07 ns
 ==========================================  ==========================
 
-No gcell edge is over capacity at the end of any global route. The
-tightest area is at 95% of what detailed routing can fill after the first
-route and at 103% after repair (run record power_recovery).
+No gcell edge is over capacity at the end of any global route. In release
+1.1 the tightest area was at 95% of what detailed routing can fill after
+the first route and at 103% after repair (run record power_recovery).
+After the final stage's repair the netlist is routed again in full, and
+detailed routing follows that route, because the repair's incremental
+route had left an edge at a corner of the wall over its adjusted capacity
+(run record base_revision_2_0).
 
 Spare cells
 -----------
@@ -603,7 +613,8 @@ south      east edge of the core                -79.68 to -0.96 um
 =========  ===================================  =======================
 
 The offsets are generated from the eight-lane block's floorplan by
-``flow/pin_offsets.py`` into ``flow/settings/nushagak_sld_l4/pins.tcl``.
+``flow/pin_offsets.py`` into ``flow/settings/pins.tcl``, which the
+eight-lane block reads as well from release 2.0.
 Layers and pin sizes are those of the eight-lane block. The floorplan
 check holds every pin to its offset and to its edge's range.
 
@@ -626,19 +637,49 @@ half of each channel spine feeds the taps of columns 1 and 2 and the east
 half the tap of column 3. The configuration gate hangs beside the north
 tap of the east strip.
 
-Figures of the first pass (run record l4_first_pass). Latencies and leads
-are those of the tree on estimated wires at the slow corner, and the last
-four are from sign-off.
+Figures of the release 2.0 layout, run main at commit c0e0cbc (run record
+base_revision_2_0). Latencies and leads are those of the tree on
+estimated wires at the slow corner, and the last four are from the whole
+sign-off run ``build/signoff/nushagak_sld_l4_full``.
 
 =========================================  ===========================
 Figure                                     Value
 =========================================  ===========================
-clock buffers built by the tree builder    1,509
-buffers balancing taps and gates           39
-tap and gate mean latency, slow            2.12 to 2.22 ns
-SRAM clock lead, slow                      0.61 to 0.81 ns
-mean register latency at sign-off, slow    2.01 ns
-clock skew, all registers, both modes      0.222 ns
-port skew, functional and shift            0.100 and 0.111 ns
-clock pin slew at sign-off, typical        55 ps
+clock buffers built by the tree builder    1,341
+buffers balancing taps and gates           42
+tap and gate mean latency, slow            2.23 to 2.30 ns
+SRAM clock lead, slow                      0.67 to 0.81 ns
+mean register latency at sign-off, slow    2.09 ns
+clock skew, all registers, both modes      0.208 ns
+port skew, functional and shift            0.128 and 0.131 ns
+clock pin slew at sign-off, typical        53 ps
 =========================================  ===========================
+
+Placement and routing
+---------------------
+
+Figures of the release 2.0 layout, from flow run main at commit c0e0cbc,
+``make picture`` and the whole sign-off run (run record
+base_revision_2_0):
+
+==========================================  ==========================
+Figure                                      Value
+==========================================  ==========================
+utilization after placement                 66.6%, spares included
+worst setup slack, slow, ideal clocks       +0.21 ns
+density, north lanes                        0.367
+density, middle wall channels               0.475
+density, south lanes                        0.368
+density, west passage                       0.011
+density, east strip                         0.299
+global route overflow, every route          none
+detailed route markers                      0
+antenna violations                          0
+utilization after routing (sign-off)        67.2%
+setup WNS, slow, extracted (flow)           +0.16 ns
+hold WNS, both corners, extracted (flow)    +0.03 ns
+==========================================  ==========================
+
+The east strip is dense because the configuration region stands there.
+The worst hold in the flow is the SRAM input that the final repair holds
+to 0.03 ns, ``A_DIN[24]`` of lane 0.
