@@ -69,3 +69,18 @@ it printed "ci: all steps passed" after 1,238 s (20 min 38 s), on an
 otherwise idle machine; ``make test`` took about 9 minutes of it. A clean
 clone of commit 08807b2 had passed in 1,875 s while both release runs, the
 extra DRC rules and the clean-clone ``make signoff`` ran beside it.
+
+Release 2.0
+-----------
+
+CI now runs the lock, design, bench, coverage and mutant checks of both
+base configurations, rebuilds both layouts through GDS with their hash
+checks and fault cases, and runs the floorplan, grid, route and spare
+checks with their fault cases, the early run, the sign-off layout and
+timing checks, the equivalence chains, four-state and scan shift at both
+levels, and the GDS merge. On a clean clone of commit aefa77a outside the
+checkout, with an empty ``HOME`` and the same four variables, it printed
+"ci: all steps passed" after 1,185 s (19 min 45 s), while the clean-clone
+``make signoff`` and the kit's extra rules on the eight-lane GDS ran
+beside it.
+

@@ -380,3 +380,14 @@ Runs
      - 0 and 0
      - 71 and 46 clusters, 1.25% and 1.45%
      - cb583c6
+   * - main, c0e0cbc, release 2.0 (records base_revision_2_0 and release_2_0)
+     - SIGNOFF PASS at both levels, whole (``--record``) and release; every
+       file rebuilt byte for byte by make signoff on a new clean clone;
+       extra rules clean
+     - +0.185 and +0.279 (sign-off); +0.12 and +0.16 (flow)
+     - 0
+     - +0.067 and +0.020 (sign-off); +0.07 and +0.03 (flow)
+     - 0
+     - 0 and 0; extra rules clean
+     - 71 and 46 clusters, 1.25% and 1.45%; 5,570,589 and 3,819,535 um2 die
+     - c0e0cbc
