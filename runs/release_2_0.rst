@@ -205,7 +205,7 @@ bench runs pass, latency 23). From its log:
    SIGNOFF PASS nushagak_sld_l4: 30 passed; not applicable: lock, frozen, rebuilt, levels
    GDS MERGE PASS 254 names in more than one layout, each with the same content, and every kit cell equal to the kit's layout
    VIEWS PASS, MODEL CHECK PASS at both levels
-   ROUTE OVERFLOW PASS, SPARES PASS, SCAN SHIFT PASS, FOUR-STATE PASS, eqcheck EQUIVALENT at every step, at both levels
+   ROUTE OVERFLOW PASS, SPARES PASS, SCAN SHIFT PASS, FOUR-STATE PASS, every equivalence proof EQUIVALENT, at both levels
 
 Lock reads N/A in the clone, which has no lock folder beside it; the
 release runs in the project's folder passed it. ``make sky130-signoff``
