@@ -15,7 +15,7 @@ IHP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
   sky130-reference-fault sky130-signoff equivalence equivalence-synthesized equivalence-placed \
   equivalence-routed equivalence-fault tools-present
 
-checks: four-state scan-shift equivalence $(if $(filter nushagak_sld,$(LEVEL)),sky130-reference)
+checks: four-state scan-shift equivalence $(if $(IS_ECO),,$(if $(filter nushagak_sld,$(LEVEL)),sky130-reference))
 checks-fault: four-state-fault scan-shift-fault sky130-reference-fault equivalence-fault
 
 # synthesis, layout, simulation and equivalence tools on the path
@@ -36,11 +36,16 @@ four_state = mkdir -p $(FOUR_STATE) && \
   $(POPPY) sim -f $(FOUR_STATE)/$(1).f -DFUNCTIONAL $(LEVEL_DEFINES) -nospecify --top four_state_tb --seed 1 \
     > $(FOUR_STATE)/$(1).log 2>&1
 
-four-state: $(NETLIST) tb/four_state_tb.sv
+# An ECO run simulates its routed netlist as well.
+four-state: $(NETLIST) tb/four_state_tb.sv $(if $(IS_ECO),$(CHECKS)/scan_shift/placed.v)
 	$(call four_state,rtl,$(IHP_RTL)) || { tail -20 $(FOUR_STATE)/rtl.log; exit 1; }
 	grep 'FOUR-STATE PASS' $(FOUR_STATE)/rtl.log
 	$(call four_state,netlist,$(NETLIST)) || { tail -20 $(FOUR_STATE)/netlist.log; exit 1; }
 	grep 'FOUR-STATE PASS' $(FOUR_STATE)/netlist.log
+ifdef IS_ECO
+	$(call four_state,routed,$(SCAN_SHIFT)/placed.v) || { tail -20 $(FOUR_STATE)/routed.log; exit 1; }
+	grep 'FOUR-STATE PASS' $(FOUR_STATE)/routed.log
+endif
 
 four-state-fault: $(NETLIST) tb/four_state_tb.sv
 	@mkdir -p $(FOUR_STATE)
