@@ -25,27 +25,45 @@ STAMPS := $(RUN_DIR)/stamps
 
 # An ECO patches a copy of the RTL and bench with the patches in eco/ECO,
 # synthesizes it in the ECO run's own folder and patches the base run's
-# final database (make gds ECO=NAME RUN=eco_NAME). The base run stays as the
-# frozen design builds it. Release 1.3's status clear was the last ECO run.
+# final database with new cells (make gds ECO=NAME RUN=eco_NAME). The base
+# run stays as the frozen design builds it. Release 1.3's status clear was
+# the last such run.
+#
+# The metal-only ECO trial has two runs of its own. Run trial_base lays out,
+# with the whole flow and its spare field, a copy of the RTL patched with
+# eco/trial_base (the status clear as released in 1.2), synthesized in its
+# own folder from designs/LEVEL_trial_base.json. Run eco_trial takes the
+# trial base's final database to the level's own netlist, the head RTL's,
+# with spare cells and metal alone. ECO_BASE_RUN names the run whose final
+# layout an ECO starts from.
 ECO ?=
 ECO_RUN := $(if $(ECO),eco_$(ECO),)
-ECO_COPY := build/eco/$(ECO)
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-BASE_RUN_DIR := $(BUILD)/main
 ifneq ($(ECO_RUN),)
 ifeq ($(RUN),$(ECO_RUN))
 IS_ECO := 1
+COPY := $(ECO)
+ECO_BASE_RUN ?= main
 endif
 endif
-ifdef IS_ECO
+ifeq ($(RUN),trial_base)
+COPY := trial_base
+endif
+ifeq ($(RUN),eco_trial)
+IS_ECO := 1
+METAL_ONLY := 1
+ECO_BASE_RUN := trial_base
+endif
+COPY_DIR := build/eco/$(COPY)/$(LEVEL)
+COPY_PATCHES := $(sort $(wildcard eco/$(COPY)/*.patch))
+BASE_RUN_DIR := $(BUILD)/$(ECO_BASE_RUN)
+ifneq ($(COPY),)
 SYNTH_IHP := $(RUN_DIR)/synth_ihp
-DESIGN := designs/$(LEVEL)_$(ECO_RUN).json
-SIGNOFF_CONFIG := signoff/$(LEVEL)_$(ECO_RUN).toml
+DESIGN := designs/$(LEVEL)_$(RUN).json
 else
 SYNTH_IHP := $(BUILD)/synth_ihp
 DESIGN := designs/$(LEVEL).json
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 endif
+SIGNOFF_CONFIG := signoff/$(LEVEL)$(if $(IS_ECO),_$(RUN)).toml
 SYNTH_SKY130 := build/flow/synth_sky130
 NETLIST := $(SYNTH_IHP)/$(LEVEL).v
 KLAYOUT ?= klayout
@@ -65,8 +83,7 @@ all: place
 
 # A stamp holds a hash of its inputs and is rewritten only when that changes,
 # so that a stage reruns when the content of an input changes, not its date.
-# Its scratch file is named by the shell's process, since both levels may
-# stamp the shared copy of the ECO's sources at once.
+# Its scratch file is named by the shell's process.
 # Inputs that the build makes come first, so that the hash is of their new
 # content.
 define stamp
@@ -76,22 +93,22 @@ $(1): $(filter build/%,$(2)) FORCE
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-ifneq ($(ECO),)
+ifneq ($(COPY),)
 # the patched copy of the RTL and bench
-$(eval $(call stamp,$(ECO_COPY)/inputs.hash,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES),))
+$(eval $(call stamp,$(COPY_DIR)/inputs.hash,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(COPY_PATCHES),))
 
-$(ECO_COPY)/patched: $(ECO_COPY)/inputs.hash
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
-	cp -r rtl tb $(ECO_COPY)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -d $(ECO_COPY) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+$(COPY_DIR)/patched: $(COPY_DIR)/inputs.hash
+	rm -rf $(COPY_DIR)/rtl $(COPY_DIR)/tb
+	cp -r rtl tb $(COPY_DIR)/
+	for patch in $(COPY_PATCHES); do \
+	  patch -s -d $(COPY_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
 
-$(ECO_COPY)/rtl/%.sv $(ECO_COPY)/tb/%.sv: $(ECO_COPY)/patched ;
+$(COPY_DIR)/rtl/%.sv $(COPY_DIR)/tb/%.sv: $(COPY_DIR)/patched ;
 
 .PHONY: eco-copy
-eco-copy: $(ECO_COPY)/patched
+eco-copy: $(COPY_DIR)/patched
 endif
 
 # synthesis
@@ -111,7 +128,8 @@ ifndef IS_ECO
 # layout stages, each from the database of the one before
 $(eval $(call stamp,$(STAMPS)/floorplan,$(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_swap,$(RUN_DIR)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,$(STAMPS)/power,$(RUN_DIR)/scan_swap.odb flow/power.tcl flow/settings/power.tcl flow/libraries.tcl))
+$(eval $(call stamp,$(STAMPS)/power,$(RUN_DIR)/scan_swap.odb flow/power.tcl flow/settings/power.tcl \
+  $(wildcard flow/settings/$(LEVEL)/power.tcl) flow/libraries.tcl flow/level.tcl))
 $(eval $(call stamp,$(STAMPS)/global_place,$(RUN_DIR)/power.odb flow/global_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,$(STAMPS)/scan_stitch,$(RUN_DIR)/global_place.odb flow/scan_stitch.tcl flow/settings/scan.tcl flow/libraries.tcl))
 $(eval $(call stamp,$(STAMPS)/spares,$(RUN_DIR)/scan_stitch.odb flow/spares.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl $(LEVEL_SETTINGS) flow/libraries.tcl))
@@ -156,28 +174,53 @@ $(RUN_DIR)/final.def: $(STAMPS)/final $(RUN_DIR)/route.odb
 else
 # The ECO stages start from the base run's final database, which an ECO
 # target never rebuilds. The patch copies the changed registers' cones from
-# the new netlist; the netlist stage edits and places, the route stage draws
-# the changed nets alone in a scratch layout, and their wiring is spliced
-# into the patched DEF before the final timing.
+# the new netlist; the netlist stage edits and places, or for a metal-only
+# change rewires bound spares; the route stage draws the changed nets alone
+# in a scratch layout, and their wiring is spliced into the patched DEF
+# before the final timing.
 $(BASE_RUN_DIR)/final.def $(BASE_RUN_DIR)/final.v $(BASE_RUN_DIR)/final.odb:
 	@echo "eco: $@ is missing; build the base run first (make gds LEVEL=$(LEVEL))"; exit 1
 
 ECO_BASE := $(BASE_RUN_DIR)/final.def $(BASE_RUN_DIR)/final.v $(BASE_RUN_DIR)/final.odb
 
 $(eval $(call stamp,$(STAMPS)/patch,$(NETLIST) $(ECO_BASE) flow/eco_patch.py))
-$(eval $(call stamp,$(STAMPS)/eco_netlist,$(RUN_DIR)/patch.tcl flow/eco_netlist.tcl flow/settings/route.tcl flow/libraries.tcl $(LEVEL_SETTINGS)))
 $(eval $(call stamp,$(STAMPS)/eco_route,$(RUN_DIR)/eco_netlist.def flow/eco_route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(LEVEL_SETTINGS)))
 $(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/eco_routed.def flow/eco_final.tcl $(FLOW_CORNERS)))
 
-# A reused base net may reach the kit's fanout limit of 8 loads.
+# A reused base net, register output or port may reach the kit's fanout
+# limit of 8 loads, the loads of gates that the patch leaves dead included.
 $(RUN_DIR)/patch.tcl: $(STAMPS)/patch $(NETLIST) $(ECO_BASE)
 	python3 flow/eco_patch.py --new $(NETLIST) --layout $(BASE_RUN_DIR)/final.v --max-fanout 8 \
-	  $(addprefix --liberty ,$(IHP_LIBERTY)) --prefix $(ECO_RUN) --output $@ > $(RUN_DIR)/patch.log 2>&1 \
-	  || { tail -5 $(RUN_DIR)/patch.log; exit 1; }
+	  $(addprefix --liberty ,$(IHP_LIBERTY)) --prefix $(RUN) --output $@ --json $(RUN_DIR)/patch.json \
+	  > $(RUN_DIR)/patch.log 2>&1 || { tail -5 $(RUN_DIR)/patch.log; exit 1; }
 	cat $(RUN_DIR)/patch.log
+
+ifdef METAL_ONLY
+# A metal-only change binds the patch's gates to spares: their pin access
+# against the base wiring and the pins of the nets that the patch reads,
+# then the binding, then the new connections on the base database.
+$(eval $(call stamp,$(STAMPS)/eco_sites,$(RUN_DIR)/patch.tcl $(ECO_BASE) flow/eco_sites.tcl flow/libraries.tcl))
+$(eval $(call stamp,$(STAMPS)/eco_bind,$(RUN_DIR)/patch.json $(RUN_DIR)/spare_sites.txt $(RUN_DIR)/patch_pins.txt flow/eco_bind.py flow/eco_patch.py))
+$(eval $(call stamp,$(STAMPS)/eco_netlist,$(RUN_DIR)/patch.tcl $(RUN_DIR)/bind.tcl flow/eco_rewire.tcl flow/libraries.tcl $(ECO_BASE)))
+
+$(RUN_DIR)/spare_sites.txt $(RUN_DIR)/patch_pins.txt &: $(STAMPS)/eco_sites $(RUN_DIR)/patch.tcl
+	FLOW_RUN=$(RUN_DIR) ECO_BASE=$(BASE_RUN_DIR) $(call layout,flow/eco_sites.tcl,$(RUN_DIR)/eco_sites.log)
+
+$(RUN_DIR)/bind.tcl $(RUN_DIR)/bound_spares.txt &: $(STAMPS)/eco_bind $(RUN_DIR)/spare_sites.txt $(RUN_DIR)/patch_pins.txt
+	python3 flow/eco_bind.py --patch $(RUN_DIR)/patch.json --sites $(RUN_DIR)/spare_sites.txt --pins $(RUN_DIR)/patch_pins.txt \
+	  $(addprefix --liberty ,$(IHP_LIBERTY)) --output $(RUN_DIR)/bind.tcl --bound $(RUN_DIR)/bound_spares.txt \
+	  > $(RUN_DIR)/bind.log 2>&1 || { tail -5 $(RUN_DIR)/bind.log; exit 1; }
+	grep -v '^eco:   spare_.*: pin ' $(RUN_DIR)/bind.log
+
+$(RUN_DIR)/eco_netlist.def: $(STAMPS)/eco_netlist $(RUN_DIR)/bind.tcl
+	FLOW_RUN=$(RUN_DIR) ECO_BASE=$(BASE_RUN_DIR) $(call layout,flow/eco_rewire.tcl,$(RUN_DIR)/eco_netlist.log)
+	grep '^eco:' $(RUN_DIR)/eco_netlist.log
+else
+$(eval $(call stamp,$(STAMPS)/eco_netlist,$(RUN_DIR)/patch.tcl flow/eco_netlist.tcl flow/settings/route.tcl flow/libraries.tcl $(LEVEL_SETTINGS)))
 
 $(RUN_DIR)/eco_netlist.def: $(STAMPS)/eco_netlist $(RUN_DIR)/patch.tcl
 	FLOW_RUN=$(RUN_DIR) ECO_BASE=$(BASE_RUN_DIR) $(call layout,flow/eco_netlist.tcl,$(RUN_DIR)/eco_netlist.log)
+endif
 
 $(RUN_DIR)/eco_route.def: $(STAMPS)/eco_route $(RUN_DIR)/eco_netlist.def
 	FLOW_RUN=$(RUN_DIR) $(call layout,flow/eco_route.tcl,$(RUN_DIR)/eco_route.log)
@@ -215,12 +258,20 @@ $(RUN_DIR)/routed.png: $(RUN_DIR)/final.def flow/picture.tcl
 
 routed-picture: $(RUN_DIR)/routed.png
 
-# the ECO's new cells and changed nets highlighted over the routed layout,
-# committed as doc/images/eco_area_LEVEL.png
+# the base layout timed at the register pins that the ECO changes, for its
+# run record; it reads only files that exist and remakes none of them
+.PHONY: eco-base-timing
+eco-base-timing: flow/eco_base_timing.tcl
+	FLOW_RUN=$(RUN_DIR) ECO_BASE=$(BASE_RUN_DIR) $(call layout,flow/eco_base_timing.tcl,$(RUN_DIR)/base_timing.log)
+	grep '^eco:' $(RUN_DIR)/base_timing.log
+
+# the ECO's new or bound cells and changed nets highlighted over the routed
+# layout, committed as doc/images/eco_area_LEVEL.png, or for the metal-only
+# trial doc/images/eco_trial_LEVEL.png
 .PHONY: eco-picture
 eco-picture: $(RUN_DIR)/final.def flow/eco_picture.tcl
 	@mkdir -p doc/images
-	FLOW_RUN=$(RUN_DIR) PICTURE_NAME=eco_area_$(LEVEL) PICTURE_FOLDER=doc/images QT_QPA_PLATFORM=offscreen \
+	FLOW_RUN=$(RUN_DIR) PICTURE_NAME=$(if $(METAL_ONLY),eco_trial,eco_area)_$(LEVEL) PICTURE_FOLDER=doc/images QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/eco_picture.tcl > $(RUN_DIR)/eco_picture.log 2>&1
 
 # the picture of the routed level, committed as doc/images/layout.png for
@@ -281,10 +332,31 @@ SPARE_CHECK = python3 checks/spares.py --netlist $(NETLIST) --mix $(SPARE_MIX) \
   $(addprefix --lef ,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
 
-.PHONY: check-spares check-spares-fault
-check-spares: $(RUN_DIR)/final.def $(NETLIST) checks/spares.py
-	$(SPARE_CHECK) $(RUN_DIR)/final.def | tee $(RUN_DIR)/check_spares.log; \
+# A metal-only ECO lists the spares that it binds beside its layout; the
+# check holds every other spare to the field's rules.
+BOUND_SPARES := $(if $(METAL_ONLY),$(RUN_DIR)/bound_spares.txt)
+
+.PHONY: check-spares check-spares-fault check-spares-bound-fault
+check-spares: $(RUN_DIR)/final.def $(NETLIST) checks/spares.py $(BOUND_SPARES)
+	$(SPARE_CHECK) $(addprefix --bound ,$(BOUND_SPARES)) $(RUN_DIR)/final.def | tee $(RUN_DIR)/check_spares.log; \
 	  exit $${PIPESTATUS[0]}
+
+# the metal-only ECO's layout with a list that leaves out its first bound
+# spare, and the base layout with the ECO's list, where none is bound yet
+first_bound = $$(awk '!/^\#/ && NF {print $$1; exit}' $(BOUND_SPARES))
+
+check-spares-bound-fault: $(RUN_DIR)/final.def $(BASE_RUN_DIR)/final.def $(NETLIST) checks/spares.py $(BOUND_SPARES) \
+  tests/cases/unlist_bound_spare.py
+	@[ -n "$(BOUND_SPARES)" ] || { echo "check-spares-bound-fault: run $(RUN) binds no spares"; exit 1; }
+	python3 tests/cases/unlist_bound_spare.py $(BOUND_SPARES) $(RUN_DIR)/unlisted_spare.txt
+	@if $(SPARE_CHECK) --bound $(RUN_DIR)/unlisted_spare.txt $(RUN_DIR)/final.def > $(RUN_DIR)/check_spares_unlisted.log; then \
+	  echo "check-spares passed a bound spare left off its list"; exit 1; \
+	fi
+	grep "^  $(first_bound) is bound and not listed" $(RUN_DIR)/check_spares_unlisted.log
+	@if $(SPARE_CHECK) --bound $(BOUND_SPARES) $(BASE_RUN_DIR)/final.def > $(RUN_DIR)/check_spares_unbound.log; then \
+	  echo "check-spares passed a list of spares that the base layout leaves free"; exit 1; \
+	fi
+	grep "^  $(first_bound) is listed and not bound" $(RUN_DIR)/check_spares_unbound.log
 
 check-spares-fault: $(RUN_DIR)/final.def $(NETLIST) checks/spares.py tests/cases/remove_spare_cluster.py \
   tests/cases/connect_spare_output.py
@@ -304,7 +376,7 @@ check-spares-fault: $(RUN_DIR)/final.def $(NETLIST) checks/spares.py tests/cases
 # that last changed its layout, and for an ECO run against its own list. A
 # deliberate change of a layout updates its list in the commit of the run
 # record that gives the reason.
-RELEASED := runs/$(LEVEL)$(if $(IS_ECO),_$(ECO_RUN)).sha256
+RELEASED := runs/$(LEVEL)$(if $(filter main,$(RUN)),,_$(RUN)).sha256
 RELEASE_FAULT := $(patsubst build/flow%,build/checks%,$(RUN_DIR))/release_fault
 
 .PHONY: check-release check-release-fault
@@ -331,25 +403,35 @@ check-release-fault: $(NETLIST) $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds
 # reference. Both levels run even when the first fails, and the two levels'
 # GDS are then merged.
 ifdef IS_ECO
-SIGNOFF_FULL := build/signoff/$(LEVEL)_$(ECO_RUN)_full
+SIGNOFF_FULL := build/signoff/$(LEVEL)_$(RUN)_full
 else ifeq ($(LEVEL),nushagak_sld)
 SIGNOFF_FULL := build/signoff/full
 else
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 endif
-LEVEL_RELEASE := check-release check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff)
+# An ECO run is held to its own hashes and builds no hand-off views; a
+# metal-only one also fails its spare check on a list that leaves out a
+# bound spare. After each level's metal-only trial (its base, then the ECO
+# with its whole sign-off), run main is held to its hashes once more.
+ifdef IS_ECO
+LEVEL_RELEASE := check-release $(if $(METAL_ONLY),check-spares-bound-fault)
+else
+LEVEL_RELEASE := check-release check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff) check-floorplan
+endif
 
 .PHONY: signoff-level
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	  $(MAKE) gds check-release check-spares LEVEL=$$level RUN=trial_base || status=1; \
+	  $(MAKE) signoff-level LEVEL=$$level RUN=eco_trial || status=1; \
+	  $(MAKE) check-release LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) check-gds-merge check-gds-merge-fault || status=1; \
 	exit $$status
 
-signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-route check-spares checks $(LEVEL_RELEASE) \
-  $(if $(IS_ECO),,check-floorplan)
+signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-route check-spares checks $(LEVEL_RELEASE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
 
 # Hand-off views of the final layout, one corner a session, named after the
@@ -369,7 +451,7 @@ $(eval $(call stamp,$(STAMPS)/views,$(RUN_DIR)/final.def flow/views.tcl constrai
 # is extracted again, whatever the dates. Sign-off extracts the layout that
 # its configuration names: run main's for the level's configuration, the
 # ECO run's for the ECO configuration.
-VIEW_SIGNOFF := build/signoff/handoff_$(LEVEL)$(if $(IS_ECO),_$(ECO_RUN))
+VIEW_SIGNOFF := build/signoff/handoff_$(LEVEL)$(if $(IS_ECO),_$(RUN))
 
 $(eval $(call stamp,$(STAMPS)/extraction,$(RUN_DIR)/final.def $(SIGNOFF_CONFIG)))
 
@@ -544,9 +626,9 @@ test:
 	done; \
 	exit $$status
 
-test-level: $(if $(IS_ECO),eco-copy)
+test-level: $(if $(COPY),eco-copy)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/test_$(LEVEL)$(if $(IS_ECO),_$(ECO_RUN))
+	  --out build/signoff/test_$(LEVEL)$(if $(IS_ECO),_$(RUN))
 
 # flow slack against sign-off slack at the worst endpoints of the functional
 # mode, for a finished run and the sign-off run of its layout; it reads only

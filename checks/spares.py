@@ -251,6 +251,20 @@ def read_def(path, macros):
     return components + (nets,)
 
 
+def read_bound(path):
+    try:
+        source = open(path)
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+    names = []
+    with source:
+        for line in source:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                names.append(unescape(words[0]))
+    return names
+
+
 def parse_mix(text):
     counts = collections.Counter()
     roles = {}
@@ -330,9 +344,9 @@ def check_area(area, synthesized, synthesized_count, options):
     return report(passed, "area", text)
 
 
-def check_distance(cells, centres, options):
+def check_distance(cells, centres, options, description="spare cluster"):
     if not centres:
-        return report(False, "distance", "no placed spare cluster")
+        return report(False, "distance", f"no placed {description}")
     if not cells:
         return report(False, "distance", "no placed standard cells")
     results = nearest_distances(cells, centres, options.max_distance / 4)
@@ -340,7 +354,7 @@ def check_distance(cells, centres, options):
     worst = max(range(len(cells)), key=lambda index: results[index][0])
     name, x, y = cells[worst]
     distance, cluster = results[worst]
-    text = (f"{over} of {len(cells)} cells over {options.max_distance:g} um from a spare cluster, "
+    text = (f"{over} of {len(cells)} cells over {options.max_distance:g} um from a {description}, "
             f"the farthest {name} at ({x:.2f}, {y:.2f}) is {distance:.2f} um from {cluster}")
     return report(over == 0, "distance", text)
 
@@ -375,7 +389,7 @@ def check_types(spares, misnamed, counts, roles):
     return report(not differences, "types", text, differences)
 
 
-def check_ties(spares, nets, pin_nets, options):
+def check_ties(spares, nets, pin_nets, options, exempt=frozenset()):
     problems = []
     inputs = 0
     loads = {}
@@ -387,6 +401,8 @@ def check_ties(spares, nets, pin_nets, options):
             loads[net] = len(nets[net]) - 1
     for name, spare in sorted(spares.items()):
         macro = spare["macro"]
+        if name in exempt:
+            continue
         for pin in macro.inputs:
             inputs += 1
             on = pin_nets.get((name, pin), [])
@@ -417,12 +433,12 @@ def check_ties(spares, nets, pin_nets, options):
     return report(not problems, "ties", text, problems)
 
 
-def check_loads(spares, nets, pin_nets):
+def check_loads(spares, nets, pin_nets, exempt=frozenset()):
     loaded = []
     outputs = 0
     for name, spare in sorted(spares.items()):
         macro = spare["macro"]
-        if not macro.inputs:
+        if not macro.inputs or name in exempt:
             continue
         for pin in macro.outputs:
             outputs += 1
@@ -433,6 +449,71 @@ def check_loads(spares, nets, pin_nets):
                                   f"such as {' '.join(others[0])}")
     text = f"{len(loaded)} of {outputs} spare outputs on nets with other pins"
     return report(not loaded and outputs > 0, "loads", text, loaded)
+
+
+def bound_spares(spares, nets, pin_nets):
+    tie_nets = collections.defaultdict(set)
+    for name, spare in spares.items():
+        macro = spare["macro"]
+        if not macro.inputs and len(macro.outputs) == 1:
+            tie_nets[spare["cluster"]].update(pin_nets.get((name, macro.outputs[0]), []))
+
+    # A tie always has loads, so it counts as bound only when its net
+    # reaches a pin outside its own cluster.
+    bound = set()
+    for name, spare in spares.items():
+        macro = spare["macro"]
+        cluster = spare["cluster"]
+        for pin in macro.inputs:
+            if any(net not in tie_nets[cluster] for net in pin_nets.get((name, pin), [])):
+                bound.add(name)
+        for pin in macro.outputs:
+            for net in pin_nets.get((name, pin), []):
+                others = [instance for instance, other in nets[net] if (instance, other) != (name, pin)]
+                if macro.inputs and others:
+                    bound.add(name)
+                elif any(instance not in spares or spares[instance]["cluster"] != cluster for instance in others):
+                    bound.add(name)
+    return bound
+
+
+def check_bound(listed, spares, bound, pin_nets):
+    problems = []
+    seen = set()
+    for name in listed:
+        if name in seen:
+            problems.append(f"{name} is listed more than once")
+            continue
+        seen.add(name)
+        if name not in spares:
+            problems.append(f"{name} matches no spare")
+        elif name not in bound:
+            problems.append(f"{name} is listed and not bound")
+        else:
+            macro = spares[name]["macro"]
+            problems += [f"{name} {pin} is unconnected" for pin in macro.inputs if not pin_nets.get((name, pin))]
+    problems += [f"{name} is bound and not listed" for name in sorted(bound - seen)]
+    good = len(seen & bound)
+    if not listed:
+        problems.append("the list names no spare")
+    text = f"{good} of {len(seen)} listed spares bound, {len(bound)} spares bound in the layout"
+    return report(not problems, "bound", text, problems)
+
+
+def report_field(spares, bound):
+    members = collections.defaultdict(list)
+    for name, spare in sorted(spares.items()):
+        members[spare["cluster"]].append(name)
+    used = sorted({spares[name]["cluster"] for name in bound})
+    print(f"field {len(members)} clusters, {len(members) - len(used)} whole, {len(used)} used, "
+          f"{len(spares) - len(bound)} of {len(spares)} spares free")
+    for cluster in used:
+        roles = [spares[name]["role"] for name in members[cluster] if name in bound]
+        print(f"field used {cluster} {' '.join(roles)}, {len(members[cluster]) - len(roles)} free")
+    totals = collections.Counter(spare["macro"].name for spare in spares.values())
+    free = collections.Counter(spare["macro"].name for name, spare in spares.items() if name not in bound)
+    for master in sorted(totals):
+        print(f"field free {short(master)} {free[master]} of {totals[master]}")
 
 
 def check_status(spares):
@@ -450,6 +531,7 @@ def main():
     parser.add_argument("--max-area", type=float, default=1.5, help="percent of the synthesized cell area")
     parser.add_argument("--max-distance", type=float, default=200.0, help="um, Manhattan")
     parser.add_argument("--max-tie-loads", type=int, default=8)
+    parser.add_argument("--bound", help="list of spares that an ECO binds, one instance name a line")
     options = parser.parse_args()
 
     try:
@@ -460,6 +542,7 @@ def main():
                 raise ReadError(f"mix cell {master} is not in the LEF files")
         synthesized, synthesized_count = netlist_area(options.netlist, macros)
         cells, spares, misnamed, nets = read_def(options.def_file, macros)
+        listed = read_bound(options.bound) if options.bound else None
     except (ReadError, ValueError, IndexError) as error:
         print(f"FAIL read {error}")
         print("SPARES FAIL")
@@ -482,14 +565,31 @@ def main():
         print("SPARES FAIL")
         return 1
 
+    # bound spares, from the layout
+    bound = set()
+    targets = centres
+    description = "spare cluster"
+    if listed is not None:
+        bound = bound_spares(spares, nets, pin_nets)
+        free = {spare["cluster"] for name, spare in spares.items() if spare["macro"].inputs and name not in bound}
+        targets = {cluster: centre for cluster, centre in centres.items() if cluster in free}
+        description = "spare cluster with a free gate or flop"
+    exempt = bound & set(listed or ())
+
     results = [
         check_area(area, synthesized, synthesized_count, options),
-        check_distance(cells, centres, options),
+        check_distance(cells, targets, options, description),
         check_types(spares, misnamed, counts, roles),
-        check_ties(spares, nets, pin_nets, options),
-        check_loads(spares, nets, pin_nets),
+    ]
+    if listed is not None:
+        results.append(check_bound(listed, spares, bound, pin_nets))
+    results += [
+        check_ties(spares, nets, pin_nets, options, exempt),
+        check_loads(spares, nets, pin_nets, exempt),
         check_status(spares),
     ]
+    if listed is not None:
+        report_field(spares, bound)
     passed = all(results)
     print("SPARES PASS" if passed else "SPARES FAIL")
     return 0 if passed else 1

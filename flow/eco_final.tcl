@@ -33,13 +33,24 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -corner slow >>
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner fast >> $report
 report_design_area >> $report
 
-# the patched registers' paths, both ways
+# the paths through the patch's cells, both ways: the new cells of a
+# base-layer change or the spares that a metal-only change bound
 set file [open $run/changed_nets.txt]
 set changed [split [string trim [read $file]] \n]
 close $file
+set file [open $run/patched_cells.txt]
+set patched [split [string trim [read $file]] \n]
+close $file
 set patched_pins {}
-foreach inst [get_cells eco_*] {
+foreach name $patched {
+  set inst [get_cells -quiet $name]
+  if {![llength $inst]} {
+    error "eco: patched cell $name is not in the layout"
+  }
   lappend patched_pins {*}[get_pins -of_objects $inst]
+}
+if {![llength $patched_pins]} {
+  error "eco: no patched cell to time"
 }
 set eco_report $run/eco_timing.txt
 report_checks -through $patched_pins -path_delay max -corner slow -group_path_count 5 > $eco_report
@@ -47,6 +58,26 @@ report_checks -through $patched_pins -path_delay min -corner fast -group_path_co
 foreach corner {slow fast} {
   report_checks -through [get_nets $changed] -path_delay max -corner $corner -format end -group_path_count 30 >> $eco_report
   report_checks -through [get_nets $changed] -path_delay min -corner $corner -format end -group_path_count 30 >> $eco_report
+}
+set file [open $eco_report]
+set text [read $file]
+close $file
+set named [lmap name $patched {expr {[string first $name $text] >= 0 ? $name : [continue]}}]
+if {![llength $named]} {
+  error "eco: the timing report names none of the [llength $patched] patched cells"
+}
+puts "eco: the timing report names [llength $named] of [llength $patched] patched cells"
+
+# the flow's margins on the paths through the patch: the final setup
+# margin, and the hold margin of the clock tree stage's repair
+set setup_end [lindex [find_timing_paths -through $patched_pins -path_delay max -corner slow] 0]
+set hold_end [lindex [find_timing_paths -through $patched_pins -path_delay min -corner fast] 0]
+set setup [$setup_end slack]
+set hold [$hold_end slack]
+puts [format "eco: through the patch, setup %.3f ns at slow, hold %.3f ns at fast" \
+  [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+if {$setup < $final_setup_margin * 1e-9 || $hold < $hold_margin * 1e-9} {
+  error "eco: a path through the patch misses the flow's margins ($final_setup_margin ns setup, $hold_margin ns hold)"
 }
 
 check_antennas -report_file $run/final_antenna.rpt

@@ -258,6 +258,9 @@ close $file
 set file [open $run/removed_cells.txt w]
 puts $file [join [lsort $removed] \n]
 close $file
+set file [open $run/patched_cells.txt w]
+puts $file [join [lmap inst $added {$inst getName}] \n]
+close $file
 set file [open $run/added_cells.txt w]
 foreach inst $added {
   lassign [$inst getLocation] x y

@@ -16,6 +16,7 @@ difference shows there as a failure.
 
 import argparse
 import hashlib
+import json
 import re
 import sys
 import time
@@ -247,6 +248,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
     parser.add_argument("--max-fanout", type=int, required=True, help="loads that a reused base net may reach")
     parser.add_argument("--output", required=True, help="patch as Tcl lists")
+    parser.add_argument("--json", help="the same patch, with the loads of reused nets, as JSON")
+    parser.add_argument("--buffer", default="sg13g2_buf_1", help="buffer for a register output or port at its limit")
     arguments = parser.parse_args()
     sys.setrecursionlimit(10000)
 
@@ -313,18 +316,35 @@ def main():
                 layout_loads[net] += 1
     mapping = {}
     copies = []
+    buffers = []
+    added_for_buffers = Counter()
     reused = set()
     for net in order:
         if not loads[net]:
             continue
         leaf = new.leaf(net)
         if leaf is not None:
+            # A register output or port keeps to the fanout limit too: a
+            # base net of the same function with room, or a new buffer.
             name, pin = leaf.rsplit("/", 1)
             held = net if name == "port" else layout.instances[name][1].get(pin)
             if held is None or held not in layout.drivers:
                 raise SystemExit(f"eco: {leaf} has no net in the base layout")
-            mapping[net] = held
+            candidates = [held] + [candidate for candidate in by_support.get(new.support(net), [])
+                                   if same_function(new, net, layout, candidate)]
+            roomy = [candidate for candidate in candidates
+                     if layout_loads[candidate] + loads[net] <= arguments.max_fanout]
+            if roomy:
+                mapping[net] = roomy[0] if roomy[0] == held else min(
+                    roomy, key=lambda candidate: (layout_loads[candidate], candidate))
+                reused.add(mapping[net])
+                continue
+            if layout_loads[held] + 1 > arguments.max_fanout:
+                raise SystemExit(f"eco: {held} has {layout_loads[held]} loads and no room for a buffer")
+            mapping[net] = f"{arguments.prefix}_net_{len(copies) + len(buffers)}"
+            buffers.append((mapping[net], held))
             reused.add(held)
+            added_for_buffers[held] += 1
             continue
         candidates = [candidate for candidate in by_support.get(new.support(net), [])
                       if layout_loads[candidate] + loads[net] <= arguments.max_fanout
@@ -340,17 +360,20 @@ def main():
 
     cells = []
     new_nets = {net: mapping[net] for net in copies}
-    for index, net in enumerate(reversed(copies)):
+    for index, (net, held) in enumerate(buffers):
+        new_nets[net] = net
+        cells.append((f"{arguments.prefix}_cell_{len(cells)}", arguments.buffer, {"A": held, "X": net}))
+    for net in reversed(copies):
         driver, output_pin = new.drivers[net]
         master, connections = new.instances[driver]
         pins = {output_pin: mapping[net]}
         for pin, source in sorted(connections.items()):
             if direction(library[master], pin) == "input":
                 pins[pin] = mapping[source]
-        cells.append((f"{arguments.prefix}_cell_{index}", master, pins))
-    added_loads = Counter()
+        cells.append((f"{arguments.prefix}_cell_{len(cells)}", master, pins))
+    added_loads = Counter(added_for_buffers)
     for net in order:
-        if loads[net] and mapping[net] in reused:
+        if loads[net] and mapping[net] in reused and not mapping[net].startswith(f"{arguments.prefix}_net_"):
             added_loads[mapping[net]] += loads[net]
 
     reconnections = [(name, pin, mapping[new.instances[name][1][pin]]) for name, pin in changed]
@@ -371,6 +394,16 @@ def main():
             joined = " ".join(f"{pin} {tcl(net)}" for pin, net in sorted(pins.items()))
             output.write(f"  {{{name} {master} {{{joined}}}}}\n")
         output.write("}\n")
+
+    if arguments.json:
+        with open(arguments.json, "w") as output:
+            json.dump({"generated_by": "flow/eco_patch.py", "new": arguments.new, "layout": arguments.layout,
+                       "max_fanout": arguments.max_fanout,
+                       "registers": [{"instance": name, "pin": pin, "net": net} for name, pin, net in reconnections],
+                       "nets": list(new_nets.values()),
+                       "cells": [{"name": name, "master": master, "pins": pins} for name, master, pins in cells],
+                       "reused": {net: {"loads": layout_loads[net], "added": added_loads[net]}
+                                  for net in sorted(reused)}}, output, indent=1)
 
     masters = Counter(master for _, master, _ in cells)
     print(f"eco: {len(cells)} cells copied ({', '.join(f'{count} {master}' for master, count in sorted(masters.items()))})")

@@ -2,6 +2,8 @@
 
 Only the NETS entries of the changed nets are taken, with any via that the
 router defined for them. Every other line of the patched DEF stays as it is.
+A changed net left with one pin, such as a spare tie whose loads all moved,
+has no wiring to take.
 """
 
 import argparse
@@ -30,6 +32,11 @@ def entries(lines, start, end):
     return result
 
 
+def connections(lines):
+    """The pins of a net's entry."""
+    return re.findall(r"\( (\S+ \S+) \)", "".join(lines).split("+")[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("patched", help="the patched DEF, changed nets unrouted")
@@ -50,11 +57,11 @@ def main():
     for name in changed:
         if name not in routed_nets or name not in patched_nets:
             raise SystemExit(f"eco: net {name} is missing from a DEF")
-        if not any("ROUTED" in line for line in routed_nets[name]):
+        pins = connections(routed_nets[name])
+        if not any("ROUTED" in line for line in routed_nets[name]) and len(pins) > 1:
             raise SystemExit(f"eco: net {name} has no wiring in {arguments.routed}")
         if any("ROUTED" in line for line in patched_nets[name]):
             raise SystemExit(f"eco: net {name} still has wiring in {arguments.patched}")
-        connections = lambda lines: re.findall(r"\( (\S+ \S+) \)", "".join(lines).split("+")[0])
         if sorted(connections(routed_nets[name])) != sorted(connections(patched_nets[name])):
             raise SystemExit(f"eco: net {name} connects other pins in the two DEFs")
     body = []
