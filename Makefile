@@ -185,7 +185,7 @@ ECO_BASE := $(BASE_RUN_DIR)/final.def $(BASE_RUN_DIR)/final.v $(BASE_RUN_DIR)/fi
 
 $(eval $(call stamp,$(STAMPS)/patch,$(NETLIST) $(ECO_BASE) flow/eco_patch.py))
 $(eval $(call stamp,$(STAMPS)/eco_route,$(RUN_DIR)/eco_netlist.def flow/eco_route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(LEVEL_SETTINGS)))
-$(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/eco_routed.def flow/eco_final.tcl $(FLOW_CORNERS)))
+$(eval $(call stamp,$(STAMPS)/final,$(RUN_DIR)/eco_routed.def flow/eco_final.tcl flow/eco_wire.tcl $(FLOW_CORNERS)))
 
 # A reused base net, register output or port may reach the kit's fanout
 # limit of 8 loads, the loads of gates that the patch leaves dead included.
@@ -201,7 +201,7 @@ ifdef METAL_ONLY
 # then the binding, then the new connections on the base database.
 $(eval $(call stamp,$(STAMPS)/eco_sites,$(RUN_DIR)/patch.tcl $(ECO_BASE) flow/eco_sites.tcl flow/libraries.tcl))
 $(eval $(call stamp,$(STAMPS)/eco_bind,$(RUN_DIR)/patch.json $(RUN_DIR)/spare_sites.txt $(RUN_DIR)/patch_pins.txt flow/eco_bind.py flow/eco_patch.py))
-$(eval $(call stamp,$(STAMPS)/eco_netlist,$(RUN_DIR)/patch.tcl $(RUN_DIR)/bind.tcl flow/eco_rewire.tcl flow/libraries.tcl $(ECO_BASE)))
+$(eval $(call stamp,$(STAMPS)/eco_netlist,$(RUN_DIR)/patch.tcl $(RUN_DIR)/bind.tcl flow/eco_rewire.tcl flow/eco_wire.tcl flow/libraries.tcl $(ECO_BASE)))
 
 $(RUN_DIR)/spare_sites.txt $(RUN_DIR)/patch_pins.txt &: $(STAMPS)/eco_sites $(RUN_DIR)/patch.tcl
 	FLOW_RUN=$(RUN_DIR) ECO_BASE=$(BASE_RUN_DIR) $(call layout,flow/eco_sites.tcl,$(RUN_DIR)/eco_sites.log)

@@ -41,6 +41,12 @@ close $file
 set file [open $run/patched_cells.txt]
 set patched [split [string trim [read $file]] \n]
 close $file
+source flow/eco_wire.tcl
+set changed_objects {}
+foreach name $changed {
+  lappend changed_objects [[ord::get_db_block] findNet $name]
+}
+puts "eco: wire of the changed nets after the change: [wire_by_layer $changed_objects]"
 set patched_pins {}
 foreach name $patched {
   set inst [get_cells -quiet $name]

@@ -138,6 +138,8 @@ puts "eco: [llength $removed_nets] nets removed, [dict size $changed_nets] nets 
 puts "eco: nets goal [expr {[dict size $changed_nets] + [llength $removed_nets]}]"
 
 # the changed nets lose their wires; the route stage draws them again
+source flow/eco_wire.tcl
+puts "eco: wire of the changed nets in the base: [wire_by_layer [dict values $changed_nets]]"
 foreach net [dict values $changed_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
