@@ -17,6 +17,7 @@ corner_wires $platform $rc_factors
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_connect
 extract_corners $platform/IHP_rcx_patterns.rules $rc_factors $run/base_timing
+source flow/eco_wire.tcl
 
 source $run/patch.tcl
 set pins {}
@@ -27,7 +28,7 @@ foreach register $eco_registers {
 set report $run/base_timing.txt
 report_checks -to $pins -path_delay max -corner slow -group_path_count 5 > $report
 report_checks -to $pins -path_delay min -corner fast -group_path_count 5 >> $report
-set setup [[lindex [find_timing_paths -to $pins -path_delay max -corner slow] 0] slack]
-set hold [[lindex [find_timing_paths -to $pins -path_delay min -corner fast] 0] slack]
+set setup [worst_slack [find_timing_paths -to $pins -path_delay max -corner slow -sort_by_slack]]
+set hold [worst_slack [find_timing_paths -to $pins -path_delay min -corner fast -sort_by_slack]]
 puts [format "eco: base, at the changed register pins, setup %.3f ns at slow, hold %.3f ns at fast" \
   [expr {$setup * 1e9}] [expr {$hold * 1e9}]]

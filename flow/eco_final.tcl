@@ -76,10 +76,8 @@ puts "eco: the timing report names [llength $named] of [llength $patched] patche
 
 # the flow's margins on the paths through the patch: the final setup
 # margin, and the hold margin of the clock tree stage's repair
-set setup_end [lindex [find_timing_paths -through $patched_pins -path_delay max -corner slow] 0]
-set hold_end [lindex [find_timing_paths -through $patched_pins -path_delay min -corner fast] 0]
-set setup [$setup_end slack]
-set hold [$hold_end slack]
+set setup [worst_slack [find_timing_paths -through $patched_pins -path_delay max -corner slow -sort_by_slack]]
+set hold [worst_slack [find_timing_paths -through $patched_pins -path_delay min -corner fast -sort_by_slack]]
 puts [format "eco: through the patch, setup %.3f ns at slow, hold %.3f ns at fast" \
   [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 if {$setup < $final_setup_margin * 1e-9 || $hold < $hold_margin * 1e-9} {

@@ -32,3 +32,11 @@ proc wire_by_layer {nets} {
   }
   return [format "%.0f um (%s), %d vias" $total [join $parts {, }] $vias]
 }
+
+# the least slack of a list of path ends, one from each path group
+proc worst_slack {ends} {
+  if {![llength $ends]} {
+    error "eco: no timed path"
+  }
+  return [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
+}
