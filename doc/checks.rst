@@ -28,7 +28,8 @@ generators of the faulty copies are kept in ``tests/cases/``.
      - Planted fault
    * - ``four-state``
      - ``four_state_tb`` on the RTL, then on the synthesized IHP netlist,
-       in four-state simulation from an unknown start
+       and for an ECO run also on the netlist of its final DEF, in
+       four-state simulation from an unknown start
      - a control output is unknown in any cycle after the resets have acted,
        or a data output once the first beat has left
      - the flip-flop that drives ``det_valid`` holds its own value and has no
@@ -53,9 +54,9 @@ generators of the faulty copies are kept in ``tests/cases/``.
      - the synthesized IHP netlist against the RTL, the placed netlist
        against the synthesized one and the routed netlist against the
        placed one (``equivalence-synthesized``, ``-placed``, ``-routed``),
-       both layout netlists without the spare cells;
-       for an ECO run the ECO's synthesized netlist against the patched RTL
-       and its routed netlist against that synthesized netlist
+       both layout netlists without the unused spare cells;
+       for an ECO run the ECO's synthesized netlist against its RTL and its
+       routed netlist against that synthesized netlist
        (``equivalence-eco``)
      - the checker gives any exit status but 0 in any of the three proofs
      - in each netlist, one ``and2`` gate that feeds a flip-flop turned
@@ -83,15 +84,21 @@ generators of the faulty copies are kept in ``tests/cases/``.
        west (``move_pin_and_cell.py``)
    * - ``check-spares``
      - the spare-cell field of the final DEF against the synthesized
-       netlist's area and the cluster's mix
+       netlist's area and the cluster's mix; for a metal-only ECO with its
+       list of bound spares
      - the spare area is outside 1 to 1.5% of the synthesized
        standard-cell area, a placed standard cell is more than 200 um
-       from the nearest cluster, a cluster differs from the mix, a spare
-       input is not tied within its cluster, a tie has more than 8
-       loads, a spare output has a load, or a spare is not FIXED
+       from the nearest cluster (with a free gate, for an ECO), a cluster
+       differs from the mix, an unlisted spare input is not tied within
+       its cluster, a tie has more than 8 loads, an unlisted spare output
+       has a load, a listed spare is not bound or a bound one not listed,
+       or a spare is not FIXED
      - the cluster whose loss leaves a cell farthest away left out
        (``remove_spare_cluster.py``), and the first cluster's ``inv0``
-       output on a logic net (``connect_spare_output.py``)
+       output on a logic net (``connect_spare_output.py``); for a
+       metal-only ECO (``check-spares-bound-fault``) the list without its
+       first spare (``unlist_bound_spare.py``), and the list against the
+       base layout, where no spare is bound
    * - ``check-views``
      - the hand-off views read back with the kit and held to the final DEF
      - a port, pin shape, obstruction or annotated net differs from the
@@ -264,13 +271,19 @@ diodes of the routed netlist only load their nets and are left out by the
 checker.
 
 From release 2.0 both layout netlists are written without the spare cells
-and their tie nets, as they are written without the fill. A spare stands
-for nothing in the RTL, and a spare register would have no partner in the
-netlist before it. The netlist writer reports the count that it leaves out,
-1,136 spare cells at eight lanes and 736 at four. The chain therefore
-proves every cell but the spares, and ``make check-spares`` stands in for
-them: every spare input is tied and no spare output has a load, so no
-spare reaches a function that the proofs compare.
+that are still unused, as they are written without the fill. A spare is
+unused while every input is on a spare tie's net and its output is open; a
+spare tie is left out once no load is left on its net. A spare stands for
+nothing in the RTL, and a spare register would have no partner in the
+netlist before it. The netlist writer reports the count that it leaves out
+and keeps: on run main 1,136 spare cells left out at eight lanes and 736 at
+four, none kept. The chain therefore proves every cell but the unused
+spares, and ``make check-spares`` stands in for them: every unused spare
+input is tied and no unused spare output has a load, so no unused spare
+reaches a function that the proofs compare. From release 2.1 a spare that
+a metal-only ECO binds stays in the netlist with the ties that feed it and
+is proved with the rest: in run ``eco_trial`` 16 spare cells stay at each
+level (run record eco_trial).
 
 Every proof runs with both clocks, ``clk_core`` and ``clk_ring``, named.
 The checker refuses inputs in its working folder and paths through a
@@ -427,6 +440,18 @@ holds the field to the rules of the floorplan (Floorplan, Spare cells).
    * - status
      - Every spare is FIXED.
 
+With ``--bound LIST``, the list that a metal-only ECO writes
+(``bound_spares.txt``), the check finds the bound spares in the layout: a
+gate or register with an input on a net other than its cluster's ties, or
+with its output on a net with another pin. It adds a measure ``bound``,
+which fails when a listed name matches no spare, is not bound or is listed
+twice, when a bound spare is not listed, or when a bound spare has an
+unconnected input. Listed spares are then exempt from ``ties`` and
+``loads``, while the tie load limit holds for every tie. Distance counts
+only clusters that still hold a free gate or register. Lines that begin
+with ``field`` report what is left of the field: clusters whole and used,
+and free cells by type.
+
 The check prints one line for each measure and ends with ``SPARES PASS``
 or ``SPARES FAIL``. A file that does not read, a cell that the LEF lacks,
 a DEF section whose count differs from its header, or a layout without
@@ -439,6 +464,14 @@ cells held, and the check must fail on distance. In the second,
 ``connect_spare_output.py`` puts the output of the first cluster's
 ``inv0`` on a signal net of the nearest logic cell, and the check must fail
 on loads and name that inverter.
+
+``make check-spares-bound-fault``, for a metal-only ECO run, gives the
+check the ECO's final DEF with a copy of the list without its first spare
+(``unlist_bound_spare.py``), and must see ``is bound and not listed`` for
+that spare; then the base layout with the ECO's list, and must see ``is
+listed and not bound``. In run ``eco_trial`` both fail as planned at both
+levels, naming ``spare_a48_o21ai`` at eight lanes and ``spare_a41_buf`` at
+four (run record eco_trial).
 
 The figures below are of flow run main at release 2.0, whose netlist,
 final DEF and GDS the level's hash list holds.

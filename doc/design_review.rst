@@ -914,3 +914,92 @@ the project at release 1.3 gave S1 to S7.
        into them, and ``make bench-sim``, one bench run of the base RTL in
        the simulator, is the lane-gate fault's command.
      - CI on a clean clone.
+
+Release 2.1
+===========
+
+Release 2.1 adds a metal-only ECO stage and tries it at both IHP levels on
+the status clear of release 1.3, from a trial base that carries the
+erratum; the released 2.0 layouts do not change. One reading of its plan
+against the requirements and the project at release 2.0 gave T1 to T7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The ECO stages always started from run main, and an ECO folder's
+       patches acted only on the ECO run's copy. A trial base built as a
+       plain run of another design would overwrite the release netlist;
+       one built from the level's design is the 2.0 layout, and the patch
+       would find nothing.
+     - serious
+     - The trial base is run ``trial_base`` with its own design file,
+       synthesis folder, patched copy and hash list. The ECO stages take
+       their base run as a variable (``ECO_BASE_RUN``), which run
+       ``eco_trial`` sets to the trial base, and the ECO run reads the
+       level's own netlist, the head RTL's.
+     - ``make check-release`` at run main after both trial runs (CI and
+       ``make signoff``); the ECO hash lists name the 2.0 netlists
+       (7c25670d..., b58be5e6...); ``patch.log`` names the five D inputs
+       of ``errors`` at both levels (run record eco_trial).
+   * - T2
+     - Spares, ties and tie nets carry ``dont_touch``, so an edit of a
+       spare's pins stops the layout tool.
+     - serious
+     - The rewiring clears ``dont_touch`` on each bound spare and on each
+       tie net whose loads change, and sets it again on the ties; unused
+       spares keep theirs.
+     - The rewiring logs (10 spares and 16 tie nets at eight lanes, 11 and
+       18 at four) and ``make check-spares`` on the ECO DEF.
+   * - T3
+     - The base route may cover a spare's pins on Metal1 or Metal2, and a
+       covered pin stops the changed-net route; moving the cell, release
+       1.3's remedy, is not allowed.
+     - serious
+     - Every spare pin is tested against the other nets' wires before
+       binding, and a spare with a covered pin is passed over and listed.
+     - The ECO route logs at both levels: no DRT-0073, 0 router markers;
+       184 and 146 spares passed over in ``bind.log``.
+   * - T4
+     - Dead gates keep their input loads while bound spares add more, and
+       register outputs and ports skipped the fanout test; a net over 8
+       fails sign-off's electrical check and cannot be buffered in metal.
+     - serious
+     - Dead inputs stay on their nets; the fanout test covers every net
+       that gains a load, counting dead loads, and takes another base net
+       of the same function or a buffer for a net that would pass 8.
+     - ``patch.log`` (loads before and added for every reused net; at
+       four lanes the inverted clear goes through a bound buffer);
+       sign-off's electrical check in the trial's whole runs, at most 8.
+   * - T5
+     - Each sticky bit's old D net is left with only the dead gate's
+       output, and the splice stopped on a changed net with no wiring.
+     - serious
+     - Dead outputs are disconnected and their one-pin nets removed and
+       counted in the nets goal; the splice accepts a changed net with one
+       pin and no wiring.
+     - Both ECO runs reach GDS; ``nets_rerouted`` equals its goal, 42 and
+       45, in the whole runs.
+   * - T6
+     - The final report selected cells named ``eco_*``, and a metal-only
+       patch adds none.
+     - serious
+     - The final stage reads the patch's cells from a list (the bound
+       spares) and fails if its report names none of them, or if a path
+       through them misses the flow's margins.
+     - ``final.log`` of both ECO runs: 10 of 10 and 11 of 11 bound spares
+       named; setup +0.138 and +1.669 ns, hold +0.400 and +0.387 ns.
+   * - T7
+     - ``make signoff`` holds an ECO run to its own hash list and builds
+       its views, and only the trial base was to get a list.
+     - minor
+     - Hash lists for the trial bases and for the ECO runs' netlist, DEF
+       and GDS; an ECO run builds no hand-off views.
+     - The clean-clone ``make signoff`` of release 2.1 (run record
+       release_2_1).

@@ -883,11 +883,96 @@ fix that uses the spare flip-flop adds a register that is on no scan chain,
 and its clock and reset must be wired along with its data input, since the
 field ties them like every other spare input.
 
-The equivalence chain of the project leaves the spare cells out, as it
-leaves out the fill, because a spare flip-flop has no partner in the
-reference. A change that uses a spare must therefore prove its new logic
-equal to its reference in a run of its own. No ECO has used a spare cell
-yet.
+Making a metal-only change
+--------------------------
+
+From release 2.1 the flow has a metal-only ECO stage. Its inputs are:
+
+* the base run's final database, DEF and netlist, which the stage never
+  rebuilds;
+* the synthesized netlist of the new RTL.
+
+Each step writes its files into the ECO run's folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - What it does and what it checks
+   * - patch
+     - Compares every register input of the new netlist with the same
+       register's input in the base layout, by function, and copies the
+       cones of those that changed down to base nets of the same function.
+       Every net that gains a load, register outputs and ports included,
+       keeps to 8 loads, counting those of gates that the change leaves
+       dead. ``patch.log`` names each changed register pin and the loads
+       before and added of every reused net.
+   * - spare sites
+     - Lists every spare's pins, and the other nets' Metal1 and Metal2
+       wires that cover each pin, from the base database.
+   * - binding
+     - Binds each patch gate to a free spare of the same function, or of
+       the same function with its other inputs on the cluster's ties. It
+       chooses by the wire that the spare adds and passes over any spare
+       whose pin a kept wire covers. ``bind.log`` lists the binding, the
+       tie nets that change and the spares passed over with the net that
+       covers them. ``bound_spares.txt`` lists the bound spares.
+   * - rewiring
+     - Moves pins only. No cell is created, moved, resized or removed, and
+       the stage fails if the cell count changes. It clears ``dont_touch``
+       on each bound spare and on each tie net whose loads change, and sets
+       it again on the ties. A gate that drives nothing afterwards stays in
+       place with its inputs on their nets; its output is disconnected and
+       the one-pin net removed. The log gives the nets goal (nets changed
+       and removed).
+   * - route, splice
+     - Routes the changed nets alone, Metal1 to Metal5, with every other
+       net held as special wiring, and splices their wiring into the
+       patched DEF. Fill is not touched. An antenna miss is mended by a
+       reroute or a layer change, never by a diode.
+   * - final
+     - Times the layout on extracted wires at both corners. It fails if
+       the report of the paths through the bound spares names none of
+       them, or if such a path has less than 0.1 ns of setup at slow or
+       0.03 ns of hold at fast.
+
+Runs, commands and checks:
+
+* **Runs.** The trial's runs are ``make gds LEVEL=... RUN=trial_base``,
+  then ``make gds LEVEL=... RUN=eco_trial``. A new metal-only change
+  follows run ``eco_trial``'s settings in the Makefile, with run ``main``
+  as its base.
+* **Equivalence.** ``make equivalence`` proves the routed netlist against
+  the new synthesized netlist. The netlists leave out only the spares that
+  are still unused, so the bound spares are proved with the rest.
+* **Spare check.** ``make check-spares`` reads ``bound_spares.txt``. It
+  holds every other spare to the field's rules and reports what is left of
+  the field.
+* **Sign-off.** The change is signed off with a configuration of its own,
+  whose ``[frozen]`` table starts from the base layout and keeps ports,
+  pins, pin order, outline, placement, base layers and clock tree. Its
+  goals are 0 cells added, removed, resized and moved, and at most the
+  patch's count of rerouted nets.
+
+The trial of release 2.1 made the status clear of release 1.3 in metal on
+a trial base that carries the erratum: the 2.0 flow on the RTL with the 1.2
+clear (run record eco_trial). It used 10 spares in 5 clusters at eight
+lanes and 11 spares in 5 clusters at four (five o21ai, inverters taken as
+inverters, a21oi, XOR2 or mux2 with inputs on ties, and at four lanes one
+buffer). Both trial configurations gave SIGNOFF PASS. After the trial the
+field still held:
+
+* eight lanes: 66 of 71 clusters whole and 1,126 of 1,136 spares free;
+* four lanes: 41 of 46 clusters whole and 725 of 736 spares free;
+* at both levels, every placed cell within 200 um of a cluster with a free
+  gate.
+
+The trial's spares were taken at 86 to 900 um from the pins that they
+join. At eight lanes the patched path then became the block's worst
+functional setup path, 0.126 ns at sign-off. A change with a tighter path
+needs the binding weighed by delay, which the stage does not do. The
+released 2.0 layouts use no spare.
 
 Latency
 =======
@@ -1052,8 +1137,8 @@ Not checked at block level
 * Placement in a rotated orientation.
 * Timing between the two instances, which the chip closes with the models
   or with the netlists and SPEF files.
-* The spare cells in the equivalence proof, which covers every other cell
-  (Spare cells).
+* The unused spare cells in the equivalence proof, which covers every
+  other cell (Spare cells).
 
 Four-lane level
 ===============

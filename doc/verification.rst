@@ -326,7 +326,9 @@ Planted faults
 From release 2.0 the sign-off configuration of each level holds two
 planted faults, which the sign-off command's fault check applies to a copy
 of the project. In release 1.3 the same two faults stood in the ECO
-configurations and acted on the patched copy.
+configurations and acted on the patched copy. From release 2.1 the configurations of
+the metal-only ECO trial (``signoff/LEVEL_eco_trial.toml``) hold the same
+two faults, on the same RTL; both were caught in their whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +408,11 @@ logic.
      - 17 of 20 caught (85%)
      - 4, those of release 1.2
    * - ``make test`` on the base configuration, release 2.0
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4, those of release 1.2
+   * - Whole run of the metal-only ECO trial configuration, release 2.1
+       (run record eco_trial)
      - 29 of 30 caught (96.7%)
      - 17 of 20 caught (85%)
      - 4, those of release 1.2
@@ -520,6 +527,11 @@ lanes.
      - 19 of 20 caught (95%)
      - 3, those of release 1.2
    * - ``make test`` on the four-lane base configuration, release 2.0
+     - 28 of 30 caught (93.3%)
+     - 19 of 20 caught (95%)
+     - 3, those of release 1.2
+   * - Whole run of the four-lane metal-only ECO trial configuration,
+       release 2.1 (run record eco_trial)
      - 28 of 30 caught (93.3%)
      - 19 of 20 caught (95%)
      - 3, those of release 1.2

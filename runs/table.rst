@@ -391,3 +391,25 @@ Runs
      - 0 and 0; extra rules clean
      - 71 and 46 clusters, 1.25% and 1.45%; 5,570,589 and 3,819,535 um2 die
      - c0e0cbc
+   * - trial_base, 8 and 4 lanes (record eco_trial)
+     - GDS from the RTL with the 1.2 status clear, spare check passed; not
+       signed off
+     - +0.11 and +0.15 (flow)
+     - 0
+     - +0.03 and +0.06 (flow)
+     - 0
+     - not judged
+     - 71 and 46 clusters, 1.25% and 1.45%
+     - 731f288
+   * - eco_trial, 8 and 4 lanes (record eco_trial)
+     - metal-only ECO on trial_base to GDS, 10 and 11 spares bound; whole
+       runs SIGNOFF PASS; frozen 0 changes, 0 cells added, removed, moved,
+       resized, 42 and 45 nets rerouted
+     - +0.126 and +0.289 (sign-off); through the patch +0.138 and +1.669
+       (flow)
+     - 0
+     - +0.057 and +0.065 (sign-off)
+     - 0
+     - 0 and 0
+     - 1,308,866 and 749,844 um2 cells
+     - a6681e6
