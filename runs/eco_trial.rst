@@ -246,17 +246,21 @@ Checks of the ECO layouts
 * **Spare check** (``make check-spares RUN=eco_trial``). The check reads
   ``bound_spares.txt`` and passed at both levels. What is left of the
   field:
+
   * eight lanes: 66 of 71 clusters whole, 1,126 of 1,136 spares free,
     every cell within 200 um of a cluster with a free gate (farthest
     194.07 um);
   * four lanes: 41 of 46 whole, 725 of 736 free, farthest cell 195.45 um.
+
 * **Spare check, fault cases** (``make check-spares-bound-fault``). Both
   fail as planned at both levels:
+
   * the ECO DEF with the list less its first spare gives
     ``spare_a48_o21ai is bound and not listed`` at eight lanes and
     ``spare_a41_buf`` at four;
   * the trial base with the ECO's list gives ``... is listed and not
     bound``.
+
 * **Equivalence** (``make equivalence RUN=eco_trial``). The routed netlist
   is proved EQUIVALENT against the head netlist, which is proved against
   the RTL. The netlist leaves out only the unused spares: 1,120 cells left
