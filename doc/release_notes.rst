@@ -2,6 +2,78 @@
 Nushagak-SLD release notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 carries the layouts and hand-off views of release 2.0 at both
+IHP levels unchanged: run ``main`` rebuilds byte for byte to the 2.0 hash
+lists. The release adds a metal-only ECO stage and its trial at both
+levels. The release is the commit that the README names; no tag marks it.
+
+What changed
+------------
+
+* **Trial base.** Run ``trial_base`` lays out, with the 2.0 flow and its
+  spare field, a copy of the RTL with the status clear as released in 1.2
+  (``eco/trial_base/released_status_clear.patch``). The run has its own
+  design file, synthesis folder and hash list. It stands for silicon of
+  2.0's kind that still carries the erratum, and is not a product.
+* **Metal-only ECO stage.** Run ``eco_trial`` takes the trial base's final
+  layout to the head RTL, whose netlist is 2.0's:
+
+  * it binds each patch gate to a free spare of the same function, or of
+    the same function with its other inputs on ties;
+  * it passes over a spare whose pin a kept wire covers;
+  * it rewires pins only;
+  * it routes the changed nets alone, Metal1 to Metal5, with every other
+    net held.
+
+  No cell is created, moved, resized or removed. Gates left dead keep their
+  inputs, and their outputs are disconnected. The final stage times the
+  paths through the bound spares against the flow's margins. The patch
+  now holds register outputs and ports to the fanout limit of 8, counting
+  the loads of dead gates.
+* **Trial configurations.** ``signoff/nushagak_sld_eco_trial.toml`` and
+  ``signoff/nushagak_sld_l4_eco_trial.toml`` have a ``[frozen]`` table
+  from the trial base. The table keeps ports, pins, pin order, outline,
+  placement, base layers and clock tree. The goals are 0 cells added,
+  removed, resized and moved, and at most 42 and 45 nets rerouted. Both
+  give SIGNOFF PASS (run record eco_trial).
+* **Spare check.** ``make check-spares`` reads the ECO's list of bound
+  spares, holds every other spare to the field's rules and reports what is
+  left of the field. ``make check-spares-bound-fault`` is its fault case.
+* **Equivalence and four-state.** The equivalence netlists leave out only
+  the unused spares, so bound spares are proved with the rest. The
+  four-state check of an ECO run also simulates its routed netlist.
+* **Build.** The power stage's stamp reads the level's own power settings.
+  CI and ``make signoff`` build and check both trials.
+
+Figures of the trial
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial (run record eco_trial)
+     - Eight lanes
+     - Four lanes
+   * - spares bound, clusters
+     - 10, 5
+     - 11, 5
+   * - nets rerouted (goal)
+     - 42 (42)
+     - 45 (45)
+   * - setup through the bound spares, flow
+     - +0.138 ns
+     - +1.669 ns
+   * - sign-off setup / hold, functional
+     - +0.126 / +0.057 ns
+     - +0.289 / +0.065 ns
+
+At eight lanes the patched path became the worst functional setup path.
+The binding weighs wire, not delay.
+
 Release 2.0
 ===========
 
