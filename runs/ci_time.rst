@@ -84,3 +84,19 @@ checkout, with an empty ``HOME`` and the same four variables, it printed
 ``make signoff`` and the kit's extra rules on the eight-lane GDS ran
 beside it.
 
+Release 2.1
+-----------
+
+CI adds the metal-only ECO trial at both levels. It lays out each trial
+base and ECO through GDS with their hash checks, and runs the ECO's spare
+check with its bound-list fault case, the route, equivalence, four-state
+and scan checks, and sign-off's frozen check. At four lanes it also runs
+sign-off's layout and timing checks. It then holds run main to its hashes
+again. Each run was on a clean clone outside the checkout, with an empty
+``HOME``, alone on the machine.
+
+* **Commit 3686132.** With the layout and timing checks at eight lanes as
+  well, CI took 1,871 s (31 min 11 s), over the aim.
+* **Commit 96c6136.** Without those checks at eight lanes, where
+  ``make signoff``'s whole run keeps them, CI printed "ci: all steps
+  passed" after 1,510 s (25 min 10 s) (run record release_2_1).
