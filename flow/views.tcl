@@ -20,7 +20,20 @@ read_db $run/final.odb
 # factor, is the SPEF view and times the models, so that both time the block
 # as sign-off does. The flow's own extraction of the same layout gave 3% more
 # capacitance, which left the slow model's earliest outputs 0.033 ns late.
-file copy -force $::env(VIEW_SPEF) $views/${design}_$corner.spef
+# Its date line is set to a fixed text, so that the view rebuilds byte for
+# byte and can be held to a digest.
+set source [open $::env(VIEW_SPEF) r]
+fconfigure $source -translation binary
+set spef [read $source]
+close $source
+if {![regsub -line {^\*DATE .*$} $spef {*DATE "not recorded"} spef]} {
+  error "$::env(VIEW_SPEF) has no date line"
+}
+set target [open $views/${design}_$corner.spef w]
+fconfigure $target -translation binary
+puts -nonewline $target $spef
+close $target
+unset spef
 read_spef $views/${design}_$corner.spef
 
 # timing model from the functional constraints without port drivers
