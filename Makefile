@@ -15,6 +15,11 @@ export FLOW_LEVEL := $(LEVEL)
 include tools/tools.mk
 
 RUN ?= main
+
+# the run whose views the chip receives, one a level
+RELEASE_RUN_nushagak_sld := main
+RELEASE_RUN_nushagak_sld_l4 := main
+RELEASE_RUN := $(RELEASE_RUN_$(LEVEL))
 ifeq ($(LEVEL),nushagak_sld)
 BUILD := build/flow
 else
@@ -409,14 +414,18 @@ SIGNOFF_FULL := build/signoff/full
 else
 SIGNOFF_FULL := build/signoff/$(LEVEL)_full
 endif
-# An ECO run is held to its own hashes and builds no hand-off views; a
-# metal-only one also fails its spare check on a list that leaves out a
-# bound spare. After each level's metal-only trial (its base, then the ECO
-# with its whole sign-off), run main is held to its hashes once more.
+# An ECO run is held to its own hashes and builds hand-off views only when
+# it is the level's released run; a metal-only one also fails its spare
+# check on a list that leaves out a bound spare. The released run's views
+# are held to their list, and at eight lanes the sky130 reference netlist to
+# its own. After each level's metal-only trial (its base, then the ECO with
+# its whole sign-off), run main is held to its hashes once more.
+HANDOFF_RELEASE := $(if $(filter $(RUN),$(RELEASE_RUN)),check-handoff check-handoff-fault)
+SKY130_RELEASE := sky130-signoff check-handoff-sky130 check-handoff-sky130-fault
 ifdef IS_ECO
-LEVEL_RELEASE := check-release $(if $(METAL_ONLY),check-spares-bound-fault)
+LEVEL_RELEASE := check-release $(if $(METAL_ONLY),check-spares-bound-fault) $(if $(HANDOFF_RELEASE),check-views handoff $(HANDOFF_RELEASE))
 else
-LEVEL_RELEASE := check-release check-views handoff $(if $(filter nushagak_sld,$(LEVEL)),sky130-signoff) check-floorplan
+LEVEL_RELEASE := check-release check-views handoff $(HANDOFF_RELEASE) $(if $(filter nushagak_sld,$(LEVEL)),$(SKY130_RELEASE)) check-floorplan
 endif
 
 .PHONY: signoff-level
@@ -570,6 +579,114 @@ handoff: $(RUN_DIR)/$(LEVEL).gds check-views model-check
 	cp $(addprefix $(VIEWS)/$(LEVEL),.lef .v _power.v _func.sdc _shift.sdc) $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) $(HANDOFF)/
 	python3 flow/spare_list.py $(RUN_DIR)/final.def $(HANDOFF)/$(LEVEL)_spares.txt
+
+# The list that holds the released run's views: bare file names and their
+# digests, checked inside the folder that it is given, the hand-off folder by
+# default, or a copy that the chip received (make check-handoff
+# HANDOFF_FOLDER=PATH). The check compares names both ways; a file named in
+# the note beside the list, with its reason, is checked for presence only.
+RELEASE_SUFFIX := $(if $(filter main,$(RELEASE_RUN)),,_$(RELEASE_RUN))
+VIEW_LIST := runs/$(LEVEL)$(RELEASE_SUFFIX)_views.sha256
+ifeq ($(origin HANDOFF_FOLDER),undefined)
+HANDOFF_DEFAULT := 1
+endif
+HANDOFF_BUILT := $(if $(HANDOFF_DEFAULT),$(if $(filter $(RUN),$(RELEASE_RUN)),handoff))
+HANDOFF_FOLDER ?= build/handoff/$(LEVEL)$(RELEASE_SUFFIX)
+HANDOFF_FAULT = $(CHECKS)/handoff_fault
+
+# the sky130 reference netlist, held in the same way
+SKY130_HANDOFF := build/handoff/nushagak_sld_sky130
+SKY130_VIEW_LIST := runs/nushagak_sld_sky130_views.sha256
+ifeq ($(origin SKY130_FOLDER),undefined)
+SKY130_BUILT := handoff-sky130
+endif
+SKY130_FOLDER ?= $(SKY130_HANDOFF)
+
+.PHONY: view-list check-handoff check-handoff-fault handoff-sky130 view-list-sky130 check-handoff-sky130 check-handoff-sky130-fault
+view-list: handoff checks/handoff_list.py
+	@test "$(RUN)" = "$(RELEASE_RUN)" || { echo "$@: run $(RUN) is not the released run $(RELEASE_RUN) of $(LEVEL)"; exit 1; }
+	python3 checks/handoff_list.py write $(HANDOFF) $(VIEW_LIST)
+
+# the project's own folder is built first, and only for the released run
+released_views = $(if $(HANDOFF_DEFAULT),@test "$(RUN)" = "$(RELEASE_RUN)" || \
+  { echo "$@: run $(RUN) is not the released run $(RELEASE_RUN) of $(LEVEL)"; exit 1; })
+
+check-handoff: $(HANDOFF_BUILT) checks/handoff_list.py
+	$(released_views)
+	python3 checks/handoff_list.py check $(VIEW_LIST) $(HANDOFF_FOLDER)
+
+# $(call handoff_links,FOLDER,LEFT OUT): a folder of links to the released
+# views, but for those left out
+handoff_links = rm -rf $(1) && mkdir -p $(1) && \
+  for file in $(HANDOFF_FOLDER)/*; do \
+    case " $(2) " in *" $${file\#\#*/} "*) ;; *) ln -s "$$(realpath $$file)" $(1)/ ;; esac; \
+  done
+
+# $(call handoff_fails,LIST,FOLDER,CASE,OPTIONS): the check must fail
+handoff_fails = if python3 checks/handoff_list.py check $(4) $(1) $(2) > $(2).log 2>&1; then \
+    echo "check-handoff passed $(3)"; exit 1; \
+  fi
+
+# the same on copies: an altered LEF, a missing fast SPEF, an extra Liberty
+# file, an empty list, a missing file that a note names as not held, a copy
+# in another folder with its GDS truncated, and a SPEF with a dated line,
+# which passes only as an earlier copy
+check-handoff-fault: $(HANDOFF_BUILT) checks/handoff_list.py
+	$(released_views)
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	$(call handoff_links,$(HANDOFF_FAULT)/altered,$(LEVEL).lef)
+	sed '0,/PIN det_valid/ s//PIN det_valix/' $(HANDOFF_FOLDER)/$(LEVEL).lef > $(HANDOFF_FAULT)/altered/$(LEVEL).lef
+	@$(call handoff_fails,$(VIEW_LIST),$(HANDOFF_FAULT)/altered,an altered LEF)
+	grep '^FAILED $(LEVEL).lef: content differs from the list$$' $(HANDOFF_FAULT)/altered.log
+	$(call handoff_links,$(HANDOFF_FAULT)/missing,$(LEVEL)_fast_1p32V_m40C.spef)
+	@$(call handoff_fails,$(VIEW_LIST),$(HANDOFF_FAULT)/missing,a missing SPEF)
+	grep '^MISSING $(LEVEL)_fast_1p32V_m40C.spef$$' $(HANDOFF_FAULT)/missing.log
+	$(call handoff_links,$(HANDOFF_FAULT)/extra,)
+	cp $(HANDOFF_FOLDER)/$(LEVEL)_slow_1p08V_125C.lib $(HANDOFF_FAULT)/extra/$(LEVEL)_slow_1p08V_125C_old.lib
+	@$(call handoff_fails,$(VIEW_LIST),$(HANDOFF_FAULT)/extra,an extra Liberty file)
+	grep '^UNLISTED $(LEVEL)_slow_1p08V_125C_old.lib$$' $(HANDOFF_FAULT)/extra.log
+	$(call handoff_links,$(HANDOFF_FAULT)/empty,)
+	: > $(HANDOFF_FAULT)/empty.sha256
+	@$(call handoff_fails,$(HANDOFF_FAULT)/empty.sha256,$(HANDOFF_FAULT)/empty,an empty list)
+	grep '^HANDOFF LIST FAIL: $(HANDOFF_FAULT)/empty.sha256 holds no digest$$' $(HANDOFF_FAULT)/empty.log
+	$(call handoff_links,$(HANDOFF_FAULT)/noted,$(LEVEL)_spares.txt)
+	grep -v ' $(LEVEL)_spares.txt$$' $(VIEW_LIST) > $(HANDOFF_FAULT)/noted.sha256
+	echo '$(LEVEL)_spares.txt: a note of the fault case' > $(HANDOFF_FAULT)/noted.notes
+	@$(call handoff_fails,$(HANDOFF_FAULT)/noted.sha256,$(HANDOFF_FAULT)/noted,a missing file that is not held)
+	grep '^MISSING $(LEVEL)_spares.txt (not held: a note of the fault case)$$' $(HANDOFF_FAULT)/noted.log
+	cp -rL $(HANDOFF_FOLDER) $(HANDOFF_FAULT)/received
+	python3 checks/handoff_list.py check $(VIEW_LIST) $(HANDOFF_FAULT)/received > $(HANDOFF_FAULT)/received_whole.log
+	truncate --size=-1000 $(HANDOFF_FAULT)/received/$(LEVEL).gds
+	@$(call handoff_fails,$(VIEW_LIST),$(HANDOFF_FAULT)/received,a received copy with its GDS truncated)
+	grep '^FAILED $(LEVEL).gds: content differs from the list$$' $(HANDOFF_FAULT)/received.log
+	grep -c '^OK ' $(HANDOFF_FAULT)/received.log
+	$(call handoff_links,$(HANDOFF_FAULT)/earlier,$(LEVEL)_typ_1p20V_25C.spef)
+	sed '0,/^\*DATE .*/ s//*DATE "20:58:22 Saturday December 26, 2026"/' $(HANDOFF_FOLDER)/$(LEVEL)_typ_1p20V_25C.spef \
+	  > $(HANDOFF_FAULT)/earlier/$(LEVEL)_typ_1p20V_25C.spef
+	@$(call handoff_fails,$(VIEW_LIST),$(HANDOFF_FAULT)/earlier,a SPEF with a dated line)
+	grep '^FAILED $(LEVEL)_typ_1p20V_25C.spef: content differs from the list$$' $(HANDOFF_FAULT)/earlier.log
+	python3 checks/handoff_list.py check --earlier-spef $(VIEW_LIST) $(HANDOFF_FAULT)/earlier > $(HANDOFF_FAULT)/earlier_spef.log
+	@grep 'HANDOFF LIST FAIL' $(HANDOFF_FAULT)/*.log
+
+handoff-sky130: $(SYNTH_SKY130)/nushagak_sld.v
+	rm -rf $(SKY130_HANDOFF) && mkdir -p $(SKY130_HANDOFF)
+	cp $(SYNTH_SKY130)/nushagak_sld.v $(SKY130_HANDOFF)/nushagak_sld_sky130.v
+
+view-list-sky130: handoff-sky130 checks/handoff_list.py
+	python3 checks/handoff_list.py write $(SKY130_HANDOFF) $(SKY130_VIEW_LIST)
+
+check-handoff-sky130: $(SKY130_BUILT) checks/handoff_list.py
+	python3 checks/handoff_list.py check $(SKY130_VIEW_LIST) $(SKY130_FOLDER)
+
+# the same on a netlist with one cell changed and on a folder without it
+check-handoff-sky130-fault: $(SKY130_BUILT) checks/handoff_list.py
+	rm -rf build/checks/sky130_handoff_fault && mkdir -p build/checks/sky130_handoff_fault/altered build/checks/sky130_handoff_fault/missing
+	sed '0,/sky130_fd_sc_hd__buf_2 / s//sky130_fd_sc_hd__buf_4 /' $(SKY130_FOLDER)/nushagak_sld_sky130.v \
+	  > build/checks/sky130_handoff_fault/altered/nushagak_sld_sky130.v
+	@$(call handoff_fails,$(SKY130_VIEW_LIST),build/checks/sky130_handoff_fault/altered,a changed sky130 netlist)
+	grep '^FAILED nushagak_sld_sky130.v: content differs from the list$$' build/checks/sky130_handoff_fault/altered.log
+	@$(call handoff_fails,$(SKY130_VIEW_LIST),build/checks/sky130_handoff_fault/missing,a folder without the sky130 netlist)
+	grep '^MISSING nushagak_sld_sky130.v$$' build/checks/sky130_handoff_fault/missing.log
 
 clean:
 	rm -rf $(BUILD)
