@@ -272,11 +272,12 @@ eco-base-timing: flow/eco_base_timing.tcl
 
 # the ECO's new or bound cells and changed nets highlighted over the routed
 # layout, committed as doc/images/eco_area_LEVEL.png, or for the metal-only
-# trial doc/images/eco_trial_LEVEL.png
+# trial doc/images/eco_trial_LEVEL.png, which shows the whole die
 .PHONY: eco-picture
 eco-picture: $(RUN_DIR)/final.def flow/eco_picture.tcl
 	@mkdir -p doc/images
-	FLOW_RUN=$(RUN_DIR) PICTURE_NAME=$(if $(METAL_ONLY),eco_trial,eco_area)_$(LEVEL) PICTURE_FOLDER=doc/images QT_QPA_PLATFORM=offscreen \
+	FLOW_RUN=$(RUN_DIR) PICTURE_NAME=$(if $(METAL_ONLY),eco_trial,eco_area)_$(LEVEL) $(if $(METAL_ONLY),PICTURE_WHOLE_DIE=1) \
+	  PICTURE_FOLDER=doc/images QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui flow/eco_picture.tcl > $(RUN_DIR)/eco_picture.log 2>&1
 
 # the picture of the routed level, committed as doc/images/layout.png for
