@@ -1003,3 +1003,83 @@ against the requirements and the project at release 2.0 gave T1 to T7.
        and GDS; an ECO run builds no hand-off views.
      - The clean-clone ``make signoff`` of release 2.1 (run record
        release_2_1).
+
+Release 2.2
+===========
+
+Release 2.2 holds every hand-off view of both IHP levels and the sky130
+reference netlist to committed lists, and makes the README short. It
+changes no layout, RTL, constraint or testbench. One reading of its plan
+against the requirements and the project at release 2.1 gave V1 to V6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A list checked by ``sha256sum --check --strict`` reads only its
+       listed lines. A dropped fast-corner SPEF, a fourth Liberty file, or
+       a file noted as not held and then deleted would all pass.
+     - serious
+     - ``checks/handoff_list.py`` compares the folder's file names with
+       the list in both directions, checks each file of the note beside
+       the list for presence, and fails on a list with no digest.
+     - ``make check-handoff-fault`` at both levels: an altered LEF, a
+       missing SPEF, an extra Liberty file, an empty list and a noted file
+       that is missing each fail (run record release_2_2).
+   * - V2
+     - Inside ``check-release`` the list fails in CI, which builds no
+       views, and in ``make signoff``, where ``check-release`` comes before
+       ``handoff``. Building the views in CI would add about 361 s to its
+       1,510 s.
+     - serious
+     - ``check-handoff`` is a target of its own that builds the views
+       first, and ``make signoff`` runs it with its fault cases after the
+       level's hand-off; CI is unchanged, and the README says that CI does
+       not hold the views.
+     - The clean-clone ``make signoff`` and CI on a clean clone (run
+       record release_2_2).
+   * - V3
+     - A later metal-only fix releases the views of an ECO run, but the
+       Makefile builds views for run ``main``, so a list tied to main would
+       hold views that are no longer shipped.
+     - serious
+     - One variable per level (``RELEASE_RUN_nushagak_sld``,
+       ``RELEASE_RUN_nushagak_sld_l4``) names the released run. The list is
+       keyed by it as the layout lists are, ``make signoff`` builds and
+       checks the views of that run, an ECO run included, and the list
+       targets refuse another run.
+     - The clean-clone ``make signoff`` (run record release_2_2).
+   * - V4
+     - A chip that holds the 2.0 views checks them against the 2.2 list,
+       and all six SPEF files fail on their date line alone.
+     - serious
+     - The release and integration notes say that 2.2 reissues the SPEF
+       files with the fixed date line and no other change, and the check
+       takes ``--earlier-spef`` for a copy received earlier.
+     - The run record's comparison of the 2.1 and 2.2 SPEF files, and the
+       fault case of a dated SPEF, which fails without the option and
+       passes with it (run record release_2_2).
+   * - V5
+     - A list of paths from the repository root, checked from the
+       checkout, hashes the project's own build folder, so a copy
+       truncated in transfer passes; checked in the chip's folder, every
+       line fails to open.
+     - serious
+     - The list holds bare file names and is checked inside the folder
+       that the target is given, the hand-off folder by default.
+     - The fault case of a copy in another folder, which passes whole and
+       fails with its GDS truncated (run record release_2_2).
+   * - V6
+     - The handover includes the sky130 reference synthesis, which no
+       list holds.
+     - minor
+     - Its netlist is copied to a hand-off folder of its own and held to
+       ``runs/nushagak_sld_sky130_views.sha256``, with two fault cases.
+     - ``make check-handoff-sky130-fault`` and the clean-clone ``make
+       signoff`` (run record release_2_2).

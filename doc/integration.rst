@@ -310,6 +310,107 @@ synchronizer against the clock. The block itself bounds each reset path by
 7.692 ns in functional mode, so the chip may treat both resets as
 asynchronous there.
 
+Release package
+===============
+
+At each level the chip receives the thirteen files of the level's hand-off
+folder, and with the eight-lane block the sky130 reference netlist. Each
+file is held to a digest in a list of the repository. The views of a level
+come from the level's released run, which the Makefile names in
+``RELEASE_RUN_nushagak_sld`` and ``RELEASE_RUN_nushagak_sld_l4``. Both are
+run ``main`` at release 2.2, so the lists are ``runs/LEVEL_views.sha256``.
+A later release that ships the views of another run, such as a metal-only
+ECO, names that run there, and its views are then held by
+``runs/LEVEL_RUN_views.sha256``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Contents
+     - Eight lanes
+     - Four lanes
+   * - layout
+     - ``nushagak_sld.gds``
+     - ``nushagak_sld_l4.gds``
+   * - abstract
+     - ``nushagak_sld.lef``
+     - ``nushagak_sld_l4.lef``
+   * - timing model, slow corner
+     - ``nushagak_sld_slow_1p08V_125C.lib``
+     - ``nushagak_sld_l4_slow_1p08V_125C.lib``
+   * - timing model, typical corner
+     - ``nushagak_sld_typ_1p20V_25C.lib``
+     - ``nushagak_sld_l4_typ_1p20V_25C.lib``
+   * - timing model, fast corner
+     - ``nushagak_sld_fast_1p32V_m40C.lib``
+     - ``nushagak_sld_l4_fast_1p32V_m40C.lib``
+   * - netlist for timing and simulation
+     - ``nushagak_sld.v``
+     - ``nushagak_sld_l4.v``
+   * - netlist with supplies and fillers, for LVS
+     - ``nushagak_sld_power.v``
+     - ``nushagak_sld_l4_power.v``
+   * - parasitics, slow corner
+     - ``nushagak_sld_slow_1p08V_125C.spef``
+     - ``nushagak_sld_l4_slow_1p08V_125C.spef``
+   * - parasitics, typical corner
+     - ``nushagak_sld_typ_1p20V_25C.spef``
+     - ``nushagak_sld_l4_typ_1p20V_25C.spef``
+   * - parasitics, fast corner
+     - ``nushagak_sld_fast_1p32V_m40C.spef``
+     - ``nushagak_sld_l4_fast_1p32V_m40C.spef``
+   * - functional constraints
+     - ``nushagak_sld_func.sdc``
+     - ``nushagak_sld_l4_func.sdc``
+   * - scan shift constraints
+     - ``nushagak_sld_shift.sdc``
+     - ``nushagak_sld_l4_shift.sdc``
+   * - spare cells and their places
+     - ``nushagak_sld_spares.txt``
+     - ``nushagak_sld_l4_spares.txt``
+   * - list
+     - ``runs/nushagak_sld_views.sha256``
+     - ``runs/nushagak_sld_l4_views.sha256``
+
+The sky130 reference netlist is ``nushagak_sld_sky130.v`` in
+``build/handoff/nushagak_sld_sky130/`` (``make handoff-sky130``), held by
+``runs/nushagak_sld_sky130_views.sha256``.
+
+Every file rebuilds byte for byte from a clean checkout of the release. A
+file that could not be made so would be named, with its reason, in a note
+beside its list (``runs/LEVEL_views.notes``) and checked for presence
+only. No list has such a note at release 2.2.
+
+A list holds bare file names, so it is checked inside the folder that
+holds the files, which may be a copy received by the chip::
+
+   make check-handoff LEVEL=nushagak_sld HANDOFF_FOLDER=/path/to/copy
+   python3 checks/handoff_list.py check runs/nushagak_sld_views.sha256 /path/to/copy
+
+Without ``HANDOFF_FOLDER`` the target builds the level's hand-off folder
+and checks it. The check fails when a listed file is missing or differs,
+when the folder holds a file that the list does not name, and when the
+list holds no digest. ``make check-handoff-sky130 SKY130_FOLDER=PATH``
+checks the sky130 netlist in the same way. ``make view-list`` and ``make
+view-list-sky130`` write the lists from the released run's folder. They
+are run only when a release changes the views.
+
+``make signoff`` checks both levels' folders and the sky130 netlist
+against their lists after it builds them, and runs the check's fault
+cases (``make check-handoff-fault`` and ``check-handoff-sky130-fault``).
+CI builds no views, so it does not hold them.
+
+Release 2.2 reissues the six SPEF files of releases 2.0 and 2.1 with the
+date line ``*DATE "not recorded"`` and no other change. The extraction
+wrote the date of the build there, so no two builds agreed. Every other
+view of 2.0 and 2.1 equals its 2.2 file byte for byte (run record
+release_2_2). A copy received before 2.2 is checked with
+``--earlier-spef``, which sets each SPEF file's date line to the fixed
+text before its digest is taken::
+
+   python3 checks/handoff_list.py check --earlier-spef runs/nushagak_sld_views.sha256 /path/to/copy
+
 Placement
 =========
 
@@ -684,10 +785,11 @@ with filler cells. The chip's fill step must fill over the block together
 with the rest of the chip, on the merged GDS, because the abstract covers
 Metal1 to TopMetal1 and a fill tool that reads it would leave the block
 empty. The kit's density rules were not run on the block alone. The kit's
-extra DRC rules found nothing on either level's GDS of release 1.2 (run
-record release_1_2). They were not taken again on the GDS of release 2.0,
-whose whole sign-off runs checked the kit's standard rules only. The chip's
-own DRC run, density included, must cover the block.
+extra DRC rules found nothing on either level's GDS of releases 1.2 and
+2.0, nor on the GDS of both metal-only ECO trials (run records release_1_2,
+release_2_0 and release_2_2). The whole sign-off runs check the kit's
+standard rules only. The chip's own DRC run, density included, must cover
+the block.
 
 Cell names in the GDS
 =====================

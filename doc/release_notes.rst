@@ -2,13 +2,65 @@
 Nushagak-SLD release notes
 ==========================
 
+Release 2.2
+===========
+
+Release 2.2 changes no layout, RTL, constraint or testbench. Both IHP
+levels carry the layouts of release 2.0, and run ``main`` rebuilds byte
+for byte to the 2.0 hash lists. The release holds every hand-off view and
+the sky130 reference netlist to committed lists, as the layouts already
+are, and gives the chip the command that checks a received copy (Nushagak-SLD
+integration, Release package). The README is now a short page, and the
+release history that it held stands in these notes.
+
+What changed
+------------
+
+* **View lists.** ``runs/nushagak_sld_views.sha256`` and
+  ``runs/nushagak_sld_l4_views.sha256`` hold the thirteen hand-off files of
+  each level by bare name, and ``runs/nushagak_sld_sky130_views.sha256``
+  holds the sky130 reference netlist, which ``make handoff-sky130`` copies
+  to a hand-off folder of its own. ``make view-list`` and ``make
+  view-list-sky130`` write them. Each list is keyed by the level's released
+  run, which the Makefile names in ``RELEASE_RUN_nushagak_sld`` and
+  ``RELEASE_RUN_nushagak_sld_l4`` (``main`` at both).
+* **Check.** ``make check-handoff`` checks a folder against its list in
+  both directions: every listed file present and equal, no other file
+  present, and a list with no digest is a failure. A file named in a note
+  beside the list (``runs/LEVEL_views.notes``) would be checked for
+  presence only; no list has one. The check runs in the hand-off folder, or
+  in a received copy given by ``HANDOFF_FOLDER``. ``make signoff`` runs it
+  at each level after the views, with its fault cases; CI builds no views
+  and does not hold them.
+* **SPEF date line.** The views stage writes ``*DATE "not recorded"`` in
+  place of the extraction's date, so that the SPEF files rebuild byte for
+  byte. This is their only change: the six SPEF files of 2.0 and 2.1 equal
+  those of 2.2 without that line, and every other view is unchanged. A
+  copy received before 2.2 is checked with ``--earlier-spef`` (Nushagak-SLD
+  integration, Release package).
+* **Trial pictures.** ``doc/images/eco_trial_*.png`` show the whole die
+  with the base wiring hidden, the changed nets and a marker on each bound
+  spare.
+* **Records.** The eco_trial record names the trials' worst shift-mode
+  path, a ring-to-core crossing timed by the crossing bound of one core
+  period. The kit's extra rules ran on both trials' GDS and found nothing.
+
+Open items and limitations
+--------------------------
+
+The open items of release 2.1 stand unchanged.
+
 Release 2.1
 ===========
 
-Release 2.1 carries the layouts and hand-off views of release 2.0 at both
-IHP levels unchanged: run ``main`` rebuilds byte for byte to the 2.0 hash
-lists. The release adds a metal-only ECO stage and its trial at both
-levels. The release is the commit that the README names; no tag marks it.
+Release 2.1 is commit 96c6136; no tag marks it. It carries the layouts and
+hand-off views of release 2.0 at both IHP levels unchanged: run ``main``
+rebuilds byte for byte to the 2.0 hash lists. The release adds a
+metal-only ECO stage and its trial at both levels, on the one change that
+the block has needed after its masks, the status clear (Nushagak-SLD
+integration, Erratum of releases 1.0 to 1.2). The trial's code and layouts
+are those of commit a6681e6. The commits after it change the final stage's
+report, CI's share of the eight-lane trial, documents and run records.
 
 What changed
 ------------
@@ -33,6 +85,8 @@ What changed
   paths through the bound spares against the flow's margins. The patch
   now holds register outputs and ports to the fanout limit of 8, counting
   the loads of dead gates.
+* **Hash lists.** Both runs are held to lists of their own
+  (``runs/LEVEL_trial_base.sha256`` and ``runs/LEVEL_eco_trial.sha256``).
 * **Trial configurations.** ``signoff/nushagak_sld_eco_trial.toml`` and
   ``signoff/nushagak_sld_l4_eco_trial.toml`` have a ``[frozen]`` table
   from the trial base. The table keeps ports, pins, pin order, outline,
@@ -51,48 +105,133 @@ What changed
 Figures of the trial
 --------------------
 
+"Whole" is the whole run of ``signoff/LEVEL_eco_trial.toml`` with
+``--record``, "release" its release run, and a make target names the
+project's own check (run record eco_trial).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 36 36
 
-   * - Trial (run record eco_trial)
+   * - Trial
      - Eight lanes
      - Four lanes
-   * - spares bound, clusters
-     - 10, 5
-     - 11, 5
-   * - nets rerouted (goal)
-     - 42 (42)
-     - 45 (45)
-   * - setup through the bound spares, flow
-     - +0.138 ns
-     - +1.669 ns
-   * - sign-off setup / hold, functional
-     - +0.126 / +0.057 ns
-     - +0.289 / +0.065 ns
+   * - sign-off
+     - SIGNOFF PASS (whole, release)
+     - SIGNOFF PASS (whole, release)
+   * - spares bound
+     - 10 in 5 clusters: 5 o21ai, 5 inverters (an inverter, an a21oi, an
+       XOR2 and two mux2 with inputs on ties)
+     - 11 in 5 clusters: 5 o21ai, 5 inverters, 1 buffer
+   * - frozen against the trial base
+     - ports, pins, pin order, outline, placement, base layers, clock
+       tree: 0 changes; 0 cells added, removed, moved, resized; 42 nets
+       rerouted (goal at most 42) (whole)
+     - the same; 45 nets rerouted (goal at most 45) (whole)
+   * - wire of the changed nets
+     - 1,687 um before, 8,847 um after, most on Metal4 and Metal5
+     - 2,070 um before, 6,389 um after
+   * - setup through the bound spares, flow (margin 0.1 ns)
+     - +0.138 ns (trial base +2.934 ns at the same pins)
+     - +1.669 ns (trial base +2.433 ns)
+   * - sign-off slack, functional and shift
+     - setup +0.126 and +3.326 ns, hold +0.057 and +0.057 ns (whole)
+     - setup +0.289 and +4.847 ns, hold +0.065 and +0.067 ns (whole)
+   * - own checks of the ECO layout
+     - ``check-spares`` (66 of 71 clusters whole), its bound-list fault
+       case, ``equivalence``, ``scan-shift``, ``four-state``,
+       ``check-route``: all pass
+     - the same (41 of 46 clusters whole)
 
-At eight lanes the patched path became the worst functional setup path.
-The binding weighs wire, not delay.
+At eight lanes the patched path became the block's worst functional setup
+path, 0.126 ns at sign-off against 0.185 ns in the released layout. The
+binding chooses spares by wire length, not delay, and the long nets to the
+nearest free o21ai gates cost 2.8 ns on that path.
+
+Release runs and CI
+-------------------
+
+The release runs (``signoff run --release``) of the two base
+configurations and the two trial configurations ended in SIGNOFF PASS,
+with the base figures equal to release 2.0's. ``make signoff`` passed on a
+new clean clone of commit 5f46d67 in 6,858 s, and every file of the six
+hash lists was rebuilt byte for byte. CI passed on a clean clone of commit
+96c6136 in 1,510 s on an idle machine. It carries the four-lane trial
+through its frozen, layout and timing checks, and the eight-lane trial
+through its frozen check alone, since the rest took CI to 1,871 s (run
+record release_2_1). The commits after the release change documents and
+run records only.
+
+Open items and limitations
+--------------------------
+
+None of these is a missed target. At both levels:
+
+* The sky130 reference is synthesis only, so the sign-off command's gate
+  simulation of a final netlist has nothing to judge there. It stands in
+  ``signoff/pending``, and the project's sky130 script stands in for it.
+  It was tried again for this release (``--only gatesim``: 12 of 13 items,
+  the final netlist open as before).
+* Mutants survive the bench, four at eight lanes and three at four, the
+  same as in releases 1.2 and 1.3. Each is explained in the verification
+  plan (Nushagak-SLD verification, Coverage and mutants), and no
+  port-level run can see them.
+* Parts built from the views of releases 1.0 to 1.2 keep the status-clear
+  fault, with the software workaround in the integration notes.
+* The metal-only stage binds gate by gate and weighs wire, not delay. It
+  does not rewrite a gate into a combination of spare gates, such as two
+  NOR2 for an o21ai and an inverter, and it has not used a spare register.
+  The released 2.0 layouts use no spare.
+* The density rules were not run, because the blocks are delivered without
+  metal fill. The chip's fill step covers them.
+* Crosstalk is modelled by neither timer.
+
+At eight lanes:
+
+* In shift mode, where every scan flop counts as a port register, port
+  skew is 0.63 ns (limit 1.2 ns) and clock skew over all registers
+  0.74 ns. Both come from the configuration registers behind their clock
+  gate. Some of them are placed in channel B, south of the SRAM wall, and
+  the gate's tree reaches them over the wall. The four-lane level places
+  them in a region of their own.
+* The integrator's region above its SRAMs is the tightest part of the
+  global route. Metal3 keeps back 30% of its tracks, down from 40% in
+  release 1.3, to keep every global route free of overflow with the spare
+  field in place (run record base_revision_2_0).
+
+At four lanes:
+
+* The worst hold of the functional mode is +0.020 ns at the slow corner,
+  into lane 0's SRAM (``A_DIN[24]``), which the final repair holds to
+  0.03 ns in the flow.
+* Six registers hold 0: bit 2 of the drift index in stages 21 to 23, kept
+  so that the eight-lane netlist keeps its register names.
+* The ring link between two four-lane instances has less hold margin at
+  the fast corner than at eight lanes (Nushagak-SLD integration, Four-lane
+  level).
 
 Release 2.0
 ===========
 
-Release 2.0 is a new base revision of both IHP levels. It carries the
-status-clear fix of release 1.3 in the RTL and the testbench, so the
-design is one source again, and adds a field of spare cells to both
-layouts, so that a later fix of a few gates can be made in the metal
-layers alone. The outline, pins, pin order, slot map, power grid, clock
-structure, constraints and port budgets are those of release 1.3. The
-release is the commit that the README names; no tag marks it.
+Release 2.0 is commit aefa77a; no tag marks it. It is a new base
+revision of both IHP levels. It carries the status-clear fix of release
+1.3 in the RTL and the testbench, so the design is one source again, and
+adds a field of spare cells to both layouts, so that a later fix of a few
+gates can be made in the metal layers alone. The outline, pins, pin
+order, slot map, power grid, clock structure, constraints and port budgets
+are those of release 1.3. The layouts are run ``main`` of commit c0e0cbc.
 
 What changed
 ------------
 
 * The RTL loads 0 into the sticky error bits at a clearing copy, and the
   drift lane asserts in simulation that its clock gate closes only on an
-  idle lane. The testbench's clearing and stalled-camera cases are part of
-  its twelve runs. These were release 1.3's patches, and the reason for a
-  change after RTL freeze is the erratum of releases 1.0 to 1.2.
+  idle lane (commit 19be364). The testbench's clearing and stalled-camera
+  cases are part of its twelve runs. These were release 1.3's patches, and
+  the reason for a change after RTL freeze is the erratum of releases 1.0
+  to 1.2. The netlists grow to 60,262 cells at eight lanes and 32,837 at
+  four. Later RTL changes need a reason from a report, a review or a
+  failing test.
 * Both layouts are built anew from that RTL, with 71 spare clusters at
   eight lanes and 46 at four (1.25% and 1.45% of the synthesized
   standard-cell area), every placed cell within 200 um of one. A cluster
@@ -116,7 +255,9 @@ What changed
   as the project's ECO method, last run for release 1.3.
 * The hash lists ``runs/nushagak_sld.sha256`` and
   ``runs/nushagak_sld_l4.sha256`` hold the 2.0 netlists, final DEFs and
-  GDS files.
+  GDS files, and ``make check-release`` holds run ``main`` to them.
+* Run record release_2_0 gives the figures of the release runs beside
+  those of release 1.3.
 
 Building the views
 ------------------
@@ -145,8 +286,8 @@ ECO on the layouts of release 1.2. An update with ``clear_status`` set
 kept an error event that was registered at the edge before its copy, so a
 clear issued while the camera was stalled, or just after a beat that was
 not active, left a false ``short_line`` and ``gap``, ``outside_beat`` or
-``long_line`` bit. The release is the commit that the README names; no
-tag marks it.
+``long_line`` bit. Release 1.3 is commit 583e8a9; no tag marks it. It
+builds from its commit, with the ECO on release 1.2's layouts.
 
 What changed
 ------------
@@ -208,8 +349,9 @@ Release 1.2 carries both IHP levels. The eight-lane block ``nushagak_sld``
 is the block of release 1.1, with the same netlist, final DEF and GDS. The
 four-lane derivative ``nushagak_sld_l4`` is released for the first time:
 the same RTL built with four drift lanes and eleven SRAMs, with the same
-ports, pin order, latency and throughput, on an outline of its own. The
-release is the commit that the README names; no tag marks it.
+ports, pin order, latency and throughput, on an outline of its own.
+Release 1.2 is commit 60cf6f3, both levels before the status-clear fix; no
+tag marks it. It builds from its commit.
 
 What it adds
 ------------
@@ -217,6 +359,10 @@ What it adds
 * The four-lane level, with its locked limits. Its die area is a goal of
   at most 3,820,000 um2, the outline derived from its synthesis
   (2,470.56 x 1,546.02 um), and the floorplan check holds the same bound.
+* The four-lane level's thin top and the lane count of commit cece1c0,
+  which leave the eight-lane netlist byte for byte the same. The four-lane
+  RTL is frozen at that commit, the last change that its runs asked for:
+  the drift maximum registers only the pairs that hold a lane.
 * Hand-off views of both levels, each named after its level and built in
   folders of its own.
 * The eight-lane netlist, DEF and GDS are held to release 1.1's hashes
@@ -287,12 +433,15 @@ Release 1.1
 Release 1.1 is the block of release 1.0 with its power recovered: 237.16 mW
 on the sustained workload at the typical corner, against 267.35 mW, with
 function, latency, timing targets, outline and pins unchanged. The chip
-carries two instances, so the chip saves about 60 mW. The release is the
-commit that the README names; no tag marks it.
+carries two instances, so the chip saves about 60 mW. Release 1.1 is
+commit fde02f1, the eight-lane block alone; no tag marks it. It builds
+from its commit.
 
 What changed
 ------------
 
+* The RTL frozen for release 1.0 was changed at commit 8b2383c, for the
+  reasons in sign-off's power report of 1.0 (run record power_recovery).
 * The boxcar history of eight lines is a ring of eight slots a word in the
   same four SRAMs. The slot of the oldest line is kept per word in spare
   bits of the boxcar word, which is read one edge ahead, so that each beat
@@ -331,8 +480,11 @@ Layout and sign-off
 -------------------
 
 The layout is that of commit 97b0321, in the outline of release 1.0
-(2,983.20 x 1,867.32 um) with every pin where it was: 60,097 synthesized
-cells and the fifteen SRAMs, 61.7% starting and 67.4% routed utilization.
+(2,983.20 x 1,867.32 um) with every pin where it was. Its 60,097
+synthesized cells (1.00 mm2 of standard cells) and the fifteen SRAMs
+(2.26 mm2) start at 61.7% of the core of 2,922.72 x 1,806.84 um, within
+the floorplan check's 62% plus or minus one point, and reach 67.4% after
+routing.
 Its whole sign-off run ended in SIGNOFF PASS with setup slack +0.226 ns at
 the slow corner, hold slack +0.060 ns and 0.44% static drop (run record
 release_1_1). The integration notes give the figures of this layout.
@@ -360,8 +512,9 @@ Release 1.0
 
 Release 1.0 is the first hand-off of the Nushagak-SLD streak and
 oblique-line detector as a hard block on IHP SG13G2 at 130 MHz, with a
-sky130 synthesis of the same RTL as the reference. The release is the
-commit that the README names; no tag marks it.
+sky130 synthesis of the same RTL as the reference. Release 1.0 is commit
+bb5fa75; no tag marks it. It is kept as history and builds from its
+commit.
 
 Contents
 --------

@@ -236,9 +236,12 @@ minute at each level.
 .. image:: ../doc/images/eco_trial_nushagak_sld.png
    :width: 480
 
-``make eco-picture RUN=eco_trial`` shows the bound spares highlighted over
-the routed layout, with the changed nets. This is the eight-lane picture;
-``doc/images/eco_trial_nushagak_sld_l4.png`` shows the four-lane one.
+``make eco-picture RUN=eco_trial`` shows the whole die with the base
+wiring hidden and the placed cells faint, the changed nets in yellow and a
+marker on each bound spare. This is the eight-lane picture;
+``doc/images/eco_trial_nushagak_sld_l4.png`` shows the four-lane one. Both
+were redrawn in release 2.2 from the same layouts, because the first
+pictures showed the base wiring at full strength.
 
 Checks of the ECO layouts
 -------------------------
@@ -355,6 +358,36 @@ checks passed each (not applicable: rebuilt, levels, record).
    * - planted faults
      - 2 of 2 caught
      - 2 of 2 caught
+
+The worst shift-mode setup path of both trials is a crossing from the ring
+clock to the core clock. It starts at ``u_ring.shadow_clear_status``
+(``u_core.u_ring`` at four lanes), passes through the copy decode and the
+bound spares, and ends at ``u_config.errors[4]/D``. It is timed by the
+crossing constraint ``set_max_delay -ignore_clock_latency 7.692 -from
+[get_clocks clk_ring] -to [get_clocks clk_core]`` (``constraints/crossings.sdc``),
+in the path group ``path delay`` at the slow corner. Both clocks run at
+40 ns in scan shift, but the crossings keep their bound of one core period,
+so this bound gives the mode's worst slack. Release 2.0's worst shift path
+was the same crossing from the same register, into
+``u_config.hit_count[1]/D`` at +6.148 ns at eight lanes and into
+``u_config.line_count[13]/D`` at +5.726 ns at four (whole runs of 2.0).
+The trial's path arrives at 3.847 ns at eight lanes, with the three wire
+delays of the functional worst path (1.246, 1.195 and 0.930 ns), and at
+2.425 ns at four lanes, where the spare ``buf_1`` of cluster a41 drives
+the five loads of the inverted clear in 0.741 ns.
+
+.. code-block:: none
+
+   Startpoint: u_ring.shadow_clear_status$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk_ring)
+   Endpoint: u_config.errors[4]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: path delay
+        8  269.7231    1.6839    1.2457    1.6976 ^ rebuffer4465/Y (sg13g2_inv_1)
+        1   56.3117    0.8733    1.1946    2.8922 v spare_a61_o21ai/Y (sg13g2_o21ai_1)
+        1   94.7587    0.7280    0.9299    3.8221 ^ spare_a47_inv0/Y (sg13g2_inv_1)
+                                 7.6920    7.6920   max_delay
+                                           3.3263   slack (MET)
 
 The surviving mutants are those of release 2.0's whole runs (1, 91, 97 and
 108 at eight lanes; 5, 28 and 92 at four), the same RTL and bench. The

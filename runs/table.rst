@@ -413,3 +413,14 @@ Runs
      - 0 and 0
      - 1,308,866 and 749,844 um2 cells
      - a6681e6
+   * - main, release 2.2 views, 8 and 4 lanes (record release_2_2)
+     - views and the sky130 netlist held to lists, 13, 13 and 1 files,
+       rebuilt byte for byte; release runs of all four configurations
+       SIGNOFF PASS
+     - as release 2.0
+     - 0
+     - as release 2.0
+     - 0
+     - extra rules clean on both trial GDS
+     - as release 2.0
+     - 1136e10
