@@ -1,6 +1,6 @@
-=====================
+======================
 Nushagak-SLD interface
-=====================
+======================
 
 This document gives what is seen at the block's ports and registers. The
 function behind it is in the specification (Nushagak-SLD streak and line

@@ -5,7 +5,8 @@ Nushagak-SLD release notes
 Release 2.2
 ===========
 
-Release 2.2 changes no layout, RTL, constraint or testbench. Both IHP
+Release 2.2 is commit 62a7346; no tag marks it. It changes no layout,
+RTL, constraint or testbench. Both IHP
 levels carry the layouts of release 2.0, and run ``main`` rebuilds byte
 for byte to the 2.0 hash lists. The release holds every hand-off view and
 the sky130 reference netlist to committed lists, as the layouts already
@@ -44,6 +45,17 @@ What changed
 * **Records.** The eco_trial record names the trials' worst shift-mode
   path, a ring-to-core crossing timed by the crossing bound of one core
   period. The kit's extra rules ran on both trials' GDS and found nothing.
+
+Release runs and CI
+-------------------
+
+The release runs of the two base and the two trial configurations ended
+in SIGNOFF PASS with the figures of release 2.1. ``make signoff`` passed on
+a new clean clone of commit 1136e10 in 6,697 s, rebuilt every file of the
+six hash lists and the three view lists byte for byte, and failed every
+fault case of the view lists as planned. CI passed on a clean clone of
+62a7346 in 1,586 s, with one release run beside it (run record
+release_2_2).
 
 Open items and limitations
 --------------------------

@@ -1,8 +1,8 @@
 Release 2.2
 ===========
 
-Release 2.2 holds the hand-off views of both IHP levels and the sky130
-reference netlist to committed lists. The layouts, RTL, constraints and
+Release 2.2 is commit 62a7346. It holds the hand-off views of both IHP
+levels and the sky130 reference netlist to committed lists. The layouts, RTL, constraints and
 testbench are those of release 2.1, and run ``main`` at both levels
 rebuilds byte for byte to the 2.0 hash lists. The code of the release is
 that of commit 1136e10 (views, lists and their check) with the trial
@@ -123,42 +123,50 @@ Release sign-off runs
 ``signoff run CONFIG --release -j 4`` ran on the four configurations, one
 after the other, each into its own folder (``build/signoff/release22_l4``,
 ``release22_l4_eco_trial``, ``release22_8``, ``release22_8_eco_trial``).
-The four-lane runs ran on commit 1136e10 and the eight-lane base run on
-ce413e0. Those commits differ in the trial pictures' script and documents
-only, and share the layouts and configurations of release 2.1.
+The four-lane runs ran on commit 1136e10, the eight-lane base run on
+ce413e0 and the eight-lane trial on 62a7346. Those commits differ in the
+trial pictures' script and documents only, and share the layouts and
+configurations of release 2.1.
 
 .. code-block:: none
 
    SIGNOFF PASS nushagak_sld: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS nushagak_sld_eco_trial: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS nushagak_sld_l4: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS nushagak_sld_l4_eco_trial: 32 passed; not applicable: rebuilt, levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Release run
      - 8 lanes
+     - 8 lanes, trial
      - 4 lanes
      - 4 lanes, trial
    * - setup, worst (ns)
      - +0.1846
+     - +0.1263
      - +0.2794
      - +0.2890
    * - hold, worst (ns)
      - +0.0667
+     - +0.0568
      - +0.0202
      - +0.0645
    * - power (mW)
      - 238.11
+     - 236.79
      - 146.15
      - 146.03
    * - frozen, goals, faults, record
      - N/A, 4 of 4, 2 of 2, 17 of 17
+     - 7 of 7, 9 of 9, 2 of 2, 17 of 17
      - N/A, 3 of 3, 2 of 2, 17 of 17
      - 7 of 7, 8 of 8, 2 of 2, 17 of 17
    * - time
      - 2,645 s
+     - 2,641 s
      - 1,470 s
      - 1,608 s
 
@@ -211,4 +219,15 @@ planned in the clone, since ``make signoff`` fails when a case passes.
 Views and model checks passed at both levels. Lock reads N/A in the
 clone, which has no lock folder beside it; the release runs in the
 project's folder passed it. ``make sky130-signoff`` gave SIGNOFF PARTIAL
-with gatesim open on its ``tool:`` pending row, as in release 2.1.
+with gatesim open on its ``tool:`` pending row, as in release 2.1 (12 of
+13 items, ``final/build`` open).
+
+CI
+--
+
+CI (``.ci/run``) passed on a new clean clone of commit 62a7346, the
+release, with an empty ``HOME``, in 1,586 s (``ci: all steps passed``).
+The eight-lane trial's release run (four threads) ran beside it for the
+whole time, so the machine was not idle. CI runs the same steps as in
+release 2.1, which took 1,510 s alone on the machine. It builds no views,
+so it does not run the view lists' check.
