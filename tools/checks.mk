@@ -154,8 +154,8 @@ space := $(empty) $(empty)
 comma := ,
 
 define equivalence_common
-verilog_design1_top: '$(LEVEL)'
-verilog_design2_top: '$(LEVEL)'
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(IHP_LIBERTY))]
 clock: ['clk_core', 'clk_ring']
 control_rule: off
@@ -198,7 +198,7 @@ equivalence_run = printf '%s\n' "$$$(2)" $(3) > $(1)/job.yaml && \
 
 # $(call equivalence_synthesized,NETLIST,FOLDER)
 equivalence_synthesized = rm -rf $(2) && mkdir -p $(2)/in && \
-  $(GATESYN) ref --top $(LEVEL) $(LEVEL_DEFINES) $(addprefix --lib ,$(IHP_LIBERTY)) --remove-port scan_out \
+  $(GATESYN) ref --top $(TOP) $(LEVEL_DEFINES) $(addprefix --lib ,$(IHP_LIBERTY)) --remove-port scan_out \
     --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(IHP_RTL) > $(2)/ref.log 2>&1 && \
   python3 checks/remove_output.py $(1) scan_out $(2)/in/netlist.v && \
   cp -r $(SYNTH_IHP)/stages $(2)/in/stages && \

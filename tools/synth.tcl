@@ -1,5 +1,6 @@
 # usage: gatesyn tools/synth.tcl KIT OUTPUT_FOLDER, with the design's top,
-# files and defines in DESIGN_TOP, DESIGN_FILES and DESIGN_DEFINES
+# files, defines and functional constraints in DESIGN_TOP, DESIGN_FILES,
+# DESIGN_DEFINES and DESIGN_SDC
 lassign $argv kit output
 set top $::env(DESIGN_TOP)
 set platforms $::env(FLOW_HOME)/platforms
@@ -48,7 +49,7 @@ foreach define $::env(DESIGN_DEFINES) {
 }
 read_rtl -top $top {*}$defines {*}$sources
 
-read_sdc -read_dir /opt/signoff constraints/nushagak_sld_func.sdc
+read_sdc -read_dir /opt/signoff $::env(DESIGN_SDC)
 
 synthesize -stages $output/stages
 

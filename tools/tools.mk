@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 # $(call synthesize,KIT,FOLDER,DESIGN JSON)
-synthesize = THREADS=$(THREADS) DESIGN_TOP="$(call design_field,$(3),top)" \
+synthesize = THREADS=$(THREADS) DESIGN_TOP="$(call design_field,$(3),top)" DESIGN_SDC="$(call design_sdc,$(3))" \
   DESIGN_FILES="$(call design_field,$(3),files)" DESIGN_DEFINES="$(call design_field,$(3),defines)" $(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1
 
 # $(call layout,SCRIPT,LOG): a flow stage in the place-and-route tool
