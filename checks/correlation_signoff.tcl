@@ -24,7 +24,8 @@ read_def $::env(DEF)
 # after a SPEF are timed wrongly until the SPEF is read again.
 set ::clock_tree_built 1
 read_spef $::env(SPEF)
-read_sdc constraints/nushagak_sld_func.sdc
+source flow/level.tcl
+read_sdc [constraints func]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 

@@ -19,9 +19,9 @@ if {$side eq "block"} {
   if {$library eq "NULL" || $library eq ""} {
     error "no library ${design}_$corner in $::env(LIBERTY)"
   }
-  set cell [$library find_liberty_cell $design]
+  set cell [$library find_liberty_cell $top]
   if {$cell eq "NULL" || $cell eq ""} {
-    error "no cell $design in $::env(LIBERTY)"
+    error "no cell $top in $::env(LIBERTY)"
   }
 
   # a top level with the block's own ports, so that the same constraints
@@ -54,7 +54,7 @@ if {$side eq "block"} {
   set stream [open $wrapper w]
   puts $stream "module model_top ([join $names {, }]);"
   puts $stream [join $declarations \n]
-  puts $stream "  $design block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
+  puts $stream "  $top block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
   puts $stream "endmodule"
   close $stream
 
@@ -71,6 +71,9 @@ if {$side eq "block"} {
 # block's own; the derates are sign-off's and the chip's
 set mode func
 set kit ihp
+if {[file exists constraints/${design}_period.sdc]} {
+  source constraints/${design}_period.sdc
+}
 source constraints/clocks.sdc
 set_clock_uncertainty 0 [all_clocks]
 set_propagated_clock [all_clocks]

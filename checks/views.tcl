@@ -45,7 +45,7 @@ foreach corner $corners sram_corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m5
   read_liberty -corner $corner $sram_folder/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 }
 read_verilog $views/$design.v
-link_design $design
+link_design $top
 set block [ord::get_db_block]
 set unmapped [lmap instance [$block getInsts] {
   if {[sta::find_liberty_cell [[$instance getMaster] getName]] ne ""} continue
@@ -71,8 +71,8 @@ foreach file [list $views/$design.v $views/${design}_power.v] {
     }
   }
   close $stream
-  verdict [expr {$modules eq [list $design]}] \
-    "[file tail $file]: [llength $modules] module[expr {[llength $modules] == 1 ? "" : "s"}] ([join $modules {, }])[expr {$modules eq [list $design] ? "" : ", not $design alone"}]"
+  verdict [expr {$modules eq [list $top]}] \
+    "[file tail $file]: [llength $modules] module[expr {[llength $modules] == 1 ? "" : "s"}] ([join $modules {, }])[expr {$modules eq [list $top] ? "" : ", not $top alone"}]"
 }
 
 # each mode's constraints name this design and only objects of its netlist
@@ -81,7 +81,7 @@ foreach mode {func shift} {
   set text [read $stream]
   close $stream
   set current [expr {[regexp -line {^current_design\s+(\S+)} $text -> name] ? $name : "none"}]
-  verdict [expr {$current eq $design}] "$mode SDC: current design $current[expr {$current eq $design ? "" : ", not $design"}]"
+  verdict [expr {$current eq $top}] "$mode SDC: current design $current[expr {$current eq $top ? "" : ", not $top"}]"
   set names 0
   set missing {}
   foreach {- kind list} [regexp -all -inline {get_(ports|pins|cells|nets)\s+\{([^\}]*)\}} $text] {
@@ -250,7 +250,7 @@ proc covers {rects area} {
 
 # abstract
 read_lef $views/$design.lef
-set master [[ord::get_db] findMaster $design]
+set master [[ord::get_db] findMaster $top]
 set layout {}
 if {![info exists ::env(LAYOUT_DEF)] || ![file readable $::env(LAYOUT_DEF)]} {
   verdict 0 "LEF: no final DEF to hold the abstract to (LAYOUT_DEF)"
@@ -258,7 +258,7 @@ if {![info exists ::env(LAYOUT_DEF)] || ![file readable $::env(LAYOUT_DEF)]} {
   set layout [read_layout $::env(LAYOUT_DEF)]
 }
 if {$master eq "NULL"} {
-  verdict 0 "LEF: no macro $design"
+  verdict 0 "LEF: no macro $top"
 } else {
   set ports {}
   set supplies {}
@@ -414,9 +414,9 @@ foreach corner $corners {
     verdict 0 "$corner Liberty: no library ${design}_$corner"
     continue
   }
-  set cell [$library find_liberty_cell $design]
+  set cell [$library find_liberty_cell $top]
   if {$cell eq "NULL" || $cell eq ""} {
-    verdict 0 "$corner Liberty: no cell $design"
+    verdict 0 "$corner Liberty: no cell $top"
     continue
   }
   set ports {}

@@ -97,7 +97,7 @@ proc extract_corners {rules factors prefix} {
 proc read_constraints {} {
   global kit
   set kit ihp
-  read_sdc constraints/nushagak_sld_func.sdc
+  read_sdc [constraints func]
   # The flow also times the scan enable, which the functional mode holds at
   # 0, so that its tree and the shift paths' hold are built and repaired.
   unset_case_analysis [get_ports scan_en]

@@ -432,10 +432,20 @@ foreach entry [clock_nets $root 0] {
 }
 lappend candidates $root
 
+# each SRAM's lead: its own where the level sizes one, else the common one
+proc sram_lead {inst} {
+  global sram_clock_lead sram_clock_leads
+  set name [string map {\\ {}} [$inst getName]]
+  if {[info exists sram_clock_leads] && [dict exists $sram_clock_leads $name]} {
+    return [dict get $sram_clock_leads $name]
+  }
+  return $sram_clock_lead
+}
+
 set sram_buffers [dict create]
 dict for {inst pins} $sram_clock_pins {
   set registers [neighbours $inst]
-  set target [expr {[tcl::mathop::+ {*}[lmap term $registers {rise_arrival $term}]] / [llength $registers] - $sram_clock_lead}]
+  set target [expr {[tcl::mathop::+ {*}[lmap term $registers {rise_arrival $term}]] / [llength $registers] - [sram_lead $inst]}]
   set box [$inst getBBox]
   set pin_x [um [expr {([lindex [[lindex $pins 0] getAvgXY] 1] + [lindex [[lindex $pins end] getAvgXY] 1]) / 2}]]
   if {[$inst getOrient] eq "R0"} {
@@ -449,11 +459,14 @@ dict for {inst pins} $sram_clock_pins {
 
 # The trunk net that comes latest without passing the target is taken, and
 # buffers ahead of the SRAM's own buffer make up what is still missing.
-dict for {inst entry} $sram_buffers {
-  lassign $entry target pin_x pin_y registers macro_y
+proc sram_source {candidates target pin_x pin_y macro_y passed} {
+  global sram_clock_reach sram_buffer_delay wire_delay sram_clock_tolerance
   set best {}
   set latest -Inf
   foreach net $candidates {
+    if {$net in $passed} {
+      continue
+    }
     lassign [center [[$net getFirstOutput] getInst]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance > $sram_clock_reach || ($y - $pin_y) * ($pin_y - $macro_y) < 0} {
@@ -465,6 +478,12 @@ dict for {inst entry} $sram_buffers {
       set best $net
     }
   }
+  return $best
+}
+
+dict for {inst entry} $sram_buffers {
+  lassign $entry target pin_x pin_y registers macro_y
+  set best [sram_source $candidates $target $pin_x $pin_y $macro_y {}]
   if {$best eq ""} {
     error "cts: no clock net within reach of [$inst getName] comes early enough"
   }
@@ -477,21 +496,87 @@ dict for {inst entry} $sram_buffers {
 detailed_placement
 estimate_parasitics -placement
 
-dict for {inst entry} $sram_buffers {
-  lassign $entry target pin_x pin_y
-  set term [lindex [dict get $sram_clock_pins $inst] 0]
-  set buffer [[[$term getNet] getFirstOutput] getInst]
-  for {set step 0} {$step < $tap_pad_limit} {incr step} {
-    if {$target - [rise_arrival $term] <= $sram_clock_tolerance} {
-      break
+# buffers ahead of each SRAM's own one until it is no longer early
+proc pad_srams {refine} {
+  global sram_buffers sram_clock_pins tap_pad_limit tap_pad_cell sram_clock_tolerance
+  dict for {inst entry} $sram_buffers {
+    lassign $entry target pin_x pin_y registers
+    set term [lindex [dict get $sram_clock_pins $inst] 0]
+    set buffer [[[$term getNet] getFirstOutput] getInst]
+    for {set step 0} {$step < $tap_pad_limit} {incr step} {
+      if {$refine} {
+        set target [sram_target $inst $registers]
+      }
+      if {$target - [rise_arrival $term] <= $sram_clock_tolerance} {
+        break
+      }
+      insert_buffer -buffer_cell $tap_pad_cell -load_pins [get_pins "[$buffer getName]/A"] \
+        -location [list $pin_x $pin_y] -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad_out
+      estimate_parasitics -placement
     }
-    insert_buffer -buffer_cell $tap_pad_cell -load_pins [get_pins "[$buffer getName]/A"] \
-      -location [list $pin_x $pin_y] -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad_out
-    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc sram_target {inst registers} {
+  expr {[tcl::mathop::+ {*}[lmap term $registers {rise_arrival $term}]] / [llength $registers] - [sram_lead $inst]}
+}
+
+# the first buffer of the chain that feeds an SRAM's clock pins
+proc chain_head {term} {
+  set buffer [[[$term getNet] getFirstOutput] getInst]
+  while {1} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_sram_*_pad* [[$driver getInst] getName]]} {
+      return $buffer
+    }
+    set buffer [$driver getInst]
   }
 }
-detailed_placement
-estimate_parasitics -placement
+
+# An SRAM clock that is later than its target moves, with the buffers ahead
+# of it, to the next earlier trunk net, since buffers can only delay it.
+proc move_late_srams {} {
+  global sram_buffers sram_clock_pins candidates sram_clock_tolerance
+  dict for {inst entry} $sram_buffers {
+    lassign $entry - pin_x pin_y registers macro_y
+    set term [lindex [dict get $sram_clock_pins $inst] 0]
+    set head [chain_head $term]
+    set passed {}
+    while {[rise_arrival $term] > [sram_target $inst $registers] + $sram_clock_tolerance} {
+      lappend passed [[$head findITerm A] getNet]
+      set earlier [sram_source $candidates [sram_target $inst $registers] $pin_x $pin_y $macro_y $passed]
+      if {$earlier eq ""} {
+        puts [format "cts: %s stays %.3f ns late, no earlier trunk net in reach" [$inst getName] \
+          [expr {[rise_arrival $term] - [sram_target $inst $registers]}]]
+        break
+      }
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $earlier
+      estimate_parasitics -placement
+      puts [format "cts: %s moves to %s" [$inst getName] [$earlier getName]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Where the level asks for it, the leads are refined on the tree as built,
+# in rounds. The SRAM buffers load the trunk, so the registers around each
+# SRAM come later than its first target assumed, and each target is taken
+# again from their arrivals; an SRAM clock that comes late moves to an
+# earlier trunk net, and one that comes early takes buffers. With one
+# target set ahead of the tree, leads came up to 0.14 ns from their
+# targets.
+if {[info exists sram_clock_refine] && $sram_clock_refine} {
+  for {set round 1} {$round <= 3} {incr round} {
+    move_late_srams
+    pad_srams 1
+  }
+} else {
+  pad_srams 0
+}
 
 # report of the SRAM clocks against the registers around them
 set report [open $run/sram_clocks.txt w]

@@ -30,8 +30,9 @@ layout = db.Layout()
 layout.read(os.path.join(run, "final.def"), options)
 top = layout.top_cell()
 design = os.environ.get("FLOW_LEVEL", "nushagak_sld")
-if top.name != design:
-    raise RuntimeError(f"gds: top cell is {top.name}, not {design}")
+module = os.environ.get("FLOW_TOP", design)
+if top.name != module:
+    raise RuntimeError(f"gds: top cell is {top.name}, not {module}")
 
 # every cell that the DEF places must have come with drawn shapes; the SRAM's
 # own layout holds some empty cells of its bit array, which are not checked

@@ -1,6 +1,6 @@
 # constraints of the functional mode and the platform's wire values
 set kit ihp
-read_sdc constraints/nushagak_sld_func.sdc
+read_sdc [constraints func]
 # The flow also times the scan enable, which the functional mode holds at
 # 0, so that its tree and the shift paths' hold are built and repaired.
 unset_case_analysis [get_ports scan_en]

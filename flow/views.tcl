@@ -38,7 +38,7 @@ read_spef $views/${design}_$corner.spef
 
 # timing model from the functional constraints without port drivers
 set ::clock_tree_built 1
-read_sdc constraints/nushagak_sld_views.sdc
+read_sdc [constraints views]
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
@@ -80,6 +80,6 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # registers of the port budgets named. Each read starts its mode afresh, so
 # this comes after the timing model.
 foreach mode {func shift} {
-  read_sdc -mode $mode constraints/nushagak_sld_$mode.sdc
+  read_sdc -mode $mode [constraints $mode]
   write_sdc -mode $mode $views/${design}_$mode.sdc
 }
