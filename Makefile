@@ -1,9 +1,10 @@
 SHELL := /bin/bash
 
-# the level being built: the eight-lane block or the four-lane derivative;
-# each level's layout repeats exactly at its own thread count
+# the level being built: the eight-lane block, the four-lane derivative or
+# the eight-lane block's 140 MHz speed grade; each level's layout repeats
+# exactly at its own thread count
 LEVEL ?= nushagak_sld
-LEVELS := nushagak_sld nushagak_sld_l4
+LEVELS := nushagak_sld nushagak_sld_l4 nushagak_sld_g140
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -19,6 +20,7 @@ RUN ?= main
 # the run whose views the chip receives, one a level
 RELEASE_RUN_nushagak_sld := main
 RELEASE_RUN_nushagak_sld_l4 := main
+RELEASE_RUN_nushagak_sld_g140 := main
 RELEASE_RUN := $(RELEASE_RUN_$(LEVEL))
 ifeq ($(LEVEL),nushagak_sld)
 BUILD := build/flow
@@ -70,15 +72,23 @@ DESIGN := designs/$(LEVEL).json
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL)$(if $(IS_ECO),_$(RUN)).toml
 SYNTH_SKY130 := build/flow/synth_sky130
-NETLIST := $(SYNTH_IHP)/$(LEVEL).v
 KLAYOUT ?= klayout
 
 # $(call design_field,DESIGN JSON,KEY): a string, or a list joined by spaces
 design_field = $(shell python3 -c "import json; value = json.load(open('$(1)')).get('$(2)') or []; \
   print(value if isinstance(value, str) else ' '.join(value))")
+# the design's functional constraints, which synthesis reads
+design_sdc = $(shell python3 -c "import json; print(json.load(open('$(1)'))['flow']['sdc'][0])")
 RTL := $(call design_field,$(DESIGN),files)
 SKY130_RTL := $(call design_field,designs/nushagak_sld_sky130.json,files)
-CONSTRAINTS := $(filter-out constraints/nushagak_sld_views.sdc,$(sort $(wildcard constraints/*.sdc)))
+
+# The speed grade keeps the eight-lane block's top module and cell, under a
+# level name of its own, and its own constraints only set its period.
+TOP := $(call design_field,$(DESIGN),top)
+export FLOW_TOP := $(TOP)
+NETLIST := $(SYNTH_IHP)/$(TOP).v
+GRADE_CONSTRAINTS := $(wildcard constraints/nushagak_sld_g140_*.sdc)
+CONSTRAINTS := $(filter-out %_views.sdc $(if $(filter nushagak_sld_g140,$(LEVEL)),,$(GRADE_CONSTRAINTS)),$(sort $(wildcard constraints/*.sdc)))
 LEVEL_SETTINGS := $(sort $(wildcard flow/settings/$(LEVEL)/*.tcl))
 FLOW_COMMON := flow/libraries.tcl flow/level.tcl flow/timing.tcl $(CONSTRAINTS) $(LEVEL_SETTINGS)
 FLOW_CORNERS := flow/corners.tcl flow/level.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(CONSTRAINTS) $(LEVEL_SETTINGS)
@@ -426,19 +436,25 @@ SKY130_RELEASE := sky130-signoff check-handoff-sky130 check-handoff-sky130-fault
 ifdef IS_ECO
 LEVEL_RELEASE := check-release $(if $(METAL_ONLY),check-spares-bound-fault) $(if $(HANDOFF_RELEASE),check-views handoff $(HANDOFF_RELEASE))
 else
-LEVEL_RELEASE := check-release check-views handoff $(HANDOFF_RELEASE) $(if $(filter nushagak_sld,$(LEVEL)),$(SKY130_RELEASE)) check-floorplan
+LEVEL_RELEASE := check-release check-views handoff $(HANDOFF_RELEASE) $(if $(filter nushagak_sld,$(LEVEL)),$(SKY130_RELEASE)) \
+  $(if $(filter nushagak_sld_g140,$(LEVEL)),check-drop-in check-drop-in-fault) check-floorplan
 endif
+
+# the levels that carry a metal-only ECO trial
+TRIAL_LEVELS := nushagak_sld nushagak_sld_l4
 
 .PHONY: signoff-level
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	done; \
+	for level in $(TRIAL_LEVELS); do \
 	  $(MAKE) gds check-release check-spares LEVEL=$$level RUN=trial_base || status=1; \
 	  $(MAKE) signoff-level LEVEL=$$level RUN=eco_trial || status=1; \
 	  $(MAKE) check-release LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) check-gds-merge check-gds-merge-fault || status=1; \
+	$(MAKE) check-gds-merge check-gds-merge-fault check-gds-merge-grade || status=1; \
 	exit $$status
 
 signoff-level: $(RUN_DIR)/final.def $(RUN_DIR)/$(LEVEL).gds check-grid check-route check-spares checks $(LEVEL_RELEASE)
@@ -482,7 +498,7 @@ views: $(VIEW_LEF)
 # check on copies of the views: a model without det_valid, an abstract with
 # a pin on the wrong layer and no Metal2 obstruction, a netlist with a
 # second module, and functional constraints written for the other level.
-ifeq ($(LEVEL),nushagak_sld)
+ifeq ($(TOP),nushagak_sld)
 FAULT_MODULE := drift_lane
 FAULT_DESIGN := nushagak_sld_l4
 else
@@ -511,10 +527,34 @@ check-views-fault: $(VIEW_LEF) checks/views.tcl tests/cases/drop_liberty_pin.py 
 	  grep "FAIL slow_1p08V_125C Liberty: $$((ports - 1)) of $$ports ports, missing det_valid$$" $(VIEWS_FAULT)/check_views.log
 	grep 'FAIL LEF: pin layers .*det_valid Metal4 in the LEF, Metal3 in the DEF' $(VIEWS_FAULT)/check_views.log
 	grep 'FAIL LEF: obstructions cover .*, not on Metal2$$' $(VIEWS_FAULT)/check_views.log
-	grep 'FAIL $(LEVEL).v: 2 modules ($(LEVEL), $(FAULT_MODULE)), not $(LEVEL) alone' $(VIEWS_FAULT)/check_views.log
-	grep 'FAIL func SDC: current design $(FAULT_DESIGN), not $(LEVEL)$$' $(VIEWS_FAULT)/check_views.log
+	grep 'FAIL $(LEVEL).v: 2 modules ($(TOP), $(FAULT_MODULE)), not $(TOP) alone' $(VIEWS_FAULT)/check_views.log
+	grep 'FAIL func SDC: current design $(FAULT_DESIGN), not $(TOP)$$' $(VIEWS_FAULT)/check_views.log
 	grep 'FAIL func SDC: [0-9]* object names, [1-9][0-9]* not in the netlist' $(VIEWS_FAULT)/check_views.log
 	@grep 'FAIL' $(VIEWS_FAULT)/check_views.log
+
+# The speed grade's abstract against the eight-lane block's released one, so
+# that a chip can swap the grades without a change to its floorplan: macro,
+# size, pins, layers, shapes and obstructions alike. The reference is first
+# held to its view list. The same check then runs on a copy with one pin
+# moved by one track.
+DROP_IN_REFERENCE := build/handoff/nushagak_sld
+DROP_IN_FAULT = $(CHECKS)/drop_in_fault
+
+.PHONY: check-drop-in check-drop-in-fault
+check-drop-in: $(VIEW_LEF) checks/abstract_match.py checks/handoff_list.py
+	python3 checks/handoff_list.py check runs/nushagak_sld_views.sha256 $(DROP_IN_REFERENCE)
+	python3 checks/abstract_match.py $(DROP_IN_REFERENCE)/nushagak_sld.lef $(VIEW_LEF) | tee $(VIEWS)/check_drop_in.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-drop-in-fault: $(VIEW_LEF) checks/abstract_match.py tests/cases/move_lef_pin.py
+	rm -rf $(DROP_IN_FAULT) && mkdir -p $(DROP_IN_FAULT)
+	python3 tests/cases/move_lef_pin.py $(VIEW_LEF) det_valid 0.48 $(DROP_IN_FAULT)/$(LEVEL).lef
+	@if python3 checks/abstract_match.py $(DROP_IN_REFERENCE)/nushagak_sld.lef $(DROP_IN_FAULT)/$(LEVEL).lef \
+	    > $(DROP_IN_FAULT)/check.log 2>&1; then \
+	  echo "check-drop-in passed an abstract with a moved pin"; exit 1; \
+	fi
+	grep 'FAIL pin det_valid' $(DROP_IN_FAULT)/check.log
+	grep 'ABSTRACT MATCH FAIL' $(DROP_IN_FAULT)/check.log
 
 # Timing models against sign-off timing of the routed block, each corner
 # and each side in a session of its own, on the level's extraction.
@@ -704,10 +744,19 @@ GDS_MERGE_KIT := $(addprefix --kit ,$(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell
 GDS_MERGE_ALTERED := --grow VIA_via4_5_6000_440_1_2_410_410 --grow sg13g2_inv_1 --move RM_IHPSG13_2P_DEC00
 PYTHON_EXE ?= python3
 
-.PHONY: check-gds-merge check-gds-merge-fault
+.PHONY: check-gds-merge check-gds-merge-fault check-gds-merge-grade
 check-gds-merge: checks/gds_merge.py
 	@mkdir -p $(GDS_MERGE)
 	$(PYTHON_EXE) checks/gds_merge.py $(GDS_MERGE_KIT) $(GDS_MERGE_LAYOUTS) | tee $(GDS_MERGE)/check.log; \
+	  exit $${PIPESTATUS[0]}
+
+# A chip carries one grade of the eight-lane block, whose cells share their
+# names, so the speed grade is merged with the four-lane block alone.
+GDS_MERGE_GRADE := build/flow/nushagak_sld_g140/$(RUN)/nushagak_sld_g140.gds $(lastword $(GDS_MERGE_LAYOUTS))
+
+check-gds-merge-grade: checks/gds_merge.py
+	@mkdir -p $(GDS_MERGE)
+	$(PYTHON_EXE) checks/gds_merge.py $(GDS_MERGE_KIT) $(GDS_MERGE_GRADE) | tee $(GDS_MERGE)/check_grade.log; \
 	  exit $${PIPESTATUS[0]}
 
 # the same with a four-lane copy in which a via cell that the eight-lane GDS
@@ -785,6 +834,40 @@ named-path: $(RUN_DIR)/final.def $(SIGNOFF_SPEF)/$(PATH_CORNER).spef checks/corr
 	PATH_FROM='$(FROM)' PATH_TO='$(TO)' \
 	  $(call correlation_timing,$(PATH_CHECK),$(PATH_CORNER),$(SIGNOFF_SPEF)/$(PATH_CORNER).spef,path)
 	grep -A200 '^Startpoint' $(CORRELATION)/path_$(PATH_CHECK).txt | grep -m 1 'slack'
+
+# the worst slack of each path class, on a flow stage's database as the flow
+# times it (PATH_STAGE=placed or cts) or on the final layout with a sign-off
+# run's extraction, and each SRAM's clock lead with the window in which its
+# read and its inputs keep the flow's margin; they read only files that
+# exist and remake none of them
+TIMING_CLASSES := $(patsubst build/flow%,build/timing%,$(BUILD))/$(RUN)
+PATH_STAGE ?=
+
+.PHONY: path-classes sram-window
+path-classes: checks/path_classes.tcl
+	@mkdir -p $(TIMING_CLASSES)
+ifneq ($(PATH_STAGE),)
+	FLOW_RUN=$(RUN_DIR) STAGE=$(PATH_STAGE) OUTPUT=$(TIMING_CLASSES)/classes_$(PATH_STAGE).tsv \
+	  $(call layout,checks/path_classes.tcl,$(TIMING_CLASSES)/classes_$(PATH_STAGE).log)
+	grep -v '^\[' $(TIMING_CLASSES)/classes_$(PATH_STAGE).log | grep -E '^[a-z_]+ +(setup|hold) '
+else
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C); \
+	  DEF=$(RUN_DIR)/final.def SPEF=$(SIGNOFF_SPEF)/$$spef.spef CORNER=$$corner \
+	    OUTPUT=$(TIMING_CLASSES)/classes_signoff_$$corner.tsv \
+	    $(OPENROAD) -threads $(THREADS) -exit checks/path_classes.tcl > $(TIMING_CLASSES)/classes_signoff_$$corner.log 2>&1 \
+	    || { tail -5 $(TIMING_CLASSES)/classes_signoff_$$corner.log; exit 1; }; \
+	  grep -E '^[a-z_]+ +(setup|hold) ' $(TIMING_CLASSES)/classes_signoff_$$corner.log; \
+	done
+endif
+
+sram-window: checks/sram_window.tcl
+	@mkdir -p $(TIMING_CLASSES)
+	DEF=$(RUN_DIR)/final.def SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	  SDC=$(call design_sdc,$(DESIGN)) OUTPUT=$(TIMING_CLASSES)/sram_window.tsv \
+	  $(OPENROAD) -threads $(THREADS) -exit checks/sram_window.tcl > $(TIMING_CLASSES)/sram_window.log 2>&1 \
+	  || { tail -5 $(TIMING_CLASSES)/sram_window.log; exit 1; }
+	sed -n '/^instance/,$$p' $(TIMING_CLASSES)/sram_window.log
 
 # power by group, unit and SRAM from a sign-off run's power report; it reads
 # only files that exist and remakes none of them

@@ -29,6 +29,21 @@ nushagak_sld_eco_trial,setup_slack_ns,0.126319
 nushagak_sld_eco_trial,synth_cells,60262
 nushagak_sld_eco_trial,timed_endpoints,73712
 nushagak_sld_eco_trial,wire_length_um,4.3064e+06
+nushagak_sld_g140,bench_latency_cycles,23
+nushagak_sld_g140,bench_line_cycles,544
+nushagak_sld_g140,cell_area_um2,1.32668e+06
+nushagak_sld_g140,core_area_um2,5.28089e+06
+nushagak_sld_g140,die_area_um2,5.57059e+06
+nushagak_sld_g140,excepted_endpoints,914
+nushagak_sld_g140,exceptions,11
+nushagak_sld_g140,hold_slack_ns,0.064696
+nushagak_sld_g140,max_delays_ns,7.142
+nushagak_sld_g140,period_ns,7.142
+nushagak_sld_g140,power_mw,256.697
+nushagak_sld_g140,setup_slack_ns,0.122943
+nushagak_sld_g140,synth_cells,60286
+nushagak_sld_g140,timed_endpoints,73712
+nushagak_sld_g140,wire_length_um,4.36997e+06
 nushagak_sld_l4,bench_latency_cycles,23
 nushagak_sld_l4,bench_line_cycles,544
 nushagak_sld_l4,cell_area_um2,749491

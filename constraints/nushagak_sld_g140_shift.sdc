@@ -1,0 +1,2 @@
+source constraints/nushagak_sld_g140_period.sdc
+source constraints/nushagak_sld_shift.sdc
