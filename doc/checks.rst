@@ -145,6 +145,17 @@ generators of the faulty copies are kept in ``tests/cases/``.
        the SRAM moved 10 nm in a four-lane copy
        (``alter_gds_cell.py``), and a truncated copy
 
+   * - ``check-drop-in``
+     - the speed grade's abstract against the eight-lane block's released
+       abstract, after that folder is held to its view list
+       (``checks/abstract_match.py``)
+     - the macro name, class, origin, size or symmetry differ, a pin is
+       missing or extra or differs in direction, use, layer or any shape,
+       an obstruction differs, or a statement does not parse; antenna
+       figures are counted and not compared
+     - the grade's abstract with ``det_valid`` moved by one track, 0.48 um
+       east (``move_lef_pin.py``)
+
 The commands of the simulator, the synthesis tool and the equivalence
 checker stand in ``tools/checks.mk``, which the top-level Makefile includes.
 The scripts in ``checks/`` call only open tools.
@@ -585,6 +596,28 @@ four lanes later, on the layout that the level's whole sign-off run in
 ``build/signoff/nushagak_sld_l4_full`` signed: ``check-views`` and
 ``model-check`` passed, and both fault targets failed as planned, with
 the fault copies in ``build/checks/nushagak_sld_l4/``.
+
+For the 140 MHz speed grade (run record speed_grade_140) the same targets
+ran with ``LEVEL=nushagak_sld_g140`` on its layout of commit f423c24 and
+passed: four-state on the RTL and the netlist, scan shift through 8 chains
+of 1,298 or 1,299 flops, the equivalence chain, TopMetal2 spacing, route
+overflow, the floorplan and spare checks, the views and the model check.
+``check-drop-in`` passed with the antenna figures of 27 of 97 pins
+differing, and each fault target that was run (``check-floorplan-fault``,
+``check-grid-fault``, ``check-spares-fault``, ``check-views-fault``,
+``check-handoff-fault`` and ``check-drop-in-fault``) failed as planned.
+The fault targets of the simulations and the equivalence chain were not
+run at the grade, whose RTL and scripts are those of the eight-lane block.
+
+Two reports serve the run records and pass or fail nothing. ``make
+path-classes`` gives the worst slack of each path class (SRAM read, SRAM
+read enable, integrator and so on), on a flow stage's database with
+``PATH_STAGE`` or on the final layout with a sign-off run's extraction
+(``checks/path_classes.tcl``). ``make sram-window`` gives each SRAM's
+clock lead against the registers around it, its read and input slacks and
+the window of leads in which both keep the flow's margin
+(``checks/sram_window.tcl``). Each stops with an error where it finds no
+path or no SRAM.
 
 The first proof against the synthesized netlist found a difference at the
 write data of an SRAM, because the netlist was older than a change to the

@@ -1083,3 +1083,87 @@ against the requirements and the project at release 2.1 gave V1 to V6.
        ``runs/nushagak_sld_sky130_views.sha256``, with two fault cases.
      - ``make check-handoff-sky130-fault`` and the clean-clone ``make
        signoff`` (run record release_2_2).
+
+Release 2.3
+===========
+
+Release 2.3 adds a 140 MHz speed grade of the eight-lane block,
+``nushagak_sld_g140``, laid out again on the same outline and pins under
+the same cell name. One reading of its plan against the requirements, the
+locked testbench and the released 2.x layout gave G1 to G6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The locked testbenches pick their DUT from ``NUSHAGAK_LANES``:
+       ``nushagak_sld`` without it, ``nushagak_sld_l<N>`` with it. A
+       wrapper named ``nushagak_sld_g140`` is never the DUT, and with the
+       define at 8 the benches ask for ``nushagak_sld_l8``, so the bench,
+       gate simulation, four-state and scan shift runs all fail at the
+       grade.
+     - serious
+     - The grade's top module and cell stay ``nushagak_sld``, so the chip
+       swaps views and keeps its netlist. The level has its own name for
+       its configuration, design file, build folder, hash and view lists,
+       and the Makefile and checks take the top module from the design
+       file. Its GDS is never merged with the 130 MHz eight-lane block's.
+     - The grade's whole sign-off run (bench, gate simulation) and ``make
+       four-state scan-shift LEVEL=nushagak_sld_g140`` in CI (run record
+       speed_grade_140).
+   * - G2
+     - At 7.142 ns the SRAM read needs a lead of at least 0.44 ns with the
+       flow's 0.1 ns margin, and history 3's read enable allows at most
+       0.29 ns, so the window is zero. The 2.x tree spread one 0.65 ns
+       target over 0.607 to 0.829 ns.
+     - serious
+     - Each SRAM's read and input slack were measured first, on the 2.x
+       layout at 7.142 ns and on the grade's first layout. The clock-tree
+       stage takes a lead for each SRAM, sized from its own window, and
+       refines the leads on the tree as built. The define of a restructured
+       enable was not needed.
+     - The run record's table of SRAM leads and windows at the tree stage
+       and at sign-off, and the grade's whole sign-off run (run record
+       speed_grade_140).
+   * - G3
+     - Port budgets count from the mean clock arrival, so the latest
+       ``det_*`` output already holds the 2.2 ns insertion and has about
+       +1.5 ns at 7.142 ns. Clocking the output registers 0.64 ns early
+       breaks the 0.5 ns port-skew bound, costs about 0.14 ns of output
+       hold at fast and takes 0.64 ns from the cycle-23 column maximum.
+     - serious
+     - The output registers stay on the tree at the mean; ``det_*`` is
+       recorded with its slack.
+     - Sign-off's clocks and slack checks at the grade (run record
+       speed_grade_140).
+   * - G4
+     - ``pix_valid`` reaches the boxcar SRAM's read-ahead enable through
+       its input buffer, six repeaters and twelve cells of logic. It has
+       +0.548 ns at 7.692 ns and about 0.00 ns at 7.142 ns, and it also
+       bounds the boxcar SRAM's lead.
+     - minor
+     - A path class of its own, and the boxcar SRAM's lead is sized with
+       it as the binding input.
+     - The run record's path-class table (run record speed_grade_140).
+   * - G5
+     - The proposed limits had no power goal. 238.11 mW scaled to 140 MHz
+       is 256.4 mW, above the 130 MHz goal, so a chip that takes the
+       grade would draw about 16 mA more with no bound.
+     - minor
+     - A locked goal of at most 269 mW, the 130 MHz goal at the same
+       energy per cycle.
+     - The grade's whole sign-off run (run record speed_grade_140).
+   * - G6
+     - CI took 1,510 s with two levels side by side, and 1,871 s with the
+       eight-lane trial's layout checks added, so a third full eight-lane
+       flow misses the 30-minute aim.
+     - minor
+     - The metal-only trials' rebuilds and checks leave CI for ``make
+       signoff``, which keeps them whole; CI adds the grade's flow.
+     - The run record's CI time (run record speed_grade_140).

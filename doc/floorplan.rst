@@ -683,3 +683,98 @@ hold WNS, both corners, extracted (flow)    +0.03 ns
 The east strip is dense because the configuration region stands there.
 The worst hold in the flow is the SRAM input that the final repair holds
 to 0.03 ns, ``A_DIN[24]`` of lane 0.
+
+140 MHz speed grade
+===================
+
+The speed grade ``nushagak_sld_g140`` is laid out by the eight-lane
+block's scripts and settings at a ``clk_core`` period of 7.142 ns. Its only
+settings of its own are those of the clock-tree stage, in
+``flow/settings/nushagak_sld_g140/cts.tcl``, which reads the common file and
+then sets the SRAM leads. ``make LEVEL=nushagak_sld_g140`` builds it in
+``build/flow/nushagak_sld_g140``. Core and outline, slot map, halos, pins,
+power grid, scan chains, spare field, routing layers and the clock trunk
+are those of the eight-lane block, and no region of the placement differs
+in its settings. Synthesis and every repair aim at 7.142 ns, so the
+netlist, the placement and the buffering are the grade's own.
+
+Clock tree and SRAM leads
+-------------------------
+
+The trunk, the taps and the balancing of the taps and gates are those of
+the eight-lane block. The SRAM clocks differ in two ways.
+
+Each SRAM has its own lead, sized from the window of leads in which its
+read and its inputs both keep the flow's 0.1 ns at sign-off. The windows
+were measured on the grade's first layout, which had the eight-lane
+block's single lead. Each lead is the middle of its window, but no more
+than 0.2 ns above its lower end, so that the read keeps 0.3 ns. The boxcar
+SRAM's window is the narrowest, because ``pix_valid`` reaches its read
+enable through its input buffer, its repeaters and the enable logic, and
+that path bounds its lead from above.
+
+The leads are then refined on the tree as built, in three rounds. The
+SRAM buffers load the trunk nets, so the registers around an SRAM come
+later than its first target assumed. Each round takes each target again
+from the registers' arrivals, moves an SRAM clock that comes late to the
+next earlier trunk net within 800 um on the SRAM's pin side, and adds
+``sg13g2_buf_2`` buffers ahead of one that comes early, until it is within
+0.035 ns of its target. The tree stage met every target within that; at
+sign-off the leads lie 0.107 ns below to 0.081 ns above their targets
+(run record speed_grade_140).
+
+================  ========  =================  ========
+SRAM              Target    Sign-off, slow     Window
+================  ========  =================  ========
+lane 0            0.73      0.716              0.975
+lane 1            0.73      0.811              1.332
+lane 2            0.82      0.820              1.314
+lane 3            0.86      0.753              0.533
+lane 4            0.73      0.694              0.660
+lane 5            0.82      0.811              0.828
+lane 6            0.73      0.677              0.947
+lane 7            0.85      0.841              0.958
+history 0         0.86      0.802              0.431
+history 1         0.75      0.717              1.333
+history 2         0.82      0.768              1.099
+history 3         0.73      0.723              0.927
+background        0.75      0.702              0.444
+boxcar            0.77      0.812              0.157
+noise             0.83      0.768              1.993
+================  ========  =================  ========
+
+Leads and window widths are in ns, the window being that of the final
+layout at sign-off.
+
+Reset tree
+----------
+
+The core reset leaves its synchronizer on one net to every register of the
+core domain, and the flow's repair buffers it for its load, as at the
+other levels. At 7.142 ns core reset recovery keeps +0.345 ns at sign-off,
+so no reset tree of its own was built.
+
+Figures
+-------
+
+Figures of run main of the grade (run record speed_grade_140), from the
+flow, ``make integration-figures LEVEL=nushagak_sld_g140`` and the whole
+sign-off run:
+
+==========================================  ==========================
+Figure                                      Value
+==========================================  ==========================
+synthesized cells                           60,286 (60,262 at 130 MHz)
+placed cells, spares included               78,274
+utilization after routing (sign-off)        67.9%
+worst setup slack, flow, extracted          +0.11 ns
+worst hold slack, flow, extracted           +0.05 ns
+worst setup slack, sign-off, slow           +0.123 ns
+worst hold slack, sign-off, fast            +0.065 ns
+mean ``clk_core`` latency, sign-off, slow   2.28 ns
+port skew at sign-off, functional           0.130 ns
+port skew at sign-off, shift                0.635 ns
+clock pin slew at sign-off, typical         54 ps
+global route overflow, every route          none
+detailed route markers                      0
+==========================================  ==========================

@@ -317,8 +317,11 @@ At each level the chip receives the thirteen files of the level's hand-off
 folder, and with the eight-lane block the sky130 reference netlist. Each
 file is held to a digest in a list of the repository. The views of a level
 come from the level's released run, which the Makefile names in
-``RELEASE_RUN_nushagak_sld`` and ``RELEASE_RUN_nushagak_sld_l4``. Both are
-run ``main`` at release 2.2, so the lists are ``runs/LEVEL_views.sha256``.
+``RELEASE_RUN_nushagak_sld``, ``RELEASE_RUN_nushagak_sld_l4`` and
+``RELEASE_RUN_nushagak_sld_g140``. Each is run ``main`` at release 2.3, so
+the lists are ``runs/LEVEL_views.sha256``. The 140 MHz speed grade's folder
+holds the thirteen files of the eight-lane block under its level's name
+(140 MHz speed grade).
 A later release that ships the views of another run, such as a metal-only
 ECO, names that run there, and its views are then held by
 ``runs/LEVEL_RUN_views.sha256``.
@@ -1631,3 +1634,192 @@ Not checked at this level
 Every item of Not checked at block level holds at four lanes as well. In
 addition, this level has no sky130 reference, which is built with eight
 lanes only.
+
+140 MHz speed grade
+===================
+
+``nushagak_sld_g140`` is the eight-lane block laid out again with
+``clk_core`` at 7.142 ns (140 MHz). A chip takes either grade of the
+eight-lane block by swapping its views: the netlist that instantiates the
+block and the chip's floorplan stay as they are. A chip carries one grade,
+because both grades are the cell ``nushagak_sld``.
+
+The figures are those of run main of the level at commit 80723f1, whose
+netlist, final DEF (dacd4b51...) and GDS (1c43c949...) are held by
+``runs/nushagak_sld_g140.sha256``, of its views from ``make handoff
+LEVEL=nushagak_sld_g140`` (VIEWS PASS and MODEL CHECK PASS) and of its whole
+sign-off run (run record speed_grade_140).
+
+What stays and what differs
+---------------------------
+
+These are the same as the 130 MHz eight-lane block's, and everything that
+this document says of them holds for the grade:
+
+* the cell name, the outline (2,983.20 x 1,867.32 um), the origin, the
+  orientations and the track grid;
+* every pin with its layer, shape and centre, and the abstract as a whole,
+  which ``make check-drop-in`` holds to the released eight-lane abstract
+  (macro, size, pins, layers, shapes and obstructions; only the antenna
+  figures of 27 pins differ);
+* the power grid and its straps, the scan chains (eight, 1,298 and 1,299
+  flops), the spare field and its naming;
+* the ports in function, the latency of 23 cycles, the line of 544 cycles,
+  the resets and the configuration ring;
+* the port budgets in ns, the uncertainties, the drivers and loads.
+
+These differ:
+
+* the timing models, the SPEF files, the netlists and the SDC, which carry
+  the grade's own layout and its period; the chip must time the grade
+  with its own views, never with the 130 MHz models;
+* the clock tree below the trunk and each SRAM's clock lead;
+* the power, and the placement and routing of every cell.
+
+The grade's hand-off files are named after the level
+(``nushagak_sld_g140.lef``, ``nushagak_sld_g140_slow_1p08V_125C.lib`` and so
+on), and each holds the cell ``nushagak_sld``. They are listed in
+``runs/nushagak_sld_g140_views.sha256`` and checked as in Release package,
+with ``LEVEL=nushagak_sld_g140``. The grade's constraints set its period
+in ``nushagak_sld_g140_period.sdc``, which the grade's functional, shift
+and view constraints read ahead of the common files, so the crossings and
+asynchronous inputs are bounded by 7.142 ns as well.
+
+Timing models
+-------------
+
+The worst figure of each group of ports, model / block, in ns (model check
+of ``make handoff LEVEL=nushagak_sld_g140``, run main, commit 80723f1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Slow
+     - Typ
+     - Fast
+   * - ``pix_*``
+     - setup
+     - 1.297 / 1.296
+     - 0.850 / 0.850
+     - 0.580 / 0.580
+   * - ``pix_*``
+     - hold
+     - 1.787 / 1.787
+     - 1.109 / 1.109
+     - 0.731 / 0.730
+   * - ``rst_core_n``
+     - recovery
+     - -0.239 / -0.240
+     - -0.170 / -0.170
+     - -0.111 / -0.111
+   * - ``det_*``
+     - latest output
+     - 4.211 / 4.209
+     - 2.602 / 2.600
+     - 1.686 / 1.685
+   * - ``det_*``
+     - earliest output
+     - 2.657 / 2.657
+     - 1.648 / 1.647
+     - 1.074 / 1.074
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - setup
+     - 5.759 / 5.767
+     - 3.280 / 3.289
+     - 1.870 / 1.876
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - hold
+     - 0.162 / 0.152
+     - 0.175 / 0.165
+     - 0.181 / 0.173
+   * - ``ring_out``
+     - latest output
+     - 2.366 / 2.349
+     - 1.503 / 1.490
+     - 1.004 / 0.994
+   * - ``ring_out``
+     - earliest output
+     - 2.032 / 2.019
+     - 1.285 / 1.274
+     - 0.870 / 0.861
+
+The largest optimism of the models is 0.013 ns, at slow, within the
+tolerance of 0.025 ns. The ``det_*`` outputs come 0.46 ns later than at
+130 MHz at slow, and the ``clk_ring`` tree is longer, which makes
+``ring_out`` later and the ring inputs' hold larger.
+
+Clocks and port budgets
+-----------------------
+
+The insertion from the clock pin without derates (model check, as above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Insertion, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` registers, least / mean / most
+     - 2.19 / 2.28 / 2.91
+     - 1.37 / 1.43 / 1.93
+     - 0.89 / 0.95 / 1.35
+   * - ``clk_core`` SRAM clock pins
+     - 1.49 to 1.69
+     - 0.92 to 1.05
+     - 0.60 to 0.68
+   * - ``clk_ring`` registers, least / mean / most
+     - 0.89 / 1.02 / 1.38
+     - 0.59 / 0.70 / 1.00
+     - 0.42 / 0.52 / 0.76
+
+The port budgets are those of Port budgets and count from the mean
+insertion of the grade, 2.28 ns at slow. The output registers stay on the
+tree at the mean, as at 130 MHz. In the whole sign-off run the ``det_*``
+outputs keep +1.296 ns of setup at slow and +0.125 ns of hold at fast, and
+``pix_valid`` into the boxcar SRAM's read enable is the grade's narrowest
+functional setup path, +0.123 ns. A chip that times ``pix_valid`` with the
+model must meet the setup of 1.297 ns at slow.
+
+Power
+-----
+
+The supply pins and rules are those of Power: 18 TopMetal2 straps a rail,
+all of which the chip must connect. The figures are from the grade's
+sign-off run of its power and IR-drop checks, on the sustained workload at
+typical in the functional mode (run record speed_grade_140).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power of the sustained workload, typical corner, functional mode
+     - 256.70 mW, about 214 mA at 1.20 V (goal at most 269 mW)
+   * - SRAMs (15)
+     - 125.90 mW
+   * - Sequential cells
+     - 81.42 mW
+   * - Clock network
+     - 26.73 mW
+   * - Combinational cells, fill included
+     - 22.65 mW
+   * - Static IR drop, ``VDD``
+     - 0.534% (6.41 mV)
+   * - Static IR drop, ``VSS``
+     - 0.491% (5.89 mV)
+
+The energy per cycle, 1,833 pJ, is 0.1% above the 130 MHz block's
+1,832 pJ, so the power scales with the clock. The activity comes from the workload run of the
+testbench without cell delays, so glitch power is left out.
+
+Not checked for the grade
+-------------------------
+
+Every item of Not checked at block level holds for the grade. A chip that
+carries the grade must also be timed at 140 MHz at its own level; the
+grade's models are characterized for it, but nothing at block level
+checks the chip's paths into and out of the block.

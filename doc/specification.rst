@@ -44,8 +44,9 @@ Parameters
 Clocks and resets
 =================
 
-``clk_core`` runs at 130 MHz (7.692 ns) and clocks the whole data path. In
-scan shift it runs at 25 MHz. ``clk_ring`` runs at 25 MHz (40 ns) and clocks
+``clk_core`` runs at 130 MHz (7.692 ns) and clocks the whole data path. The
+140 MHz speed grade of the eight-lane block runs it at 7.142 ns, with the
+same function and the same cycle counts. In scan shift it runs at 25 MHz. ``clk_ring`` runs at 25 MHz (40 ns) and clocks
 the configuration ring only. The two clocks are asynchronous.
 
 ``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted

@@ -213,8 +213,10 @@ latency 23). From its log:
    SIGNOFF PASS nushagak_sld_eco: 31 passed; not applicable: lock, rebuilt, levels
    SIGNOFF PASS nushagak_sld_l4_eco: 31 passed; not applicable: lock, rebuilt, levels
    GDS MERGE PASS 251 names in more than one layout, each with the same content, and every kit cell equal to the kit's layout
-   eqcheck Verdict: EQUIVALENT (exit 0), each of the four proofs of the ECO chain
    VIEWS PASS, MODEL CHECK PASS at both levels (largest optimism 0.010 and 0.007 ns)
+
+Each of the four proofs of the ECO chain ended equivalent, with exit
+status 0.
 
 Lock reads N/A in the clone, which has no lock folder beside it; the
 release runs in the project's folder passed it (``signoff lock``: LOCK

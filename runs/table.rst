@@ -424,3 +424,30 @@ Runs
      - extra rules clean on both trial GDS
      - as release 2.0
      - 1136e10
+   * - nushagak_sld_g140 first pass (record speed_grade_140)
+     - routed, sign-off slack only
+     - -0.007 (lane 7 SRAM read)
+     - -0.013
+     - +0.053
+     - 0
+     - not run
+     - outline 5.57 mm2
+     - 80723f1, eight-lane settings
+   * - nushagak_sld_g140 lead offsets (record speed_grade_140)
+     - routed, flow only
+     - -0.08 (flow, extracted)
+     - not judged
+     - +0.07 (flow)
+     - not judged
+     - not run
+     - outline 5.57 mm2
+     - not committed
+   * - nushagak_sld_g140 main (record speed_grade_140)
+     - GDS; whole sign-off, power run
+     - +0.123
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - outline 5.57 mm2, 67.9% routed
+     - f423c24
