@@ -118,7 +118,8 @@ generators of the faulty copies are kept in ``tests/cases/``.
        (``faster_liberty_arc.py``)
    * - ``check-release``
      - a level's netlist, final DEF and GDS against ``runs/LEVEL.sha256``
-       (run main: release 2.0's files of both levels), or for an ECO run
+       (run main: release 2.0's files of the 130 MHz levels, release 2.3's
+       of the grade), or for an ECO run
        against that run's own list
      - any of the three files differs from its hash, or is missing; a
        deliberate change of that layout updates the list in the commit of
@@ -137,8 +138,10 @@ generators of the faulty copies are kept in ``tests/cases/``.
        assertion (``lane_gate_on_busy_lane``). Release 1.3 ran this check
        as ``eco-bench`` on its patched copy.
    * - ``check-gds-merge``
-     - the GDS of both levels merged into one layout, and each kit cell
-       against the kit's own layout
+     - the GDS of the eight-lane and four-lane levels merged into one
+       layout, and each kit cell against the kit's own layout;
+       ``check-gds-merge-grade`` merges the grade's GDS with the four-lane
+       one, and never with the 130 MHz eight-lane block's
      - a cell name that both levels hold has different content in each, a
        kit cell differs from the kit's layout, or a GDS file does not read
      - a via cell and a standard cell grown by 10 nm and one instance in

@@ -1644,7 +1644,7 @@ eight-lane block by swapping its views: the netlist that instantiates the
 block and the chip's floorplan stay as they are. A chip carries one grade,
 because both grades are the cell ``nushagak_sld``.
 
-The figures are those of run main of the level at commit 80723f1, whose
+The figures are those of run main of the level at commit f423c24, whose
 netlist, final DEF (dacd4b51...) and GDS (1c43c949...) are held by
 ``runs/nushagak_sld_g140.sha256``, of its views from ``make handoff
 LEVEL=nushagak_sld_g140`` (VIEWS PASS and MODEL CHECK PASS) and of its whole
@@ -1662,8 +1662,10 @@ this document says of them holds for the grade:
   which ``make check-drop-in`` holds to the released eight-lane abstract
   (macro, size, pins, layers, shapes and obstructions; only the antenna
   figures of 27 pins differ);
-* the power grid and its straps, the scan chains (eight, 1,298 and 1,299
-  flops), the spare field and its naming;
+* the power grid and its straps, the scan ports and the number and
+  length of the chains (eight, of 1,298 and 1,299 flops), and the spare
+  field, whose 1,136 cells stand at the places and orientations that they
+  have in the 130 MHz block;
 * the ports in function, the latency of 23 cycles, the line of 544 cycles,
   the resets and the configuration ring;
 * the port budgets in ns, the uncertainties, the drivers and loads.
@@ -1674,7 +1676,8 @@ These differ:
   the grade's own layout and its period; the chip must time the grade
   with its own views, never with the 130 MHz models;
 * the clock tree below the trunk and each SRAM's clock lead;
-* the power, and the placement and routing of every cell.
+* the power, the placement and routing of every other cell, and the
+  order of the flops on each chain, which follows the placement.
 
 The grade's hand-off files are named after the level
 (``nushagak_sld_g140.lef``, ``nushagak_sld_g140_slow_1p08V_125C.lib`` and so
@@ -1689,7 +1692,7 @@ Timing models
 -------------
 
 The worst figure of each group of ports, model / block, in ns (model check
-of ``make handoff LEVEL=nushagak_sld_g140``, run main, commit 80723f1).
+of ``make handoff LEVEL=nushagak_sld_g140``, run main, commit f423c24).
 
 .. list-table::
    :header-rows: 1

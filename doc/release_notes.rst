@@ -2,6 +2,89 @@
 Nushagak-SLD release notes
 ==========================
 
+Release 2.3
+===========
+
+Release 2.3 is commit 58d4358; no tag marks it, and the commits after it
+change documents and records only. It adds a 140 MHz speed
+grade of the eight-lane block, ``nushagak_sld_g140``, as a level of its
+own: the same RTL, function and latency in cycles, laid out again at a
+``clk_core`` period of 7.142 ns on the same outline and pins under the
+same cell name, ``nushagak_sld``. A chip takes either grade by swapping its
+views (Nushagak-SLD integration, 140 MHz speed grade). The layouts and
+views of the 130 MHz levels, the trials and the sky130 reference are
+unchanged and rebuild byte for byte to their lists. The grade's layout is
+that of commit f423c24.
+
+What changed
+------------
+
+* **Grade.** ``signoff/nushagak_sld_g140.toml`` with its locked limits,
+  ``designs/nushagak_sld_g140.json``, the build folder
+  ``build/flow/nushagak_sld_g140``, ``runs/nushagak_sld_g140.sha256`` and
+  ``runs/nushagak_sld_g140_views.sha256``. The Makefile and the checks take
+  the top module from the design file, so the level's files carry the
+  level's name and hold the cell ``nushagak_sld``.
+* **Constraints.** The functional period is a variable of the common
+  constraints, 7.692 ns unless a level sets it, and bounds the crossings
+  and asynchronous inputs as well. The grade's constraint files set it in
+  ``constraints/nushagak_sld_g140_period.sdc`` and then read the common
+  ones. Synthesis reads the constraints that the design file names.
+* **SRAM clock leads.** The clock-tree stage takes a lead for each SRAM
+  and can refine the leads on the tree as built. The grade's leads, 0.73 to
+  0.86 ns, were sized from each SRAM's window on its first layout (Nushagak-SLD
+  floorplan, 140 MHz speed grade).
+* **Checks and reports.** ``make check-drop-in`` holds the grade's abstract
+  to the released eight-lane abstract, with a moved-pin fault case. ``make
+  path-classes`` and ``make sram-window`` report slack by path class and
+  each SRAM's lead window. ``make check-gds-merge-grade`` merges the grade
+  with the four-lane block, and never with the 130 MHz eight-lane block.
+* **CI and make signoff.** CI builds the grade's flow with the checks of
+  the other levels; the metal-only trials' rebuilds and checks leave CI
+  for ``make signoff``, which builds all three levels first and then both
+  trials.
+* **Documents.** The specification names the grade's period; the
+  integration notes and the floorplan description have sections on the
+  grade; run record speed_grade_140 gives the budgets, the path classes
+  and the SRAM lead table; the review table has rows G1 to G6. Run record
+  release_1_3 no longer quotes the equivalence checker's verdict line.
+
+Figures
+-------
+
+The grade's whole sign-off run gave +0.123 ns of setup and +0.065 ns of
+hold at its worst corners, +5.239 and +0.069 ns in scan shift, a port skew
+of 0.130 ns (0.635 ns in shift), 256.70 mW on the workload (goal
+269 mW) and an IR drop of 0.534% on ``VDD`` and 0.491% on ``VSS`` (run
+record speed_grade_140). Its narrowest path is ``pix_valid`` into the
+boxcar SRAM's read enable. The released levels and both trials keep the
+layouts, views and figures of release 2.2.
+
+The release runs of all five configurations ended in SIGNOFF PASS, the
+four of release 2.2 with its figures. ``make signoff`` passed on a new
+clean clone of commit 58d4358 in 6,077 s, with all three levels and both
+trials, and rebuilt every file of the seven hash lists and the four view
+lists byte for byte (run record release_2_3). CI passed on a clean clone
+of f423c24 in 1,056 s, with nothing beside it but a one-minute picture
+job, against 1,510 s at release 2.1 (run record ci_time).
+
+Open items and limitations
+--------------------------
+
+The open items of release 2.2 stand. Two are new:
+
+* The grade's SRAM leads meet their targets within 0.035 ns in the
+  clock-tree stage, on its estimate of the wires, but lie 0.107 ns below to
+  0.081 ns above them at sign-off. Every lead is inside its window, and no
+  slack is lost below the flow's margins.
+* The grade's narrowest path, ``pix_valid`` into the boxcar SRAM's read
+  enable, has +0.123 ns. A chip that drives ``pix_valid`` later than the
+  budget of 3.1 ns loses it first.
+
+The restructured SRAM enable that the plan allowed behind a define was not
+needed, and no RTL changed. No reset tree of its own was built, since core
+reset recovery kept +0.345 ns.
+
 Release 2.2
 ===========
 

@@ -100,3 +100,25 @@ again. Each run was on a clean clone outside the checkout, with an empty
 * **Commit 96c6136.** Without those checks at eight lanes, where
   ``make signoff``'s whole run keeps them, CI printed "ci: all steps
   passed" after 1,510 s (25 min 10 s) (run record release_2_1).
+
+Release 2.3
+-----------
+
+CI adds the 140 MHz speed grade as a third level, with the checks of the
+other two: the flow through GDS with its hash check and fault case, the
+floorplan, grid, route and spare checks with their fault cases, the early
+run, sign-off's layout and timing checks, the equivalence chain, four-state
+and scan shift, and the merge of its GDS with the four-lane block's. The
+three levels run side by side, at eight, six and eight threads. The
+metal-only trials' rebuilds and checks leave CI; ``make signoff`` keeps
+them whole.
+
+On a clean clone of commit f423c24 outside the checkout, with an empty
+``HOME`` and the same four variables, with nothing beside it but a picture
+of the layout for one minute at its start, CI printed
+"ci: all steps passed" after 1,056 s (17 min 36 s), against 1,510 s for
+release 2.1 with the trials. ``make test`` takes the three levels one after
+the other, and the three flows, checks and sign-off subsets after it ran
+together. The grade's netlist, final DEF and GDS rebuilt equal to
+``runs/nushagak_sld_g140.sha256``, and those of the other two levels to
+their lists.

@@ -432,7 +432,7 @@ Runs
      - 0
      - not run
      - outline 5.57 mm2
-     - 80723f1, eight-lane settings
+     - before f423c24, with the eight-lane settings
    * - nushagak_sld_g140 lead offsets (record speed_grade_140)
      - routed, flow only
      - -0.08 (flow, extracted)
