@@ -66,7 +66,8 @@ clean clone of commit 58d4358 in 6,077 s, with all three levels and both
 trials, and rebuilt every file of the seven hash lists and the four view
 lists byte for byte (run record release_2_3). CI passed on a clean clone
 of f423c24 in 1,056 s, with nothing beside it but a one-minute picture
-job, against 1,510 s at release 2.1 (run record ci_time).
+job, and on a clean clone of 19800ab in 924 s on an idle machine, against
+1,510 s at release 2.1 (run record ci_time).
 
 Open items and limitations
 --------------------------

@@ -121,4 +121,6 @@ release 2.1 with the trials. ``make test`` takes the three levels one after
 the other, and the three flows, checks and sign-off subsets after it ran
 together. The grade's netlist, final DEF and GDS rebuilt equal to
 ``runs/nushagak_sld_g140.sha256``, and those of the other two levels to
-their lists.
+their lists. A second clean clone, of commit 19800ab, which changes
+documents and records only, passed in 924 s (15 min 24 s) with nothing
+else running on the machine.

@@ -524,8 +524,9 @@ CI and make signoff
 
 CI on a clean clone of commit f423c24, with the grade's flow and checks
 beside the other two levels and without the trials, passed in 1,056 s on
-a machine that ran nothing else (run record ci_time). The grade's files
-rebuilt there equal to their hash list.
+a machine that ran nothing but a one-minute picture job beside it, and on a
+clean clone of 19800ab in 924 s on an idle machine (run record ci_time).
+The grade's files rebuilt there equal to their hash list.
 
 The clean-clone ``make signoff`` of commit 58d4358 built the grade after
 the two 130 MHz levels (run record release_2_3). Its flow, own checks,
