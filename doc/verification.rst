@@ -148,7 +148,8 @@ Each run is selected by ``+test=NAME``. The run ``random`` also takes
    * - ``malformed``
      - An early line at beat 300, a short line, a line start on the 33rd
        idle cycle (in phase), line starts after 31 and 3 idle cycles
-       (restarted) and after 2 (early), an early line cut by another, lines
+       (restarted) and after 2 (early), an early line cut by another, a
+       line of four beats cut at once by an early line, lines
        of 513 and 515 beats each followed by a line 544 cycles after the
        first start, a one-cycle gap after beat 299, a ten-cycle gap, and a
        beat outside a line. Clean lines follow each case. Cycles without a
@@ -296,7 +297,8 @@ run.
    * - SRAM wrapper, both kits
      - A read never repeats the word of the last read unless that word was
        written since. The wrapper forgets its last read while its test
-       input is high, which includes a core reset.
+       input is high, which includes a core reset, and at a read that it
+       withholds because it meets a write.
    * - column integrator
      - A beat reads at most one history memory.
    * - column integrator

@@ -1258,6 +1258,9 @@ module nushagak_sld_tb;
     send_line(300, 0);
     send_line();
     check_sticky(5'b00011, "early line");
+    send_line(4, 0);
+    send_line();
+    check_sticky(5'b00011, "early line after a line of four beats");
     send_lines(2);
 
     // A time-out at a count of 4 and a restart at a count of 5 change the

@@ -67,9 +67,11 @@ module sram_2p_512x32 (
 
   // checks
   // A read never repeats the word of the last read unless that word was
-  // written since, because the read data register still holds it.
+  // written since, because the read data register still holds it. A read
+  // withheld on a collision counts as a read of the word being written, so
+  // the check forgets its last read there.
   always_ff @(posedge clk) begin
-    if (test_mode) begin
+    if (test_mode | collision) begin
       last_read_known <= 1'b0;
     end else if (read_active) begin
       if (last_read_known === 1'b1) begin
