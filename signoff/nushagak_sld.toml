@@ -67,7 +67,7 @@ reason = "the shadow register is held from the update request until its acknowle
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.status_hold"]
-reason = "the status holding register is held from the status request until its acknowledge, and the ring copies it only after the synchronized acknowledge"
+reason = "the status holding register is held from the status request until the core has seen the acknowledge withdrawn, and the ring copies it on the synchronized request"
 
 [[crossing]]
 scheme = "reset"
