@@ -707,7 +707,8 @@ order, alone or together.
      - First edge that takes a transfer
      - Outputs during reset
    * - ``rst_core_n``
-     - 320 ns (8 ``clk_ring`` periods)
+     - 320 ns (8 ``clk_ring`` periods), with at least three rising edges of
+       ``clk_ring``
      - third rising edge of ``clk_core`` with the port high
      - every ``det_*`` output 0
    * - ``rst_ring_n``

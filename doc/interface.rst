@@ -27,7 +27,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 130 MHz; 25 MHz in scan shift
+     - Core clock, 130 MHz with a 50% duty cycle and each phase at least
+       3.4 ns; 25 MHz in scan shift
    * - west
      - ``rst_core_n``
      - in
@@ -187,7 +188,7 @@ Latency and throughput
 ----------------------
 
 A beat sampled at a rising edge of ``clk_core`` appears on ``det_*`` after
-the 23rd rising edge that follows it, so a receiver samples it exactly 23
+the 22nd rising edge that follows it, so a receiver samples it exactly 23
 cycles after the block did, on both kits and at both lane counts. The block
 takes a well-formed line every 544 cycles indefinitely.
 
@@ -202,7 +203,8 @@ Resets
      - First edge that takes a transfer
      - Outputs during reset
    * - ``rst_core_n``
-     - 8 ``clk_ring`` periods (320 ns)
+     - 8 ``clk_ring`` periods (320 ns), with at least three rising edges of
+       ``clk_ring``
      - third ``clk_core`` rising edge with ``rst_core_n`` high
      - every ``det_*`` output 0
    * - ``rst_ring_n``
@@ -349,11 +351,17 @@ Status word
      - Description
    * - 0
      - ``busy``
-     - An update is in progress; ``ring_update`` is ignored
+     - An update is in progress; ``ring_update`` is ignored. After the
+       copy it reads 1 at the next five ``clk_ring`` rising edges, or six
+       when the acknowledge reaches the synchronizer too close to an edge,
+       and 0 from the edge after them. With the camera stopped these are
+       the five edges after the ``ring_update`` edge.
    * - 1
      - ``core_active``
      - The core is out of reset, as seen through a synchronizer, and a
-       status copy has arrived since the last reset of either domain
+       status copy has arrived since the last reset of either domain. It
+       reads 0 from the third ``clk_ring`` rising edge after ``rst_core_n``
+       falls, or from the fourth when the fall comes too close to an edge.
    * - 2
      - ``primed``
      - The integrator and noise memories are primed
@@ -418,7 +426,9 @@ Where two requests meet on one resource, the outcome is as follows.
      - The copy waits for the line to leave; in a stream 544 cycles apart it
        comes at one of the last nine edges up to the next line start.
    * - Update request with no traffic
-     - Copied within a few cycles of the synchronized request.
+     - Copied at the third ``clk_core`` rising edge after the
+       ``ring_update`` edge, or at the fourth when the request reaches the
+       synchronizer too close to an edge.
    * - ``ring_update`` while busy
      - Ignored. The shadow register and the request are unchanged; the busy
        bit shows why. Busy lasts until the acknowledge has been withdrawn,

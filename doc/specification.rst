@@ -46,8 +46,17 @@ Clocks and resets
 
 ``clk_core`` runs at 130 MHz (7.692 ns) and clocks the whole data path. The
 140 MHz speed grade of the eight-lane block runs it at 7.142 ns, with the
-same function and the same cycle counts. In scan shift it runs at 25 MHz. ``clk_ring`` runs at 25 MHz (40 ns) and clocks
-the configuration ring only. The two clocks are asynchronous.
+same function and the same cycle counts. In scan shift it runs at 25 MHz.
+``clk_ring`` runs at 25 MHz (40 ns) and clocks the configuration ring only.
+The two clocks are asynchronous.
+
+Both clocks are timed with a 50% duty cycle, and each phase of ``clk_core``
+must last at least 3.4 ns. Every timed path of the IHP levels runs from a
+rising edge to a rising edge, and their SRAM clocks need pulses of only
+0.4 ns. The limit comes from the sky130 reference, whose SRAM read data
+follows the falling edge by 3 ns in the macro's simulation model and is
+caught at the next rising edge. The remaining 0.4 ns cover the register's
+setup and the clock's skew.
 
 ``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted
 asynchronously and released through a two-stage synchronizer in its own
@@ -61,9 +70,13 @@ sampled at that edge is taken.
 Each reset must be held low for at least 8 ``clk_ring`` periods (320 ns),
 which covers both synchronizers and every request and acknowledge of the
 crossings in both domains. The resets may be asserted in any order and
-released in any order, alone or together. Neither clock needs to run while
-a reset is asserted. The block then leaves reset with the same state and
-the same outputs as with its clocks running.
+released in any order, alone or together. ``clk_core`` need not run while
+a reset is asserted, nor ``clk_ring`` while ``rst_ring_n`` is low.
+``clk_ring`` must give at least three rising edges while ``rst_core_n`` is
+low, because the ring sees a core reset only through its two-stage
+synchronizer, and three edges sample the reset twice even when the first
+comes as the port falls. The block then leaves reset with the same state
+and the same outputs as with its clocks running.
 
 Core reset
 ----------
@@ -572,7 +585,9 @@ configuration, so long lines and beats outside a line do not hold the copy
 off. A line is therefore always processed with one configuration. In a
 stream of well-formed lines 544 cycles apart the copy can come at any of
 the last nine edges up to and including the next line start. When the
-camera is stopped it comes within a few cycles of the request. A beat
+camera is stopped it comes at the third ``clk_core`` rising edge after the
+``ring_update`` edge, or at the fourth when the request reaches the
+synchronizer too close to an edge. A beat
 sampled at the copying edge is processed with the new configuration. The
 configuration registers are clock-gated and change only at that edge.
 
@@ -594,8 +609,11 @@ loads that copy in the same cycle, with the live busy bit and the ring's view
 of the core reset. It also loads the build's count of absent lanes, a
 constant, which therefore reads correctly on every capture, during a core
 reset as well. The bound of 12 periods holds with ``clk_core`` at least
-twice as fast as ``clk_ring``, as it is at the stated frequencies. During a core reset the copy keeps its last value and the
-core-active bit reads 0; after the reset the copy shows the reset status
+twice as fast as ``clk_ring``, as it is at the stated frequencies.
+
+During a core reset the copy keeps its last value, and the core-active bit
+reads 0 once the ring's synchronizer has passed the reset on (Nushagak-SLD
+interface, Status word). After the reset the copy shows the reset status
 within 12 ``clk_ring`` periods of the core leaving reset.
 
 Scan and clock gating
