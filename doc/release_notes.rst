@@ -2,6 +2,53 @@
 Nushagak-SLD release notes
 ==========================
 
+Release 2.4
+===========
+
+Release 2.4 is commit 92abbaf; no tag marks it, and the commits after it
+change documents and records only. It mends the SRAM wrappers'
+repeated-read assertion and corrects the documents' timing of the ring
+handshakes and resets. The assertion drives no cell, so every netlist,
+layout and view of release 2.3 rebuilds byte for byte to its list.
+
+What changed
+------------
+
+* **SRAM wrappers.** The repeated-read assertion of both kits' wrappers
+  forgets the last read at a read that the wrapper withholds because it
+  meets a write. Before, an early line that cuts a line of four beats
+  failed it, and a simulator that stops on a failed assertion stopped
+  there. The data path is unchanged.
+* **Testbench.** The run ``malformed`` sends a line of four beats cut at
+  once by an early line and checks the sticky bits. It is the first case
+  that takes the wrappers' collision branch.
+* **Documents.** The interface counts the latency to the 22nd edge after
+  the beat. The specification and the interface give the duty cycle (50%,
+  each ``clk_core`` phase at least 3.4 ns), the ring edges that a core
+  reset needs (at least three), the copy edge with the camera stopped,
+  how long ``busy`` lasts and when ``core_active`` reads 0. The
+  integration notes' reset table gives the ring edges as well.
+* **Sign-off configurations.** The written reason of the status holding
+  register's crossing says that the ring copies it on the synchronized
+  request.
+
+Figures
+-------
+
+The release runs of all five configurations ended in SIGNOFF PASS with the
+timing and power figures of release 2.3. Branch coverage rose to 99.5% at
+eight lanes and at the grade and to 98.6% at four. ``make signoff`` passed
+on a clean clone of commit af8a7e7 in 7,116 s, beside the release runs,
+and CI passed on a clean clone of the same commit in 1,001 s, beside
+``make signoff`` (run record release_2_4).
+
+Open items and limitations
+--------------------------
+
+The open items of release 2.3 stand. A chip whose ``clk_ring`` stops
+through a core reset must still give the three ring edges, or its driver
+reads the old status after the reset.
+
 Release 2.3
 ===========
 

@@ -418,6 +418,11 @@ logic.
      - 29 of 30 caught (96.7%)
      - 17 of 20 caught (85%)
      - 4, those of release 1.2
+   * - Release runs of the base configuration and of the grade, release
+       2.4 (run record release_2_4)
+     - 29 of 30 caught (96.7%)
+     - 17 of 20 caught (85%)
+     - 4, those of release 1.2
 
 The run of release 1.1 also passed design, bench and coverage (lines 100%,
 branches 99.0%). Three of its mutants were proved equivalent and replaced.
@@ -475,7 +480,10 @@ catches the mutant. The function checks of the working tree after commit
 1e14380 show it caught by that run, with coverage at lines 100% and
 branches 99.0% (207 of 209). The RTL of release 1.3's patch, which
 release 2.0 carries, reaches lines 100% and branches 99.0% (208 of 210),
-since its lane-gate check adds a branch.
+since its lane-gate check adds a branch. The case of a line of four beats
+cut by an early line is the first to take the wrappers' collision branch,
+which returns 0 for a withheld read, and brings branches to 99.5% (209 of
+210) in the release runs of release 2.4.
 
 Release 1.0's survivors in the collision logic and the warm-up decrement
 are not in the new draw. The four survivors above are limits of what the
@@ -537,12 +545,18 @@ lanes.
      - 28 of 30 caught (93.3%)
      - 19 of 20 caught (95%)
      - 3, those of release 1.2
+   * - Release run of the four-lane base configuration, release 2.4 (run
+       record release_2_4)
+     - 28 of 30 caught (93.3%)
+     - 19 of 20 caught (95%)
+     - 3, those of release 1.2
 
 Coverage in each of these runs: lines 100%, branches 98.1% (203 of 207;
 204 of 208 on the patched RTL of release 1.3 and on the RTL of release
-2.0, whose lane-gate check adds a branch). The four branches not taken
-include the upper pairs of the drift maximum, which an absent lane can
-never win.
+2.0, whose lane-gate check adds a branch; 205 of 208, or 98.6%, in the
+release run of release 2.4, with the wrappers' collision branch taken).
+The branches not taken include the upper pairs of the drift maximum, which
+an absent lane can never win.
 
 Three survivors of the draw of commit 2fbe36b can be seen at the ports.
 The cases added for them stand at the end of the runs ``stopped_clock``

@@ -451,3 +451,13 @@ Runs
      - 0
      - outline 5.57 mm2, 67.9% routed
      - f423c24
+   * - release 2.4, all five configurations (record release_2_4)
+     - hash and view lists rebuilt byte for byte; release runs SIGNOFF PASS
+       with the mended SRAM wrappers' assertion
+     - as release 2.3
+     - 0
+     - as release 2.3
+     - 0
+     - 0
+     - as release 2.3
+     - 92abbaf
